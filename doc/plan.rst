@@ -1,0 +1,575 @@
+.. ===========================================================================
+.. plan.rst
+.. Specification of the zsc block
+.. ===========================================================================
+
+===========================================
+ZSC sparse event compressor and link packer
+===========================================
+
+1 Design
+========
+
+The zsc block sits behind the 192 x 192 pixel matrix of the imager readout
+chip. It receives pedestal- and gain-corrected pixels from the correction
+block, eight 16-bit pixels per cycle of the 120 MHz pixel clock, keeps every
+pixel that has a hit in its 3 x 3 neighborhood, and sends the kept pixels as
+coordinate-value records over four 16-bit lanes to the link block. Each frame
+closes with a trailer that indexes the frame's records by row. A frame takes
+4,608 cycles, so the block sustains 26.04 kHz with back-to-back frames.
+
+The block is one flat level, ``zsc``, in IHP SG13G2. Its units are listed
+below in data-flow order.
+
+.. table:: Units of the block
+
+   ===========================  =====================  ==========================================
+   Unit                         Module                 Function
+   ===========================  =====================  ==========================================
+   Input stage                  ``zsc_input``          Port registers, framing check, frame events
+   Threshold and neighborhood   ``zsc_threshold``      Line buffers, hit compare, 3 x 3 keep, volume
+   Run builder                  ``zsc_run_builder``    Run records, word ring, record queue
+   Index builder                ``zsc_index_builder``  Per-row index entries, two index tables
+   Lane packer                  ``zsc_packer``         Dealer, run buffer, lane readers, lane ports
+   Occupancy loop               ``zsc_occupancy``      Threshold of the next frame
+   Registers                    ``zsc_regs``           AHB-Lite slave and register bank
+   Configuration crossing       ``zsc_config_cdc``     Snapshot and status exchange between clocks
+   Trim pipeline                ``zsc_trim_pipe``      Two register stages of the trim bus
+   ===========================  =====================  ==========================================
+
+The wrappers ``zsc_sram_2p_256x32``, ``zsc_sram_2p_512x32``,
+``zsc_clock_gate`` and ``zsc_sync`` hold the SRAM macros, the clock gates and
+the two-stage synchronizers.
+
+2 Ports
+=======
+
+All ports are listed in the table below. Budgets are functional-mode input
+and output delays, counted from the mean clock arrival at the registers.
+
+.. table:: Ports
+
+   ====================  =====  ===  =========  ========  ======================================
+   Port                  Width  Dir  Clock      Edge      Budget and function
+   ====================  =====  ===  =========  ========  ======================================
+   ``clk_pix``           1      in   own        south     Pixel clock, 120 MHz
+   ``rst_pix_n``         1      in   clk_pix    south     Pixel-domain reset, active low
+   ``clk_ahb``           1      in   own        south     Fabric clock, 50 MHz
+   ``rst_ahb_n``         1      in   clk_ahb    south     Fabric-domain reset, active low
+   ``px_valid``          1      in   clk_pix    west      3.3 ns; qualifies a pixel word
+   ``px_sof``            1      in   clk_pix    west      3.3 ns; first word of a frame
+   ``px_sor``            1      in   clk_pix    west      3.3 ns; first word of a row
+   ``px_pulse_id``       16     in   clk_pix    west      3.3 ns; pulse ID, read with ``px_sof``
+   ``px_data``           128    in   clk_pix    west      3.3 ns; pixel k in bits 16k+15 to 16k
+   ``pt_valid``          1      in   clk_pix    south     3.3 ns; pulse announcement
+   ``pt_pulse_id``       16     in   clk_pix    south     3.3 ns; announced pulse ID
+   ``ln_data``           64     out  clk_pix    east      3.75 ns; lane k in bits 16k+15 to 16k
+   ``ln_valid``          4      out  clk_pix    east      3.75 ns; one per lane
+   ``ln_ready``          4      in   clk_pix    east      3.75 ns; one per lane
+   ``trim_in``           96     in   clk_pix    south     3.75 ns
+   ``trim_out``          96     out  clk_pix    north     3.75 ns; ``trim_in`` two cycles later
+   ``ahb_hsel``          1      in   clk_ahb    south     10 ns
+   ``ahb_haddr``         12     in   clk_ahb    south     10 ns
+   ``ahb_htrans``        2      in   clk_ahb    south     10 ns
+   ``ahb_hwrite``        1      in   clk_ahb    south     10 ns
+   ``ahb_hsize``         3      in   clk_ahb    south     10 ns
+   ``ahb_hburst``        3      in   clk_ahb    south     10 ns; not used
+   ``ahb_hprot``         4      in   clk_ahb    south     10 ns; not used
+   ``ahb_hmastlock``     1      in   clk_ahb    south     10 ns; not used
+   ``ahb_hready``        1      in   clk_ahb    south     10 ns
+   ``ahb_hwdata``        32     in   clk_ahb    south     10 ns
+   ``ahb_hrdata``        32     out  clk_ahb    south     10 ns
+   ``ahb_hreadyout``     1      out  clk_ahb    south     10 ns; always 1
+   ``ahb_hresp``         1      out  clk_ahb    south     10 ns; always 0 (OKAY)
+   ``scan_en``           1      in   shift      south     6 ns in ``shift``; 0 in ``func``
+   ``scan_in``           8      in   shift      south     6 ns in ``shift``
+   ``scan_out``          8      out  shift      south     6 ns in ``shift``; 0 before stitching
+   ====================  =====  ===  =========  ========  ======================================
+
+Every input port reaches its first register through an input buffer and no
+logic, and every output port is driven from a register through an output
+buffer, with two exceptions. ``ln_ready`` drives the load enable of its
+lane's output register in its own cycle, and the AHB address phase is
+decoded from the ports into the registers that drive ``ahb_hrdata``.
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are received and not
+used, as AHB-Lite allows for a slave without protection or locking.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are unrelated. The clock periods are listed below.
+
+.. table:: Clocks
+
+   ========  ===========  ================  =============
+   Clock     Port         ``func`` period   ``shift`` period
+   ========  ===========  ================  =============
+   Pixel     ``clk_pix``  8.33 ns           20 ns
+   Fabric    ``clk_ahb``  20 ns             20 ns
+   ========  ===========  ================  =============
+
+Every crossing between the clocks is either a synchronized toggle or a bank
+of registers that is held stable while the other clock samples it
+(section 5.8).
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released in step with its own
+clock by the chip's reset controller. The block uses both resets directly,
+without a synchronizer, so a transfer in the first cycle after a reset ends
+is accepted. Reset release is timed as an input of its own clock.
+
+A pixel-domain reset alone clears the input stage, the line-buffer pointers,
+the run builder, the index builder's table state, the run-buffer pointers,
+the lane FIFOs, the lane output registers, the trim registers, the frame
+counter and the pixel-domain counters. The frame in progress is dropped
+without a trailer. The fabric-domain registers keep their values. When the
+pixel domain leaves reset it requests one configuration snapshot (section
+5.8), and the first frame uses that snapshot if it completes before the
+frame's row 0 is judged, which it does for a ``px_sof`` in the first cycle
+after reset. The link block's lane receivers are reset by ``rst_pix_n``
+too, because a record cut short by a reset cannot be resynchronized from the
+lane data. After a pixel-domain reset every lane starts with a frame start
+record.
+
+A fabric-domain reset alone returns the registers and the holding bank to
+their reset values. The pixel domain keeps the configuration of its last
+snapshot until its next snapshot completes.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ln_valid`` is 0, pixel and pulse inputs are ignored, and
+``ahb_hreadyout`` is 1 while no register is written. A handshake with a
+domain in reset never stalls the other domain, and a reset of one side never
+makes the other side apply a snapshot that it did not request.
+
+3.3 Modes
+---------
+
+In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1, every clock
+gate is open and both clocks run at 20 ns. All flip-flops are scan
+flip-flops in eight chains, seven on ``clk_pix`` and one on ``clk_ahb``. The
+macros are outside the chains, and their BIST inputs are tied off.
+
+4 Record formats
+================
+
+4.1 Lane words
+--------------
+
+Each lane carries 16-bit words. A word is transferred in a cycle in which
+``ln_valid`` and ``ln_ready`` of that lane are both 1 at the rising edge of
+``clk_pix``. ``ln_valid`` does not depend on ``ln_ready`` in the same
+cycle, and a word that is offered stays on ``ln_data`` until it is taken.
+While ``ln_valid`` is 0, ``ln_data`` keeps the last word sent (0 after
+reset).
+
+A lane carries whole records. Every record starts with a header word whose
+two top bits give its type, as listed below.
+
+.. table:: Record types
+
+   =========  ================  ==============================================
+   Type bits  Record            Length in words
+   =========  ================  ==============================================
+   ``00``     Run record        2 + length, the first record of a run
+   ``11``     Continuation      2 + length, a later record of a split run
+   ``01``     Frame start       4
+   ``10``     Trailer           2 + 384
+   =========  ================  ==============================================
+
+4.2 Run record
+--------------
+
+A run is a maximal sequence of kept pixels in one row. A run of more than 32
+pixels is split into consecutive records of 32 pixels and a last record of
+the rest. The record's 32-bit header H is sent as H[31:16] and then H[15:0],
+followed by the pixel values in column order.
+
+.. table:: Run record header
+
+   ========  ============  ==================================================
+   Bits      Field         Value
+   ========  ============  ==================================================
+   31:30     type          ``00`` first record of a run, ``11`` continuation
+   29:22     row           0 to 191
+   21:14     column        start column of this record, 0 to 191
+   13:8      length        number of values, 1 to 32
+   7:0       frame         frame number, bits 7:0
+   ========  ============  ==================================================
+
+4.3 Frame start record
+----------------------
+
+Each frame begins with a frame start record on every lane, four words in the
+order below.
+
+.. table:: Frame start record
+
+   =====  ======================================================================
+   Word   Value
+   =====  ======================================================================
+   0      ``{2'b01, 12'h000, lane[1:0]}``
+   1      pulse ID of the frame, the ``px_pulse_id`` read with ``px_sof``
+   2      threshold of the frame, signed
+   3      frame number, bits 15:0
+   =====  ======================================================================
+
+4.4 Trailer
+-----------
+
+The trailer closes a frame on one lane. It holds a two-word header,
+``{2'b10, 14'h0000}`` and the frame number, then 192 index entries of two
+words each, entry E for row 0 to row 191, sent as E[31:16] and then E[15:0].
+
+.. table:: Index entry
+
+   ========  =============  ===============================================
+   Bits      Field          Value
+   ========  =============  ===============================================
+   31:16     offset         words of delivered records of earlier rows
+   15        drop           1 if any record of the row was dropped
+   14:8      records        delivered records of the row
+   7         zero           0
+   6:0       runs           delivered records of type ``00`` in the row
+   ========  =============  ===============================================
+
+The offset is the number of words of all delivered run records of rows 0 to
+r-1 of the frame (headers and values), modulo 2^16. This is the word
+position of the row's first delivered record if the frame's delivered
+records are taken in row and column order, whichever lanes carried them.
+An entry that cannot be given is sent as the invalid code ``0xFFFF_FFFF``,
+which no valid entry can equal because a row holds at most 96 records. The
+invalid code stands for every row that the frame did not complete (section
+5.1) and for every entry of an abandoned trailer (section 5.4).
+
+4.5 Frame number
+----------------
+
+The frame number counts accepted ``px_sof`` words since the pixel-domain
+reset, starting at 0, modulo 2^16. An aborted frame has a number too.
+
+5 Function
+==========
+
+5.1 Input stage and framing
+---------------------------
+
+A row is 24 words of eight pixels, and a frame is 192 rows. A word is
+accepted when ``px_valid`` is 1. ``px_sof`` marks word 0 of row 0 and
+``px_sor`` marks word 0 of every row, including row 0. The input stage
+follows the position of each word and applies these rules:
+
+1. A word with ``px_sof`` starts a new frame, whatever the state. Its pulse
+   ID is taken from ``px_pulse_id`` in the same cycle.
+2. A word with ``px_sor`` and without ``px_sof``, after all 24 words of the
+   row before it, starts the next row.
+3. A word in any other position breaks the frame: ``px_sor`` before word 24
+   of a row (short row), a word without ``px_sor`` after word 23 (long row),
+   or ``px_sor`` after row 191 is complete. The frame in progress is then
+   aborted and the framing error counter counts one.
+4. A ``px_sof`` before row 191 of the frame in progress is complete also
+   aborts that frame, counts one framing error, and starts the new frame.
+5. Words that arrive while no frame is in progress (after an abort, after
+   row 191 is complete, or after reset) are ignored until the next
+   ``px_sof``. Each ignored word that carries ``px_sor`` counts one framing
+   error.
+
+A frame is complete once word 23 of row 191 has been accepted. An aborted
+frame keeps its rows that were complete and judged (section 5.2), and its
+trailer gives the invalid code for every other row.
+
+The pulse timing interface records the most recent ``pt_pulse_id`` seen
+with ``pt_valid`` and counts announcements. Both are reported in the status
+registers. The frame's own pulse ID is the one that arrives with its
+pixels.
+
+5.2 Threshold and neighborhood
+------------------------------
+
+Column region k (0 to 23) is input word k of a row. A pixel is a hit when
+its value, taken as a signed 16-bit number, is greater than the frame's
+threshold plus the region offset of its word, both signed 16-bit numbers,
+compared in 18 bits so that nothing overflows. A pixel is kept when any
+pixel of its 3 x 3 neighborhood, itself included, is a hit. Pixels outside
+the frame, beyond the first and last column or row, count as no hit.
+
+Row r is judged while row r+1 arrives, using rows r-1, r and r+1 at the
+same column word plus one word of lookahead for the right neighbor. Row 191
+is judged by a flush pass after the frame's last word. Line buffer 1 holds
+row r and line buffer 2 holds row r-1. Every row is written into both line
+buffers at row slot ``row mod 8`` while the slots of older rows are read, so
+that no macro reads and writes one address in one cycle. The flush reads
+only the slots of rows 190 and 191, and the next frame's row 0 needs only a
+write, so a new frame may start in the cycle after the last word of the
+previous one.
+
+If a frame is aborted, judging stops at once. Rows whose judgment has
+completed stand. The row in judgment ends without an index entry, and any of
+its run records that had not closed is discarded.
+
+The stage counts the frame's volume V, the words of all run records that its
+keep masks produce (2 words of header and the values, with runs split at 32)
+plus 386 for the trailer. V is final in time for the occupancy loop to set
+the next frame's threshold before that frame's row 0 is judged.
+
+5.3 Run builder
+---------------
+
+The run builder turns each judged row into run records in column order and
+passes them to the lane packer in row and column order. It writes the
+record's words into a word ring, reserving the header slot when a record
+opens and filling it when the record closes, and hands closed records to the
+dealer through a record queue. A record closes at the end of its run, after
+its 32nd value, or at the row's end. After the row's last record it passes
+an end-of-row mark through the queue.
+
+A record that finds no room in the word ring or the record queue is dropped
+whole, counted in the dropped-record counter, and marked in its row's index
+entry. The ring and queue sizes and the envelope in which no record is
+dropped are derived in section 9.
+
+5.4 Index builder and index tables
+----------------------------------
+
+The index builder writes one entry per row into the frame's index table when
+the dealer has decided every record of the row, taken from the end-of-row
+mark. The entry counts only the records that the dealer accepted, so it
+describes what the lanes carry. Frames alternate between index table 0 (even
+frame numbers) and index table 1 (odd). A frame takes ownership of its table
+when its frame start records are dealt.
+
+The trailer of frame F is dealt after its last row's entry. When its lane
+reaches it, the lane reads the 192 entries from table ``F mod 2``. If frame
+F+2 has written an entry into the table that the trailer has not yet read,
+the trailer is abandoned from that entry on. That entry and every later one
+is sent as the invalid code, so the trailer keeps its length. An entry that
+frame F+2 writes in the same cycle as the trailer would read it counts as
+written first. Each abandoned trailer counts once in the abandoned-trailer
+counter. No frame is ever dropped for a busy table.
+
+5.5 Lane packer
+---------------
+
+The dealer takes one item per cycle from the record queue: a run record, an
+end-of-row mark, a trailer or a frame's start records. For a run record or
+a trailer it picks the lane with the smallest backlog, lowest index on a tie,
+among the lanes that are not resynchronizing, and adds the record's full
+length (up to 386 words for a trailer) to that backlog in the same cycle. The
+backlog of a lane counts the words dealt to it and not yet sent on its port.
+
+The run buffer holds four regions of 128 lines of 128 bits (1,024 words),
+one per lane. Each region is a circular buffer with word pointers. A run
+record is accepted only if the chosen region has room for it and for a
+reserve of 8 words, and is otherwise dropped whole and counted. Frame start
+records and trailers use the reserve. A trailer occupies two words of the
+region (its header) and a place in its lane's trailer queue of two entries,
+and its entries are read from the index table when the lane reaches it. A
+frame start record or a trailer that does not fit its region or queue is
+omitted whole and counted in the omitted-record counter. A lane whose frame
+start record was omitted is resynchronizing: no run record or trailer is
+dealt to it until a later frame start record is accepted on it.
+
+Four write assemblers pack each lane's words into 128-bit lines. Port A of
+the run buffer writes one line per cycle, a full line first, otherwise a
+partial line under the bit mask of its new words, so that a record's words
+reach the readers without waiting for the line to fill. Four lane readers
+read their regions in order through port B, round robin, one line per
+cycle. A reader fetches when at least four words of its lane FIFO are free,
+counting words in flight, and takes the words that fit. Port B never reads a
+line that port A writes in the same cycle. The read line is captured beside
+the macros, rotated by the alignment crossbar to the lane FIFO's write
+position and written into the lane FIFO, which holds ``LANE_FIFO_DEPTH``
+words (16). From a reader's fetch to the first fetched word on ``ln_data``
+takes at most 7 cycles when the lane is ready and its FIFO is empty. A
+stalled lane blocks no other lane.
+
+Each lane sends its records in the order in which they were dealt to it.
+Frame F's trailer is dealt after its last run record and before frame F+1's
+start records.
+
+5.6 Occupancy loop
+------------------
+
+At each frame boundary the loop compares the finished frame's volume V with
+``LINK_BUDGET`` and ``LOW_WATER``. If V is greater than ``LINK_BUDGET`` the
+threshold rises by ``THR_STEP``, if V is less than ``LOW_WATER`` it falls by
+``THR_STEP``, and the result is clamped to ``THR_MIN`` and ``THR_MAX``. The
+result is the next frame's threshold. After an aborted frame the threshold
+is kept. With the loop disabled, every frame's threshold is ``THR_GLOBAL``.
+The first frame after a pixel-domain reset, and the first frame after the
+loop is enabled, start from ``THR_GLOBAL``.
+
+5.7 Registers
+-------------
+
+The register bank is an AHB-Lite slave with zero wait states on
+``clk_ahb``. A transfer is taken in an address phase with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` all 1. Only 32-bit transfers
+(``ahb_hsize`` = 2) write a register; a smaller write is ignored, and a read
+of any size returns the whole word. ``ahb_haddr[1:0]`` are ignored. An
+unmapped address reads 0 and ignores writes. ``ahb_hresp`` is always OKAY.
+The register map is in section 6.
+
+5.8 Configuration and status crossing
+-------------------------------------
+
+At the end of each frame's input, and once when the pixel domain leaves
+reset, the pixel domain requests a snapshot by toggling its request. The
+fabric domain serves a request whenever the synchronized request differs
+from its acknowledge: it copies the configuration registers into the holding
+bank, copies the pixel domain's status bank into the status registers, and
+toggles its acknowledge. The pixel domain loads the holding bank once the
+synchronized acknowledge equals its request, and only while it is waiting
+for its own request. It applies the new configuration from the next frame
+boundary on, so a frame never mixes two configurations. A snapshot that has
+not completed when the next frame's row 0 is judged leaves the previous
+configuration in force for that frame.
+
+The status bank changes only at frame boundaries. A reset of one side can
+make the other side serve one exchange that was not requested. The fabric
+side then only reloads its holding bank and status registers, and the pixel
+side ignores an acknowledge that it did not wait for.
+
+5.9 Trim bus
+------------
+
+``trim_in`` is registered near the south edge and again near the north edge,
+and drives ``trim_out`` two cycles later. Both stages are reset to 0 by
+``rst_pix_n`` and join the scan chains. The bus has no other function in the
+block.
+
+6 Register map
+==============
+
+The registers are listed below. Addresses are byte addresses on
+``ahb_haddr``. Configuration registers are read and write, status registers
+read only.
+
+.. table:: Register map
+
+   =======  ==================  ====  =======  ==================================================
+   Address  Name                Bits  Reset    Function
+   =======  ==================  ====  =======  ==================================================
+   0x000    ``ID``              31:0  5A5C0001 Block identifier
+   0x004    ``CTRL``            0     0        ``LOOP_EN``, occupancy loop enable
+   0x008    ``THR_GLOBAL``      15:0  0x0200   Threshold with the loop disabled, signed
+   0x00C    ``THR_STEP``        15:0  0x0010   Loop step, unsigned
+   0x010    ``THR_MIN``         15:0  0x0040   Lower clamp, signed
+   0x014    ``THR_MAX``         15:0  0x4000   Upper clamp, signed
+   0x018    ``LINK_BUDGET``     15:0  0x3E80   Volume above which the threshold rises
+   0x01C    ``LOW_WATER``       15:0  0x1F40   Volume below which the threshold falls
+   0x040    ``REGION_OFFSET``   15:0  0        24 registers at 0x040 + 4k, signed
+   0x100    ``STAT_FRAMES``     15:0  0        Frames completed or aborted
+   0x104    ``STAT_VOLUME``     16:0  0        Volume V of the last frame
+   0x108    ``STAT_THRESHOLD``  15:0  0        Threshold of the last frame
+   0x10C    ``STAT_DROPPED``    15:0  0        Dropped run records, saturating
+   0x110    ``STAT_ABANDONED``  15:0  0        Abandoned trailers, saturating
+   0x114    ``STAT_FRAMING``    15:0  0        Framing errors, saturating
+   0x118    ``STAT_OMITTED``    15:0  0        Omitted start records and trailers, saturating
+   0x11C    ``STAT_PULSE``      31:0  0        31:16 last ``pt_pulse_id``, 15:0 pulse ID of the last frame
+   0x120    ``STAT_ANNOUNCED``  15:0  0        ``pt_valid`` announcements, wrapping
+   =======  ==================  ====  =======  ==================================================
+
+Unused bits read 0. Status registers show the status bank of the most recent
+exchange, which describes the last frame that ended before that exchange's
+request. A pixel-domain reset clears the status bank, so the status
+registers read 0 after the next exchange.
+
+7 Memories
+==========
+
+Every macro is a two-port IHP macro with port A for writes and port B for
+reads, both on ``clk_pix``. ``A_DLY`` and ``B_DLY`` are tied to 1 and the
+BIST inputs to 0. Read data appears after the clock edge that takes the read
+and is captured at the next edge.
+
+.. table:: Macros
+
+   ==============  ===================================  =====  ==============================
+   Group           Macro                                Count  Organization
+   ==============  ===================================  =====  ==============================
+   Line buffer 1   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4      128 bits, 8 row slots of 32 words
+   Line buffer 2   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4      128 bits, 8 row slots of 32 words
+   Run buffer      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  4      512 lines of 128 bits, 4 regions
+   Index tables    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      one 192-entry table per frame
+   ==============  ===================================  =====  ==============================
+
+The kit's simulation model hides a read and a write of one address in one
+cycle, so each wrapper asserts that this never happens.
+
+The macro instances are named as below, so that the floorplan finds them by
+name.
+
+.. table:: Macro instances
+
+   ===================================================  ==============
+   Instance                                             Group
+   ===================================================  ==============
+   ``u_threshold/u_lb1_0/u_mem`` to ``u_lb1_3/u_mem``   Line buffer 1
+   ``u_threshold/u_lb2_0/u_mem`` to ``u_lb2_3/u_mem``   Line buffer 2
+   ``u_packer/u_rb_0/u_mem`` to ``u_rb_3/u_mem``        Run buffer
+   ``u_index_builder/u_idx_0/u_mem``, ``u_idx_1/u_mem`` Index tables
+   ===================================================  ==============
+
+Macro k of a 128-bit group holds bits 32k+31 to 32k, that is pixels or words
+2k and 2k+1.
+
+8 Unit interfaces
+=================
+
+8.1 Judged stream
+-----------------
+
+The threshold stage passes judged rows to the run builder as a stream of
+items, at most one per cycle, with no backpressure. The signals are listed
+below.
+
+.. table:: Judged stream
+
+   =================  =====  =============================================================
+   Signal             Width  Meaning
+   =================  =====  =============================================================
+   ``jd_valid``       1      an item in this cycle
+   ``jd_sof``         1      the item opens frame ``jd_frame``
+   ``jd_frame``       16     frame number, with ``jd_sof``
+   ``jd_pulse_id``    16     pulse ID of the frame, with ``jd_sof``
+   ``jd_threshold``   16     threshold of the frame, with ``jd_sof``
+   ``jd_word_valid``  1      the item carries a judged word
+   ``jd_row``         8      row of the word
+   ``jd_word``        5      word index in the row, 0 to 23
+   ``jd_keep``        8      keep mask, bit k for pixel k of the word
+   ``jd_data``        128    pixel values of the word
+   ``jd_eof``         1      the item closes the frame
+   ``jd_abort``       1      with ``jd_eof``, the frame was aborted
+   =================  =====  =============================================================
+
+Within a frame the items come in this order: one item with ``jd_sof``,
+judged words in row and column order, and one item with ``jd_eof``. An item
+may combine ``jd_sof`` or ``jd_eof`` with a word. ``jd_sof`` of the next
+frame never comes before ``jd_eof`` of the previous one. Word 23 of a row
+ends the row. With ``jd_abort`` the row in progress, if any, has ended
+early and gets no index entry.
+
+8.2 Counters to the status bank
+-------------------------------
+
+The run builder, index builder and packer report their events to the status
+bank as 16-bit saturating counts, cleared by the pixel-domain reset:
+``cnt_dropped`` (records dropped by the run builder or the dealer),
+``cnt_omitted`` (frame start records and trailers omitted) and
+``cnt_abandoned`` (abandoned trailers).
+
+8.3 Wrappers
+------------
+
+The SRAM wrappers have one write port and one read port on one clock:
+``clk``, ``wr_en``, ``wr_addr``, ``wr_data``, ``wr_mask`` (bit mask, 1
+writes the bit), ``rd_en``, ``rd_addr`` and ``rd_data``. ``rd_data`` holds
+the data of the last read. The clock gate wrapper has ``clk``, ``enable``,
+``test_enable`` and ``gclk``, and holds one ``sg13g2_slgcp_1``. The
+synchronizer wrapper has ``clk``, ``rst_n``, ``d`` and ``q``, two flip-flops
+reset to 0.
