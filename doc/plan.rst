@@ -121,7 +121,9 @@ of registers that is held stable while the other clock samples it
 Each reset is asserted asynchronously and released in step with its own
 clock by the chip's reset controller. The block uses both resets directly,
 without a synchronizer, so a transfer in the first cycle after a reset ends
-is accepted. Reset release is timed as an input of its own clock.
+is accepted. Reset release is timed as an input of its own clock, with the
+budget of that clock's data inputs: 3.3 ns for ``rst_pix_n`` and 10 ns for
+``rst_ahb_n``.
 
 A pixel-domain reset alone clears the input stage, the line-buffer pointers,
 the run builder, the index builder's table state, the run-buffer pointers,
@@ -136,9 +138,11 @@ too, because a record cut short by a reset cannot be resynchronized from the
 lane data. After a pixel-domain reset every lane starts with a frame start
 record.
 
-A fabric-domain reset alone returns the registers and the holding bank to
-their reset values. The pixel domain keeps the configuration of its last
-snapshot until its next snapshot completes.
+A fabric-domain reset alone returns the registers to their reset values.
+The holding bank has no reset and keeps its contents, so that a reset can
+never change it while the pixel domain loads it. The pixel domain keeps the
+configuration of its last snapshot until its next snapshot completes, which
+then brings the register values as they stand after the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ln_valid`` is 0, pixel and pulse inputs are ignored, and
@@ -307,9 +311,11 @@ only the slots of rows 190 and 191, and the next frame's row 0 needs only a
 write, so a new frame may start in the cycle after the last word of the
 previous one.
 
-If a frame is aborted, judging stops at once. Rows whose judgment has
-completed stand. The row in judgment ends without an index entry, and any of
-its run records that had not closed is discarded.
+If a frame is aborted while its row k arrives, judging stops once the words
+already in the pipeline have been judged. Rows 0 to k-2 stand. Row k-1 ends
+its judgment at the abort without an index entry, so it may have delivered a
+leading part of its records in column order, and a record of it that had not
+closed is discarded. Rows k-1 to 191 get the invalid code in the trailer.
 
 The stage counts the frame's volume V, the words of all run records that its
 keep masks produce (2 words of header and the values, with runs split at 32)
@@ -418,10 +424,15 @@ The register map is in section 6.
 -------------------------------------
 
 At the end of each frame's input, and once when the pixel domain leaves
-reset, the pixel domain requests a snapshot by toggling its request. The
-fabric domain serves a request whenever the synchronized request differs
-from its acknowledge: it copies the configuration registers into the holding
-bank, copies the pixel domain's status bank into the status registers, and
+reset, the pixel domain requests a snapshot. It makes a request by setting
+its request flag to the inverse of the synchronized acknowledge, and then
+waits. The request at reset exit is made three cycles after the reset ends,
+once the acknowledge synchronizer holds the real acknowledge, so that a short
+pixel reset can never look like an exchange already served. A frame that
+ends while the pixel domain is waiting makes no new request. The fabric
+domain serves a request whenever the synchronized request differs from its
+acknowledge: it copies the configuration registers into the holding bank,
+copies the pixel domain's status bank into the status registers, and
 toggles its acknowledge. The pixel domain loads the holding bank once the
 synchronized acknowledge equals its request, and only while it is waiting
 for its own request. It applies the new configuration from the next frame
@@ -429,10 +440,14 @@ boundary on, so a frame never mixes two configurations. A snapshot that has
 not completed when the next frame's row 0 is judged leaves the previous
 configuration in force for that frame.
 
-The status bank changes only at frame boundaries. A reset of one side can
-make the other side serve one exchange that was not requested. The fabric
-side then only reloads its holding bank and status registers, and the pixel
-side ignores an acknowledge that it did not wait for.
+The status bank changes only at frame boundaries and is cleared by the
+pixel-domain reset. A reset of one side can make the other side serve one
+exchange that was not requested. The fabric side then only reloads its
+holding bank and status registers, and the pixel side ignores an acknowledge
+that it did not wait for. Such an exchange can sample the status bank while
+a pixel reset clears it, so the status registers are settled only once the
+exchange requested at reset exit has completed, within 20 fabric cycles of
+the end of the pixel reset.
 
 5.9 Trim bus
 ------------
