@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings on the zsc plan and their cover
+.. ===========================================================================
+
+=================
+ZSC design review
+=================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it, and who worked concrete cases through it step by step to find faults
+that they could show. A second set of cases came later from a reading of the
+plan and the requirements, and nothing was run for it.
+
+1 Findings
+==========
+
+The findings are listed below with its failing case, its severity, the fix
+as the specification now has it, and the test or run that covers it.
+Findings R1 to R12 come from the review of the plan and S1 to S4 from the
+later reading.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With ``ln_ready`` registered before any logic and ``ln_data`` taken
+       straight from a register, a word is sent twice when ready rises
+       after a stall and lost when it falls. The same rule left no way to
+       answer an AHB-Lite read with zero wait states.
+     - High
+     - ``ln_ready`` drives the load enable of its lane's output register in
+       its cycle, and the AHB address phase is decoded from the ports
+       into the registers that drive ``ahb_hrdata`` (section 2).
+     - ready, with each lane's ready randomized each cycle and each lane
+       scored for loss and duplication. ahb, with back-to-back reads,
+       writes and IDLE cycles at zero wait states.
+     - open
+   * - R2
+     - With all lanes held not ready over a frame end the regions fill and
+       the trailer is dropped. Its index table is then not released, and
+       each second frame is lost until reset. The dealer's 6-bit length
+       also wrapped on the 386-word trailer.
+     - High
+     - Each region keeps a reserve of 8 words for frame start records and
+       trailer headers, and the dealer adds the full trailer length. A late
+       trailer is abandoned from the first overwritten entry and keeps its
+       length, and no frame is dropped for a busy table (sections 5.4,
+       5.5).
+     - stalls, with all lanes held over a frame end and one lane held for
+       more than two frames. Murphi message model.
+     - open
+   * - R3
+     - Two records closing in one cycle overflowed a double buffer that the
+       dealer empties at one record per cycle. Frames at half to full link
+       budget lost 0.2 to 1.4% of their records, and more with closely
+       spaced runs.
+     - High
+     - Records are staged in a word ring and a record queue, and a record
+       without room is dropped whole and counted. The sizes and the
+       envelope without loss come from a record-rate model
+       (section 5.3).
+     - cluster, with clustered hits at the link budget and no drop. limits,
+       with runs every four columns and fully kept rows, and their counted
+       drops.
+     - open
+   * - R4
+     - At a frame end a partial line is written under bit mask while its
+       lane reader may read the same line in that cycle. The macros leave
+       this undefined, and the kit's simulation model hides it.
+     - Medium
+     - Port B never reads the line that port A writes in that cycle, and
+       each SRAM wrapper asserts that no address is read and written in
+       one cycle (sections 5.5, 7).
+     - Wrapper assertions in all runs. directed, with a frame end on an
+       idle lane.
+     - open
+   * - R5
+     - A split run counted as two runs, and one word offset per frame could
+       not locate records spread over four lanes.
+     - Low
+     - The entry holds the row's offset among the delivered records in row
+       and column order, the delivered record count, the count of first
+       records (a split run counts once) and a drop flag (section 4.4).
+     - All trailer entries compared with the reference model, in all runs.
+     - open
+   * - R6
+     - A pixel-domain reset after a record header leaves the link block
+       waiting for the values of a record that does not end, and it misparses
+       all later records.
+     - Medium
+     - The link block's lane receivers are reset by ``rst_pix_n``, and
+       each lane starts again with a frame start record (section 3.2).
+     - reset_pix, with ``rst_pix_n`` alone in mid-record.
+     - open
+   * - R7
+     - A two-stage reset synchronizer held the AHB slave in reset while the
+       master's first transfer completed OKAY and was lost. A ``px_sof`` in
+       the same cycle was ignored.
+     - Medium
+     - Both resets are released in step with their clocks and used
+       directly, and their release is timed as an input (section 3.2).
+     - reset_ahb and reset_pix, with an access in the first cycle after
+       each reset.
+     - open
+   * - R8
+     - The first frame after a reset ran on reset values, and a
+       fabric-domain reset alone could toggle a snapshot that was not
+       requested.
+     - Medium
+     - The pixel domain requests a snapshot when it leaves reset, and a
+       reset of one side never makes the other side apply a snapshot that
+       it did not request (sections 3.2, 5.8).
+     - reset_ahb, with ``rst_ahb_n`` alone in mid-frame. reset_pix, with
+       the configuration written before ``rst_pix_n`` ends.
+     - open
+   * - R9
+     - Line-buffer signals from channels between facing macro pairs had to
+       run north to south past macros, where only the horizontal Metal5 is
+       free. 592 signals met about 279 free vertical tracks.
+     - High
+     - Channels run east to west into macro-free bands, with a band of at
+       least 150 um between the two line-buffer columns for the threshold
+       stage. The outline grows to about 2,640 x 1,175 um.
+     - First floorplan and global route record in runs/.
+     - open
+   * - R10
+     - With whole-line fetches, a lane FIFO of depth 8 must empty before
+       each read. This gives 0.8 words per cycle per lane, while the FIFO
+       depth may not change the sustained throughput.
+     - High
+     - A reader fetches when at least four words of its FIFO are free,
+       counting words in flight, and takes the words that fit
+       (section 5.5).
+     - Packer unit test at depths 8, 16 and 24.
+     - open
+   * - R11
+     - Clocks that are not timed against each other leave the crossings
+       without the bound that the constrained check needs. Outputs taken
+       straight from registers fail the port buffer rule of the electrical
+       check.
+     - Medium
+     - Each port has a buffer between it and its register, with two stated
+       exceptions (section 2). Each crossing is a synchronized toggle or a
+       held bank (section 3.1), bounded by a maximum delay of at most
+       8.33 ns with its hold check removed and without clock groups.
+     - Early sign-off check in CI, and the constrained and electrical checks
+       of the first full sign-off run.
+     - open
+   * - R12
+     - Averaged over the whole workload, the 420-cycle drain of the last
+       frame keeps the frame rate under 26.0 kHz unless the run has about
+       46 frames.
+     - Medium
+     - The figure is the steady-state rate of frames completed between the
+       end of the first and of the last trailer.
+     - workload, with its frame rate figure against the locked goal.
+     - open
+   * - S1
+     - A lane held not ready while frames go on at 26 kHz collects frame
+       start records that may not be dropped. They fill even an empty
+       region after 256 frames, the next one overwrites unread words, and
+       the lane sends broken records. With all lanes stalled, each frame
+       adds 386 words of trailer backlog until an 11-bit backlog wraps.
+     - High
+     - A frame start record or a trailer is admitted only if it fits its
+       region and trailer queue, and is otherwise omitted and counted. A
+       lane that lost its frame start record resynchronizes and gets no
+       record until a later frame start record is accepted on it
+       (section 5.5).
+     - stalls, with one lane held past the point at which its region
+       fills, and all lanes held over many frame ends. Murphi message
+       model.
+     - open
+   * - S2
+     - The index entry was written before the dealer decided whether the
+       row's records were dropped. A trailer could then count dropped
+       records, and all later offsets were too large.
+     - Medium
+     - Entries are written at the end-of-row mark from the dealer's accept
+       and drop results, and count only accepted records (section 5.4).
+     - limits, with its counted drops checked against the trailer entries.
+       Murphi pipeline model.
+     - open
+   * - S3
+     - The pulse ID that comes with the pixels had no port. Taking the last
+       pulse-timing ID before ``px_sof`` could label a frame with the next
+       pulse's ID, or with the previous one when both arrive in one cycle.
+     - Medium
+     - ``px_pulse_id`` is on the pixel interface and is read with
+       ``px_sof`` (sections 2, 4.3).
+     - directed, with ``pt_valid`` before, with and after ``px_sof``.
+     - open
+   * - S4
+     - A frame cut short by an early start of frame had no defined end.
+       Stale entries from two frames earlier looked valid, records went out
+       without a trailer, and a flush of the cut row would collide with the
+       new row 0 in the line buffers.
+     - High
+     - One abort rule holds for all units. The trailer is still sent, with
+       the invalid code for each row not completed, a cut frame is not
+       flushed, and surplus rows are ignored and counted as framing errors
+       (sections 5.1, 5.2).
+     - framing, with early ``px_sof`` and short, long and surplus rows.
+     - open

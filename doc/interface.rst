@@ -1,0 +1,667 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and ordering rules of zsc
+.. ===========================================================================
+
+==============================
+ZSC interface and register map
+==============================
+
+1 Design
+========
+
+The zsc block takes corrected pixels from the correction block, eight signed
+16-bit pixels per cycle of ``clk_pix``, keeps each pixel that has a hit in
+its 3 x 3 neighborhood, and sends the kept pixels as records over four
+16-bit lanes to the link block. A frame is 192 rows of 24 words. Each lane
+opens a frame with a frame start record, and one lane closes it with a
+trailer that indexes the frame's records by row. The threshold and the
+column-region offsets are set through an AHB-Lite slave on ``clk_ahb``, and
+the block reports its status through the same port once per frame. A 96-bit
+trim bus passes through the block on ``clk_pix``.
+
+Ports are sampled and driven at the rising edge of their clock. Values
+given in this document are those seen at a rising edge. The first cycle
+after a reset is the first rising edge of the domain's clock at which its
+reset input is 1.
+
+2 Ports
+=======
+
+The ports are listed in the table below. The reset value of an output is the
+value that it holds while the reset of its clock is asserted.
+
+.. table:: Ports
+
+   ==================  =====  ===  =========  =====  ================================================
+   Port                Width  Dir  Clock      Reset  Function
+   ==================  =====  ===  =========  =====  ================================================
+   ``clk_pix``         1      in                     Pixel clock, 120 MHz
+   ``rst_pix_n``       1      in   clk_pix           Pixel-domain reset, active low
+   ``clk_ahb``         1      in                     Fabric clock, 50 MHz, unrelated to ``clk_pix``
+   ``rst_ahb_n``       1      in   clk_ahb           Fabric-domain reset, active low
+   ``px_valid``        1      in   clk_pix           A pixel word is present
+   ``px_sof``          1      in   clk_pix           Word 0 of row 0 of a frame
+   ``px_sor``          1      in   clk_pix           Word 0 of a row, row 0 included
+   ``px_pulse_id``     16     in   clk_pix           Pulse ID of the frame, read with ``px_sof``
+   ``px_data``         128    in   clk_pix           Pixel k of the word in bits 16k+15 to 16k
+   ``pt_valid``        1      in   clk_pix           Pulse announcement
+   ``pt_pulse_id``     16     in   clk_pix           Announced pulse ID, read with ``pt_valid``
+   ``ln_data``         64     out  clk_pix    0      Lane k in bits 16k+15 to 16k
+   ``ln_valid``        4      out  clk_pix    0      Bit k offers a word on lane k
+   ``ln_ready``        4      in   clk_pix           Bit k accepts the word offered on lane k
+   ``trim_in``         96     in   clk_pix           Trim and test-pulse bus from the south
+   ``trim_out``        96     out  clk_pix    0      ``trim_in`` two cycles later, to the north
+   ``ahb_hsel``        1      in   clk_ahb           Slave select
+   ``ahb_haddr``       12     in   clk_ahb           Byte address, bits 1:0 ignored
+   ``ahb_htrans``      2      in   clk_ahb           Transfer type, bit 1 marks a transfer
+   ``ahb_hwrite``      1      in   clk_ahb           1 for a write
+   ``ahb_hsize``       3      in   clk_ahb           Transfer size, only 2 writes
+   ``ahb_hburst``      3      in   clk_ahb           Not used
+   ``ahb_hprot``       4      in   clk_ahb           Not used
+   ``ahb_hmastlock``   1      in   clk_ahb           Not used
+   ``ahb_hready``      1      in   clk_ahb           Previous transfer complete
+   ``ahb_hwdata``      32     in   clk_ahb           Write data, in the data phase
+   ``ahb_hrdata``      32     out  clk_ahb    0      Read data, in the data phase
+   ``ahb_hreadyout``   1      out  clk_ahb    1      Always 1
+   ``ahb_hresp``       1      out  clk_ahb    0      Always 0 (OKAY)
+   ``scan_en``         1      in   shift             1 in ``shift``, 0 in ``func``
+   ``scan_in``         8      in   shift             Input of scan chain k
+   ``scan_out``        8      out  shift             Output of scan chain k
+   ==================  =====  ===  =========  =====  ================================================
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The two clocks are unrelated. Their periods in the two modes are given
+below.
+
+.. table:: Clock periods
+
+   ===========  =============  ==============
+   Clock        ``func``       ``shift``
+   ===========  =============  ==============
+   ``clk_pix``  8.33 ns        20 ns
+   ``clk_ahb``  20 ns          20 ns
+   ===========  =============  ==============
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released just after a rising edge
+of its clock. The block uses the resets without a synchronizer, so a
+transfer in the first cycle after a reset is taken. Either reset may be
+asserted alone, at any time. The effect of each reset on the other domain is
+listed below.
+
+.. table:: Effect of one reset
+
+   =================================  ===============================  ===============================
+   Item                               ``rst_pix_n`` alone              ``rst_ahb_n`` alone
+   =================================  ===============================  ===============================
+   Pixel and pulse inputs             Ignored                          Taken as normal
+   Records and trailers not yet sent  Lost                             Sent as normal
+   ``ln_valid``, ``ln_data``          0                                As normal
+   Frame number, status bank          Cleared                          Kept
+   Configuration in use               Reset values until the first     Kept until the next snapshot
+                                      snapshot completes               completes
+   ``trim_out``                       0                                As normal
+   AHB port                           As normal                        No register written
+   Registers, holding bank            Kept                             Reset values
+   Status registers                   Kept until the next exchange     Reset values
+   =================================  ===============================  ===============================
+
+The lane receivers of the link block are reset by ``rst_pix_n`` as well,
+because a record cut by the reset cannot be resynchronized from the lane
+data. After a pixel-domain reset the first record on each lane is a frame
+start record. The outcome of a reset that meets a transfer is given in
+section 8.6.
+
+4 Pixel stream and pulse timing
+===============================
+
+4.1 Pixel words
+---------------
+
+A word is accepted at a rising edge with ``px_valid`` at 1. While
+``px_valid`` is 0, ``px_sof``, ``px_sor``, ``px_pulse_id`` and ``px_data``
+are ignored. The stream has no backpressure, and ``px_valid`` may be 0 in
+any cycle, inside a row too, without effect on framing. Column region k is
+word k of a row, which holds pixels 8k to 8k+7. A frame is in progress from
+its ``px_sof`` word until it is complete or aborted, and it is complete when
+word 23 of row 191 has been accepted. The ``px_sof`` of the next frame may
+come in the next cycle.
+
+The input stage places each accepted word by the rules in the table below,
+taken from the top. A word counts at most one framing error.
+
+.. table:: Framing of accepted words
+
+   ======================  =============================  ===================================  ========
+   Word                    Position                       Outcome                              Error
+   ======================  =============================  ===================================  ========
+   ``px_sof``              Frame in progress              Frame aborted, new frame starts      1
+   ``px_sof``              No frame in progress           New frame starts                     0
+   ``px_sor``              No frame in progress           Ignored                              1
+   Neither                 No frame in progress           Ignored                              0
+   ``px_sor``              After word 23, rows 0 to 190   Next row starts                      0
+   ``px_sor``              Before word 24 of a row        Frame aborted (short row)            1
+   Neither                 After word 23 of a row         Frame aborted (long row)             1
+   Neither                 Words 1 to 23 of a row         Next word of the row                 0
+   ======================  =============================  ===================================  ========
+
+A new frame takes the ``px_sof`` word as word 0 of row 0 and the
+``px_pulse_id`` of that cycle as its pulse ID. Its frame number is the count
+of ``px_sof`` words accepted since the pixel-domain reset, starting at 0,
+modulo 2^16. The word that aborts a frame by a short or long row is not
+used further. A complete frame is never aborted by later words.
+
+4.2 Aborted frames
+------------------
+
+Rows are judged one row late, so row r of a frame stands only if row r+1
+was complete (all 24 words accepted) before the abort. If c rows of an
+aborted frame are complete, rows 0 to c-2 keep their records and index
+entries. Row c-1 was in judgment, and any of its records that had closed
+may still be sent. These are a leading part, in column order, of the
+records that the whole row would have given. Row c-1 and all later rows
+get the invalid code in the trailer, so with c at 0 all entries are the
+invalid code. The aborted frame keeps its frame number, its frame start
+records and its trailer, and it ends with the aborting word. A frame cut by a pixel-domain reset has no trailer.
+
+4.3 Pulse timing
+----------------
+
+An announcement is a rising edge with ``pt_valid`` at 1, in any cycle. The
+block keeps the ID of the most recent announcement and counts
+announcements modulo 2^16. Both are reported through the status exchange
+in ``STAT_PULSE`` and ``STAT_ANNOUNCED``, and neither labels a frame.
+
+4.4 Kept pixels
+---------------
+
+A pixel is a hit when its value, taken as a signed 16-bit number, is
+greater than the sum of the frame's threshold and the ``REGION_OFFSET`` of
+its word. The sum and the compare are signed and wide enough that nothing
+overflows. A pixel is kept when any pixel of its 3 x 3 neighborhood, itself
+included, is a hit. Positions outside the frame count as no hit. The
+threshold and offsets are those of the configuration in force for the frame
+(section 6.4).
+
+5 Lanes
+=======
+
+5.1 Handshake
+-------------
+
+Each lane has a valid and a ready and carries one 16-bit word per
+transfer. The cases at a rising edge are listed below.
+
+.. table:: Lane handshake at a rising edge
+
+   ============  ============  ==================================================
+   ``ln_valid``  ``ln_ready``  Outcome
+   ============  ============  ==================================================
+   0             any           No transfer, ``ln_data`` holds the last word sent
+   1             0             No transfer, ``ln_valid`` and ``ln_data`` held
+   1             1             Word transferred, the next word may follow at once
+   ============  ============  ==================================================
+
+``ln_valid`` does not depend on ``ln_ready`` in the same cycle. Once a word
+is offered it stays on ``ln_data`` with ``ln_valid`` at 1 until it is
+transferred, and ``ln_valid`` falls only after a transfer or in reset. A
+lane can transfer a word in each cycle. ``ln_data`` is 0 after reset until
+the first word is offered. Lanes are independent, and a lane that stays not
+ready holds up no other lane.
+
+5.2 Record formats
+------------------
+
+A lane carries whole records, one after another. The two top bits of the
+first word of a record give its type, as listed below.
+
+.. table:: Record types
+
+   =========  ============  =====================
+   Type bits  Record        Words
+   =========  ============  =====================
+   ``00``     Run record    2 + length
+   ``11``     Continuation  2 + length
+   ``01``     Frame start   4
+   ``10``     Trailer       386
+   =========  ============  =====================
+
+A run record has a 32-bit header H, sent as H[31:16] and then H[15:0],
+followed by its pixel values in column order. The header fields are listed
+below.
+
+.. table:: Run record header
+
+   =====  ======  ==========================================================
+   Bits   Field   Value
+   =====  ======  ==========================================================
+   31:30  type    ``00`` first record of a run, ``11`` later record
+   29:22  row     0 to 191
+   21:14  column  First column of this record, 0 to 191
+   13:8   length  Number of values, 1 to 32
+   7:0    frame   Frame number, bits 7:0
+   =====  ======  ==========================================================
+
+A run is a maximal sequence of kept pixels in one row. A run of more than 32
+pixels gives records of 32 values from its first column on and a last record
+of the rest. The records after the first are continuations.
+
+The frame start record has the four words below. Each lane gets one per
+frame.
+
+.. table:: Frame start record
+
+   ====  ===========================================================
+   Word  Value
+   ====  ===========================================================
+   0     ``{2'b01, 12'h000, lane[1:0]}``
+   1     Pulse ID of the frame
+   2     Threshold of the frame, signed
+   3     Frame number, bits 15:0
+   ====  ===========================================================
+
+The trailer is word ``16'h8000``, the frame number (bits 15:0) and then 192
+index entries E for rows 0 to 191, each sent as E[31:16] and then E[15:0].
+The fields of an entry are listed below.
+
+.. table:: Index entry
+
+   =====  =======  ==============================================================
+   Bits   Field    Value
+   =====  =======  ==============================================================
+   31:16  offset   Words of the delivered run records of rows 0 to r-1, modulo 2^16
+   15     drop     1 if a record of row r was dropped
+   14:8   records  Delivered records of row r
+   7      zero     0
+   6:0    runs     Delivered records of type ``00`` in row r
+   =====  =======  ==============================================================
+
+A delivered record is one that the dealer accepted for a lane, whichever
+lane carries it. The offset counts headers and values, so it gives the
+position of the row's first record when the frame's delivered records are
+taken in row and column order. A continuation whose first record was dropped
+counts in records and not in runs. An entry that cannot be given is the
+invalid code ``0xFFFF_FFFF``, which no valid entry can equal.
+
+5.3 Order and dealing
+---------------------
+
+The run records of a frame are produced in row and column order. The dealer
+gives each run record and each trailer to one lane, the one with the
+smallest backlog (words dealt to it and not yet sent), the lowest index on a
+tie, among the lanes that are not resynchronizing. Which lane is chosen
+depends on when words leave the lanes, so a testbench checks the order and
+content rules below rather than the choice.
+
+A lane sends its records in the order in which they were dealt to it.
+For frame F this gives, on each lane that is not resynchronizing, the frame
+start record of F, then the run records of F dealt to that lane in row and
+column order, then the trailer of F if that lane carries it, and only then
+the frame start record of F+1. The order of records on different lanes is
+free.
+
+5.4 Drops, omissions and abandoned trailers
+-------------------------------------------
+
+A run record is dropped whole when the run builder has no room for it, when
+the region of its chosen lane has no room for it and a reserve of 8 words,
+or when all lanes are resynchronizing. No second lane is tried. A dropped
+record counts one in ``STAT_DROPPED`` and sets the drop bit of its row's
+entry. No record is dropped inside the traffic envelope that the
+specification states.
+
+A frame start record or a trailer uses the reserve, and it is omitted whole
+when its region lacks room (4 words for a frame start record, 2 for a
+trailer). A trailer is also omitted when its lane already holds two
+trailers not yet sent, or when all lanes are resynchronizing. Each omitted
+record counts one in ``STAT_OMITTED``. A lane whose frame start record was omitted is
+resynchronizing. Its records dealt earlier are still sent, and it then gets
+no run record or trailer until a later frame start record is accepted on
+it.
+
+A lane reads the trailer's entries from the frame's index table when it
+reaches the trailer. Frames use the two tables alternately, so frame F+2
+writes into the table of frame F. If frame F+2 has written an entry that the
+trailer of F has not yet read, that entry and all later ones are sent as
+the invalid code, and ``STAT_ABANDONED`` counts one. The trailer keeps its
+length. No frame is dropped because a table is busy.
+
+6 Register port
+===============
+
+6.1 Transfers
+-------------
+
+The register bank is an AHB-Lite slave with zero wait states. A transfer is
+taken in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` at 1 (NONSEQ or SEQ). IDLE and BUSY are not transfers.
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so a burst
+is a sequence of single transfers. The rules for reads and writes are listed
+below.
+
+.. table:: Transfer rules
+
+   ========================================  ==========================================================
+   Transfer                                  Outcome
+   ========================================  ==========================================================
+   Write with ``ahb_hsize`` 2                Register takes ``ahb_hwdata`` at the end of the data phase
+   Write of any other size                   Ignored
+   Read of any size                          Whole 32-bit word of the register
+   Write to ``ID`` or a status register      Ignored
+   Unmapped address                          Reads 0, write ignored
+   ========================================  ==========================================================
+
+``ahb_hrdata`` is driven from a register that is loaded at the end of the
+address phase of a read and is valid for the whole data phase. Outside the
+data phase of a read its value is not checked. ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is 0 at all times, reset included.
+
+6.2 Transfer timing
+-------------------
+
+The table below shows a write to address A followed at once by a read of A,
+a read of B and an idle cycle.
+
+.. table:: Back-to-back transfers
+
+   =====  ==============  ==============  ===============  ==================
+   Cycle  Address phase   ``ahb_hwdata``  ``ahb_hrdata``   Register A at end
+   =====  ==============  ==============  ===============  ==================
+   1      Write A                                          old value
+   2      Read A          new value                        new value
+   3      Read B                          new value of A   new value
+   4      IDLE                            value of B       new value
+   =====  ==============  ==============  ===============  ==================
+
+6.3 Register map
+----------------
+
+The registers are listed below. Addresses are byte addresses. Unused bits
+read 0, and signed fields are not sign-extended into them.
+
+.. table:: Register map
+
+   =======  ==================  ======  ====  ==========  ===================================================
+   Address  Name                Access  Bits  Reset       Function
+   =======  ==================  ======  ====  ==========  ===================================================
+   0x000    ``ID``              RO      31:0  0x5A5C0001  Block identifier
+   0x004    ``CTRL``            RW      0     0           ``LOOP_EN``, occupancy loop enable
+   0x008    ``THR_GLOBAL``      RW      15:0  0x0200      Threshold with the loop disabled, signed
+   0x00C    ``THR_STEP``        RW      15:0  0x0010      Loop step, unsigned
+   0x010    ``THR_MIN``         RW      15:0  0x0040      Lower clamp, signed
+   0x014    ``THR_MAX``         RW      15:0  0x4000      Upper clamp, signed
+   0x018    ``LINK_BUDGET``     RW      15:0  0x3E80      Volume above which the threshold rises, unsigned
+   0x01C    ``LOW_WATER``       RW      15:0  0x1F40      Volume below which the threshold falls, unsigned
+   0x040    ``REGION_OFFSET``   RW      15:0  0           Offset of region k at 0x040 + 4k (k = 0 to 23), signed
+   0x100    ``STAT_FRAMES``     RO      15:0  0           Frames completed or aborted, wrapping
+   0x104    ``STAT_VOLUME``     RO      16:0  0           Volume V of the last frame
+   0x108    ``STAT_THRESHOLD``  RO      15:0  0           Threshold of the last frame, signed
+   0x10C    ``STAT_DROPPED``    RO      15:0  0           Dropped run records, saturating
+   0x110    ``STAT_ABANDONED``  RO      15:0  0           Abandoned trailers, saturating
+   0x114    ``STAT_FRAMING``    RO      15:0  0           Framing errors, saturating
+   0x118    ``STAT_OMITTED``    RO      15:0  0           Omitted frame start records and trailers, saturating
+   0x11C    ``STAT_PULSE``      RO      31:0  0           Last ``pt_pulse_id`` in 31:16, pulse ID of the last frame in 15:0
+   0x120    ``STAT_ANNOUNCED``  RO      15:0  0           Announcements, wrapping
+   =======  ==================  ======  ====  ==========  ===================================================
+
+The unmapped addresses are 0x020 to 0x03C, 0x0A0 to 0x0FC and 0x124 to
+0xFFF. The configuration registers are 0x004 to 0x01C and the 24
+``REGION_OFFSET`` registers.
+
+6.4 Configuration snapshot and status exchange
+----------------------------------------------
+
+The pixel domain works from a snapshot of the configuration registers, which is exchanged with the status in the steps
+below.
+
+.. table:: Exchange steps
+
+   ====  =========  ====================================================================
+   Step  Domain     Action
+   ====  =========  ====================================================================
+   1     clk_pix    At the end of a frame's input the status bank is loaded and the
+                    request toggles. A request is also made on leaving reset.
+   2     clk_ahb    The configuration registers are copied into the holding bank, the
+                    status bank into the status registers, and the acknowledge toggles.
+   3     clk_pix    The holding bank is loaded, and the snapshot is complete.
+   4     clk_pix    The snapshot is in force from the next frame whose row 0 has not yet
+                    been judged.
+   ====  =========  ====================================================================
+
+The copy in step 2 takes the register values from before its clock
+edge. A frame uses one configuration throughout, and a frame whose row 0 is
+judged before the snapshot completes keeps the previous one.
+
+The status bank describes the frame whose input ended last: its frame
+count, volume, threshold and pulse ID. It also holds the event counters and
+the pulse timing state as they stood when the bank was loaded, including
+the cycle of the frame's last or aborting word. Events that occur after a
+frame's input ends, such as drops in the packer while the frame drains, are
+reported by a later exchange. A pixel-domain reset clears the status bank,
+so the exchange at reset exit sets all status registers to 0. Status
+registers change only when an exchange is served, so with no frames they
+do not change.
+
+6.5 Threshold of a frame
+------------------------
+
+The volume V of a frame is the number of words of all run records that its
+keep masks give, dropped records included, each with 2 header words, plus
+386 for the trailer. For an aborted frame, V is the count at the abort and
+is not checked. The threshold of frame F is set from the configuration in
+force for F by the rules below, taken from the top.
+
+.. table:: Threshold of frame F
+
+   ======================================================  ===============================================
+   Condition                                               Threshold
+   ======================================================  ===============================================
+   ``LOOP_EN`` is 0                                        ``THR_GLOBAL``
+   F is the first frame after a pixel-domain reset         ``THR_GLOBAL``
+   ``LOOP_EN`` was 0 for the frame before F                ``THR_GLOBAL``
+   Frame F-1 was aborted                                   Threshold of F-1
+   V of F-1 greater than ``LINK_BUDGET``                   Threshold of F-1 plus ``THR_STEP``, clamped
+   V of F-1 less than ``LOW_WATER``                        Threshold of F-1 minus ``THR_STEP``, clamped
+   Otherwise                                               Threshold of F-1, clamped
+   ======================================================  ===============================================
+
+The step is computed without overflow. The clamp raises a result below
+``THR_MIN`` to ``THR_MIN`` and then lowers a result above ``THR_MAX`` to
+``THR_MAX``, so ``THR_MAX`` wins if the two limits cross. ``THR_GLOBAL`` and
+a threshold kept after an abort are not clamped.
+
+7 Trim bus and scan
+===================
+
+``trim_out`` carries ``trim_in`` two cycles later. Both register stages are
+0 in reset, so ``trim_out`` is 0 during ``rst_pix_n`` and in the first cycle
+after it, and the value on ``trim_in`` during reset is lost. The bus has no
+other function in the block and does not depend on ``rst_ahb_n``.
+
+In ``shift`` all flip-flops are in eight scan chains and all clock gates
+are open. Chains 0 to 6 are on ``clk_pix`` and chain 7 is on
+``clk_ahb``. The macros are outside the chains. In ``func``, ``scan_in`` is
+ignored and ``scan_out`` is not checked.
+
+8 Requests that meet
+====================
+
+8.1 Register port
+-----------------
+
+The cases below cover AHB transfers that meet on one register. Sub-word and
+unmapped transfers follow the rules of section 6.1 in any order.
+
+.. list-table:: Register port cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Read of A in the data phase of a write to A
+     - Returns the new value of A as stored, with unused bits at 0. If the
+       write is ignored, the read returns the old value.
+   * - Write to A in the data phase of a read of A
+     - The read returns the old value.
+   * - Two writes to A back to back
+     - Both take effect in order, and the second value remains.
+   * - Write that completes at the edge of the snapshot copy
+     - The holding bank takes the value from before the write. The write
+       goes into the next snapshot.
+   * - Read of a status register whose address phase ends at the edge of
+       the status copy
+     - Returns the value from before the copy.
+
+8.2 Configuration crossing
+--------------------------
+
+The cases below cover the exchange when it meets a frame end, a register
+write or a reset of either side.
+
+.. list-table:: Exchange cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A frame ends while a request is still pending
+     - No new request is made. When the pending exchange is served, it
+       carries the status bank as it stands at the copy.
+   * - ``rst_ahb_n`` while a request is pending
+     - The request completes after the reset ends. Its snapshot holds the
+       reset values, unless registers are written after the reset and
+       before a copy, in which case it may hold the written values. Frames
+       before it completes keep the configuration in use.
+   * - ``rst_ahb_n`` with no request pending
+     - The fabric side may serve one exchange that was not requested. It
+       only reloads the holding bank and the status registers, and the
+       pixel side ignores the acknowledge.
+   * - ``rst_pix_n`` while a request is pending
+     - The pending request lapses. The fabric side may still serve it,
+       which only reloads the holding bank and the status registers.
+   * - ``rst_pix_n`` with no request pending
+     - The fabric side may serve one unrequested exchange as above.
+   * - Request made at the exit of ``rst_pix_n``
+     - Served by a copy made after the reset ends, so a register write that
+       completes before the reset ends is in the first frame's
+       configuration.
+
+8.3 Pixel stream and pulse timing
+---------------------------------
+
+The cases below cover control bits that meet in one word or one cycle.
+
+.. list-table:: Pixel stream cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``px_sof`` while a frame is in progress
+     - One framing error. The frame is aborted as in section 4.2 and its
+       trailer is sent. The word starts the next frame, whose number is one
+       higher.
+   * - ``px_sof`` with ``px_sor`` at 0
+     - Taken as word 0 of row 0, with no framing error.
+   * - ``px_sof`` in the cycle after the last word of a complete frame
+     - Accepted with no error. The flush of the previous frame and row 0 of
+       the new one do not share a line-buffer address.
+   * - ``pt_valid`` in the cycle of ``px_sof``
+     - The frame's pulse ID is ``px_pulse_id``. The announcement is counted
+       and its ID becomes the last announced ID. If the ``px_sof`` aborts a
+       frame, the announcement is in the status of the aborted frame,
+       otherwise in the status of the new one.
+
+8.4 Lanes
+---------
+
+The cases below cover a lane's handshake and two records that compete for
+a lane's room.
+
+.. list-table:: Lane cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``ln_ready`` falls while ``ln_valid`` is 1
+     - The word stays on ``ln_data`` with ``ln_valid`` at 1 and is sent
+       once, at the first edge at which ``ln_ready`` is 1.
+   * - Frame start record and trailer competing for a lane's reserve
+     - The trailer of frame F is dealt first and takes its room. The frame
+       start record of F+1 is omitted if it no longer fits, and the lane
+       resynchronizes.
+
+8.5 Internal resources
+----------------------
+
+The cases below meet inside the block and are seen at the ports only
+through the records and the counters.
+
+.. list-table:: Internal resource cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two records close in one cycle
+     - Both are queued in column order and dealt in consecutive cycles. If
+       room runs out, the record of higher column is dropped first.
+   * - Run buffer line read and written in one cycle
+     - Port B does not read the line that port A writes in that cycle. The
+       lane reader waits one cycle, and the records are unchanged.
+   * - Trailer of frame F reads an index entry in the cycle in which frame
+       F+2 writes it
+     - The write counts first. The trailer is abandoned from that entry on,
+       and ``STAT_ABANDONED`` counts one.
+
+8.6 Resets
+----------
+
+The cases below cover a reset that meets a transfer on each interface. A
+reset never stalls the other domain.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``rst_pix_n`` during a frame
+     - Words during the reset are ignored, and the frame in progress gets
+       no trailer. Its remaining rows are ignored, with one framing error
+       for each ``px_sor`` word, until the next ``px_sof``.
+   * - ``px_sof`` in the first cycle after ``rst_pix_n``
+     - Accepted as frame 0, which uses the snapshot requested at reset exit.
+   * - ``rst_pix_n`` while a lane offers a word
+     - ``ln_valid`` and ``ln_data`` go to 0 at once, and the word is not
+       transferred. The link block's receivers are reset too, and the first
+       record on each lane after the reset is a frame start record.
+   * - ``rst_pix_n`` with ``pt_valid``
+     - The announcement is ignored. The count and the last ID are cleared,
+       and an announcement in the first cycle after the reset is counted.
+   * - ``rst_pix_n`` on the trim bus
+     - ``trim_out`` is 0 during the reset and in the first cycle after it.
+       Values on ``trim_in`` during the reset are lost.
+   * - ``rst_pix_n`` during AHB traffic
+     - No effect on the AHB port. The status registers keep their values
+       until the next exchange.
+   * - ``rst_ahb_n`` in an address phase
+     - The transfer is not taken.
+   * - ``rst_ahb_n`` in the data phase of a write
+     - The write is lost, and the register holds its reset value.
+   * - ``rst_ahb_n`` in the data phase of a read
+     - ``ahb_hrdata`` is 0.
+   * - Transfer in the first cycle after ``rst_ahb_n``
+     - Taken, with zero wait states.
+   * - ``rst_ahb_n`` during pixel traffic
+     - Frames and lanes go on with the configuration in use. The exchange
+       of a frame that ends during the reset is served after it.
