@@ -1,0 +1,243 @@
+// ============================================================================
+// zsc_config_cdc.sv
+// Configuration snapshot and status exchange between clocks
+// ============================================================================
+
+module zsc_config_cdc (
+  input  logic         clk_ahb,
+  input  logic         rst_ahb_n,
+  input  logic         clk_pix,
+  input  logic         rst_pix_n,
+  input  logic         scan_en,
+
+  input  logic         cfg_loop_en,
+  input  logic [15:0]  cfg_thr_global,
+  input  logic [15:0]  cfg_thr_step,
+  input  logic [15:0]  cfg_thr_min,
+  input  logic [15:0]  cfg_thr_max,
+  input  logic [15:0]  cfg_link_budget,
+  input  logic [15:0]  cfg_low_water,
+  input  logic [383:0] cfg_region_offset,
+  output logic         status_load,
+
+  input  logic         frame_input_end,
+  input  logic         frame_done,
+  input  logic [15:0]  stat_frames,
+  input  logic [16:0]  stat_volume,
+  input  logic [15:0]  stat_threshold,
+  input  logic [15:0]  stat_dropped,
+  input  logic [15:0]  stat_abandoned,
+  input  logic [15:0]  stat_framing,
+  input  logic [15:0]  stat_omitted,
+  input  logic [31:0]  stat_pulse,
+  input  logic [15:0]  stat_announced,
+
+  output logic         pix_loop_en,
+  output logic [15:0]  pix_thr_global,
+  output logic [15:0]  pix_thr_step,
+  output logic [15:0]  pix_thr_min,
+  output logic [15:0]  pix_thr_max,
+  output logic [15:0]  pix_link_budget,
+  output logic [15:0]  pix_low_water,
+  output logic [383:0] pix_region_offset,
+  output logic [15:0]  bank_frames,
+  output logic [16:0]  bank_volume,
+  output logic [15:0]  bank_threshold,
+  output logic [15:0]  bank_dropped,
+  output logic [15:0]  bank_abandoned,
+  output logic [15:0]  bank_framing,
+  output logic [15:0]  bank_omitted,
+  output logic [31:0]  bank_pulse,
+  output logic [15:0]  bank_announced
+);
+
+  // ==========================================================================
+  // Fabric side
+  // ==========================================================================
+
+  logic request;
+  logic request_sync;
+  logic acknowledge;
+  logic serve;
+
+  zsc_sync u_sync_request (
+    .clk   (clk_ahb),
+    .rst_n (rst_ahb_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  assign serve       = (request_sync != acknowledge);
+  assign status_load = serve;
+
+  always_ff @(posedge clk_ahb or negedge rst_ahb_n) begin
+    if (!rst_ahb_n) begin
+      acknowledge <= 1'b0;
+    end else if (serve) begin
+      acknowledge <= !acknowledge;
+    end
+  end
+
+  // Holding bank
+  logic         hold_clk;
+  logic         hold_loop_en;
+  logic [15:0]  hold_thr_global;
+  logic [15:0]  hold_thr_step;
+  logic [15:0]  hold_thr_min;
+  logic [15:0]  hold_thr_max;
+  logic [15:0]  hold_link_budget;
+  logic [15:0]  hold_low_water;
+  logic [383:0] hold_region_offset;
+
+  zsc_clock_gate u_gate_hold (
+    .clk         (clk_ahb),
+    .enable      (serve),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_ahb_n) begin
+    if (!rst_ahb_n) begin
+      hold_loop_en       <= 1'b0;
+      hold_thr_global    <= 16'h0200;
+      hold_thr_step      <= 16'h0010;
+      hold_thr_min       <= 16'h0040;
+      hold_thr_max       <= 16'h4000;
+      hold_link_budget   <= 16'h3E80;
+      hold_low_water     <= 16'h1F40;
+      hold_region_offset <= '0;
+    end else begin
+      hold_loop_en       <= cfg_loop_en;
+      hold_thr_global    <= cfg_thr_global;
+      hold_thr_step      <= cfg_thr_step;
+      hold_thr_min       <= cfg_thr_min;
+      hold_thr_max       <= cfg_thr_max;
+      hold_link_budget   <= cfg_link_budget;
+      hold_low_water     <= cfg_low_water;
+      hold_region_offset <= cfg_region_offset;
+    end
+  end
+
+  // ==========================================================================
+  // Pixel side
+  // ==========================================================================
+
+  logic       acknowledge_sync;
+  logic [1:0] settle;
+  logic       settled;
+  logic       pending;
+  logic       waiting;
+  logic       issue;
+  logic       complete;
+
+  zsc_sync u_sync_acknowledge (
+    .clk   (clk_pix),
+    .rst_n (rst_pix_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // The synchronized acknowledge shows its reset value for two cycles after
+  // a pixel reset. The first request waits until it is valid.
+  assign settled  = (settle == 2'd3);
+  assign issue    = pending && !waiting && settled;
+  assign complete = waiting && (acknowledge_sync == request);
+
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      settle <= 2'd0;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // A request sets the request line to the inverse of the acknowledge seen.
+  // An exchange served after a reset of the other side is then not taken
+  // for the answer.
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      request <= 1'b0;
+      waiting <= 1'b0;
+      pending <= 1'b1;
+    end else begin
+      if (issue) begin
+        request <= !acknowledge_sync;
+        waiting <= 1'b1;
+      end else if (complete) begin
+        waiting <= 1'b0;
+      end
+      if (frame_input_end || frame_done) begin
+        pending <= 1'b1;
+      end else if (issue) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // Status bank
+  logic status_clk;
+
+  zsc_clock_gate u_gate_status (
+    .clk         (clk_pix),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      bank_frames    <= 16'd0;
+      bank_volume    <= 17'd0;
+      bank_threshold <= 16'd0;
+      bank_dropped   <= 16'd0;
+      bank_abandoned <= 16'd0;
+      bank_framing   <= 16'd0;
+      bank_omitted   <= 16'd0;
+      bank_pulse     <= 32'd0;
+      bank_announced <= 16'd0;
+    end else begin
+      bank_frames    <= stat_frames;
+      bank_volume    <= stat_volume;
+      bank_threshold <= stat_threshold;
+      bank_dropped   <= stat_dropped;
+      bank_abandoned <= stat_abandoned;
+      bank_framing   <= stat_framing;
+      bank_omitted   <= stat_omitted;
+      bank_pulse     <= stat_pulse;
+      bank_announced <= stat_announced;
+    end
+  end
+
+  // Loaded configuration
+  logic load_clk;
+
+  zsc_clock_gate u_gate_load (
+    .clk         (clk_pix),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_loop_en       <= 1'b0;
+      pix_thr_global    <= 16'h0200;
+      pix_thr_step      <= 16'h0010;
+      pix_thr_min       <= 16'h0040;
+      pix_thr_max       <= 16'h4000;
+      pix_link_budget   <= 16'h3E80;
+      pix_low_water     <= 16'h1F40;
+      pix_region_offset <= '0;
+    end else begin
+      pix_loop_en       <= hold_loop_en;
+      pix_thr_global    <= hold_thr_global;
+      pix_thr_step      <= hold_thr_step;
+      pix_thr_min       <= hold_thr_min;
+      pix_thr_max       <= hold_thr_max;
+      pix_link_budget   <= hold_link_budget;
+      pix_low_water     <= hold_low_water;
+      pix_region_offset <= hold_region_offset;
+    end
+  end
+
+endmodule
