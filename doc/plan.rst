@@ -383,10 +383,15 @@ Four write assemblers pack each lane's words into 128-bit lines. Port A of
 the run buffer writes one line per cycle, a full line first, otherwise a
 partial line under the bit mask of its new words, so that a record's words
 reach the readers without waiting for the line to fill. Four lane readers
-read their regions in order through port B, round robin, one line per
-cycle. A reader fetches when at least four words of its lane FIFO are free,
-counting words in flight, and takes the words that fit. Port B never reads a
-line that port A writes in the same cycle. The read line is captured beside
+read their regions in order through port B. Port B belongs to lane
+``cycle mod 4`` in each cycle, so every lane has one read slot in four cycles
+whatever the others do. Each macro takes its own read address, so a fetch
+takes up to eight consecutive words of the region (seven from an odd word
+offset) and may run from one line into the next. In its slot a reader
+fetches whenever at least one word of its lane FIFO is free, counting words
+in flight, and takes the words that fit. Port B never reads a macro address
+that port A writes in the same cycle; the reader then fetches only the words
+before that address. The read line is captured beside
 the macros, rotated by the alignment crossbar to the lane FIFO's write
 position and written into the lane FIFO, which holds ``LANE_FIFO_DEPTH``
 words (16). From a reader's fetch to the first fetched word on ``ln_data``

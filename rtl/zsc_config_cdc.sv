@@ -96,26 +96,17 @@ module zsc_config_cdc (
     .gclk        (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_ahb_n) begin
-    if (!rst_ahb_n) begin
-      hold_loop_en       <= 1'b0;
-      hold_thr_global    <= 16'h0200;
-      hold_thr_step      <= 16'h0010;
-      hold_thr_min       <= 16'h0040;
-      hold_thr_max       <= 16'h4000;
-      hold_link_budget   <= 16'h3E80;
-      hold_low_water     <= 16'h1F40;
-      hold_region_offset <= '0;
-    end else begin
-      hold_loop_en       <= cfg_loop_en;
-      hold_thr_global    <= cfg_thr_global;
-      hold_thr_step      <= cfg_thr_step;
-      hold_thr_min       <= cfg_thr_min;
-      hold_thr_max       <= cfg_thr_max;
-      hold_link_budget   <= cfg_link_budget;
-      hold_low_water     <= cfg_low_water;
-      hold_region_offset <= cfg_region_offset;
-    end
+  // No reset on the holding bank, so that a fabric reset can never change it
+  // while the pixel side loads it.
+  always_ff @(posedge hold_clk) begin
+    hold_loop_en       <= cfg_loop_en;
+    hold_thr_global    <= cfg_thr_global;
+    hold_thr_step      <= cfg_thr_step;
+    hold_thr_min       <= cfg_thr_min;
+    hold_thr_max       <= cfg_thr_max;
+    hold_link_budget   <= cfg_link_budget;
+    hold_low_water     <= cfg_low_water;
+    hold_region_offset <= cfg_region_offset;
   end
 
   // ==========================================================================

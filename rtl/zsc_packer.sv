@@ -113,9 +113,9 @@ module zsc_packer #(
   assign pre_load   = !pre_valid || deal_load;
   assign rq_pop     = rq_valid && pre_load;
 
-  function automatic logic [10:0] region_words(input logic [1:0] kind, input logic [15:0] data);
+  function automatic logic [10:0] region_words(input logic [1:0] kind, input logic [5:0] length);
     case (kind)
-      KIND_RUN:     region_words = 11'(data[5:0]);
+      KIND_RUN:     region_words = 11'(length);
       KIND_START:   region_words = 11'd4;
       KIND_TRAILER: region_words = 11'd2;
       default:      region_words = 11'd0;
@@ -129,8 +129,8 @@ module zsc_packer #(
 
   always_comb begin
     logic [10:0] need;
-    pre_words  = region_words(pre_kind, pre_data);
-    deal_words = region_words(deal_kind, deal_data);
+    pre_words  = region_words(pre_kind, pre_data[5:0]);
+    deal_words = region_words(deal_kind, deal_data[5:0]);
     need       = pre_words + ((pre_kind == KIND_RUN) ? 11'(RESERVE) : 11'd0);
     for (int k = 0; k < 4; k++) begin
       logic [10:0] used;
@@ -604,57 +604,60 @@ module zsc_packer #(
       to_trailer = head_pos - read_ptr[k];
       if (trailer_count[k] != 2'd0 && to_trailer < avail) avail = to_trailer;
       free      = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
-      line_left = 4'd8 - 4'(read_ptr[k][2:0]);
+      line_left = read_ptr[k][0] ? 4'd7 : 4'd8;
       n         = line_left;
       if (avail < 11'(n)) n = 4'(avail);
       if (free < 6'(n)) n = 4'(free);
       fetch_count[k]   = n;
       reach_trailer[k] = !trailer_mode[k] && trailer_count[k] != 2'd0 && to_trailer == 11'd0;
-      // port B never reads the line that port A writes in the same cycle
-      read_request[k]  = !trailer_mode[k] && free >= 6'd4 && avail != 11'd0
-                         && !(write_next && write_addr_next == {2'(k), read_ptr[k][9:3]});
+      // port B never reads a line that port A writes in the same cycle
+      read_request[k]  = !trailer_mode[k] && free != 6'd0 && avail != 11'd0
+                         && !(write_next && write_addr_next == {2'(k), read_ptr[k][9:3]})
+                         && !(write_next && write_addr_next == {2'(k), 7'(read_ptr[k][9:3] + 7'd1)});
     end
   end
 
   logic       read_grant_valid;
   logic [1:0] read_grant;
 
-  always_comb begin
-    read_grant_valid = 1'b0;
-    read_grant       = read_turn;
-    for (int i = 0; i < 4; i++) begin
-      if (!read_grant_valid && read_request[2'(read_turn + 2'(i))]) begin
-        read_grant_valid = 1'b1;
-        read_grant       = 2'(read_turn + 2'(i));
-      end
-    end
-  end
+  // Port B is shared in fixed slots, one lane per cycle in turn, and a lane
+  // fetches in its slot whatever fits. With a threshold of four free words a
+  // lane at depth 8 turns eligible one cycle after its slot and then alternates
+  // between short fetches and empty cycles.
+  assign read_grant       = read_turn;
+  assign read_grant_valid = read_request[read_turn];
 
   // trailer entries
   logic [3:0] entry_push;
   logic [3:0] entry_invalid;
 
+  logic [3:0] entry_ready;
+  logic [3:0] entry_beyond;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [5:0] free;
-      logic       ready;
-      logic       beyond;
-      free   = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
-      ready  = trailer_mode[k] && free >= 6'd2;
-      beyond = entry_index[k] >= trailer_rows[k][trailer_head[k]] || abandoned[k];
-      tr_request[k]         = ready && !beyond;
-      tr_table[k]           = trailer_frame[k][trailer_head[k]][0];
-      tr_entry[8*k +: 8]    = entry_index[k];
-      tr_frame[16*k +: 16]  = trailer_frame[k][trailer_head[k]];
-      entry_invalid[k]      = beyond || tr_abandon[k];
-      entry_push[k]         = ready && (beyond || tr_abandon[k] || tr_grant[k]);
-      trailer_done[k]       = entry_push[k] && entry_index[k] == 8'd191;
+      free            = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
+      entry_ready[k]  = trailer_mode[k] && free >= 6'd2;
+      entry_beyond[k] = entry_index[k] >= trailer_rows[k][trailer_head[k]] || abandoned[k];
+      tr_request[k]        = entry_ready[k] && !entry_beyond[k];
+      tr_table[k]          = trailer_frame[k][trailer_head[k]][0];
+      tr_entry[8*k +: 8]   = entry_index[k];
+      tr_frame[16*k +: 16] = trailer_frame[k][trailer_head[k]];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      entry_invalid[k] = entry_beyond[k] || tr_abandon[k];
+      entry_push[k]    = entry_ready[k] && (entry_beyond[k] || tr_abandon[k] || tr_grant[k]);
+      trailer_done[k]  = entry_push[k] && entry_index[k] == 8'd191;
     end
   end
 
   // port B registers and the tag pipeline
   logic        rb_en;
-  logic [8:0]  rb_addr;
+  logic [8:0]  rb_addr [4];
   logic        tag_valid [3];
   logic [1:0]  tag_lane [3];
   logic [2:0]  tag_offset [3];
@@ -675,7 +678,7 @@ module zsc_packer #(
       end
     end else begin
       rb_en <= read_grant_valid;
-      if (read_grant_valid) read_turn <= read_grant + 2'd1;
+      read_turn <= read_turn + 2'd1;
       tag_valid[0]       <= read_grant_valid;
       entry_tag_valid[0] <= entry_push;
       for (int p = 1; p < 3; p++) begin
@@ -686,8 +689,15 @@ module zsc_packer #(
   end
 
   always_ff @(posedge clk) begin
+    // A fetch runs past the end of its line. Macro m reads the next line when
+    // both of its words lie before the read offset.
     if (read_grant_valid) begin
-      rb_addr       <= {read_grant, read_ptr[read_grant][9:3]};
+      for (int m = 0; m < 4; m++) begin
+        logic [9:0] pointer;
+        pointer = read_ptr[read_grant][9:0];
+        if (3'(2 * m + 1) < pointer[2:0]) rb_addr[m] <= {read_grant, 7'(pointer[9:3] + 7'd1)};
+        else rb_addr[m] <= {read_grant, pointer[9:3]};
+      end
       tag_lane[0]   <= read_grant;
       tag_offset[0] <= read_ptr[read_grant][2:0];
       tag_count[0]  <= fetch_count[read_grant];
@@ -768,7 +778,7 @@ module zsc_packer #(
       .wr_data (wa_data[32*m +: 32]),
       .wr_mask (wa_mask[32*m +: 32]),
       .rd_en   (rb_en),
-      .rd_addr (rb_addr),
+      .rd_addr (rb_addr[m]),
       .rd_data (rb_data[32*m +: 32])
     );
   end

@@ -23,7 +23,10 @@ module zsc_run_builder #(
   input  logic [7:0]   jd_keep,
   input  logic [127:0] jd_data,
   input  logic         jd_eof,
+  // An aborted row has ended early already, so the flag is not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         jd_abort,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // record queue head
   output logic         rq_valid,
@@ -46,8 +49,11 @@ module zsc_run_builder #(
 );
 
   localparam int RW   = $clog2(RING_WORDS);
-  localparam int ROWS = RING_WORDS / 8;
   localparam int QW   = $clog2(QUEUE_DEPTH);
+
+  // A split at pixel 1 followed by three more runs gives five segments.
+  localparam int SEGMENTS    = 5;
+  localparam int CHUNK_WORDS = 13;
 
   localparam logic [1:0] KIND_RUN     = 2'd0;
   localparam logic [1:0] KIND_EOR     = 2'd1;
@@ -62,7 +68,6 @@ module zsc_run_builder #(
   logic         in_sof;
   logic         in_word_valid;
   logic         in_eof;
-  logic         in_abort;
   logic [15:0]  in_frame;
   logic [15:0]  in_pulse_id;
   logic [15:0]  in_threshold;
@@ -78,13 +83,11 @@ module zsc_run_builder #(
       in_sof        <= 1'b0;
       in_word_valid <= 1'b0;
       in_eof        <= 1'b0;
-      in_abort      <= 1'b0;
     end else begin
       in_valid      <= jd_valid;
       in_sof        <= jd_valid & jd_sof;
       in_word_valid <= jd_valid & jd_word_valid;
       in_eof        <= jd_valid & jd_eof;
-      in_abort      <= jd_valid & jd_eof & jd_abort;
     end
   end
 
@@ -157,7 +160,8 @@ module zsc_run_builder #(
 
   // chunk layout: each opened record takes two header slots before its first value
   logic [4:0] value_slot [8];
-  logic [1:0] pixel_segment [8];
+  logic [2:0] pixel_segment [8];
+  logic [5:0] open_values [8];
 
   always_comb begin
     logic [4:0] position;
@@ -170,22 +174,35 @@ module zsc_run_builder #(
         segment  = segment + 3'd1;
       end
       value_slot[i]    = position;
-      pixel_segment[i] = segment[1:0];
+      pixel_segment[i] = segment;
       if (keep[i]) position = position + 5'd1;
     end
   end
 
+  // values of the record that pixel i opens
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic running;
+      open_values[i] = 6'd0;
+      running        = 1'b1;
+      for (int j = i; j < 8; j++) begin
+        if (running && keep[j]) open_values[i] = open_values[i] + 6'd1;
+        if (closes[j]) running = 1'b0;
+      end
+    end
+  end
+
   // segments of this word, the continuing record first
-  logic       seg_valid  [4];
-  logic       seg_close  [4];
-  logic [4:0] seg_end    [4];
-  logic [4:0] seg_header [4];
-  logic [5:0] seg_values [4];
-  logic [7:0] seg_column [4];
-  logic       seg_type   [4];
+  logic       seg_valid  [SEGMENTS];
+  logic       seg_close  [SEGMENTS];
+  logic [4:0] seg_end    [SEGMENTS];
+  logic [4:0] seg_header [SEGMENTS];
+  logic [5:0] seg_values [SEGMENTS];
+  logic [7:0] seg_column [SEGMENTS];
+  logic       seg_type   [SEGMENTS];
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
       seg_valid[s]  = 1'b0;
       seg_close[s]  = 1'b0;
       seg_end[s]    = 5'd0;
@@ -223,31 +240,38 @@ module zsc_run_builder #(
     header = {{2{type_bit}}, row, column, values, frame};
   endfunction
 
-  logic [15:0] chunk [16];
+  // Chunk word j gathers from the pixels that can land there. Slot j holds
+  // the value of pixel i only if 3i >= 2(j - 2), and a header word likewise.
+  logic [15:0] chunk [CHUNK_WORDS];
 
   always_comb begin
-    for (int j = 0; j < 16; j++) chunk[j] = 16'h0000;
-    for (int i = 0; i < 8; i++) begin
-      logic [31:0] word_header;
-      word_header = header(seg_type[pixel_segment[i]], in_row, seg_column[pixel_segment[i]],
-                           seg_values[pixel_segment[i]], frame_low);
-      if (keep[i]) chunk[value_slot[i][3:0]] = in_data[16*i +: 16];
-      if (opens[i]) begin
-        chunk[4'(value_slot[i] - 5'd2)] = word_header[31:16];
-        chunk[4'(value_slot[i] - 5'd1)] = word_header[15:0];
+    for (int j = 0; j < CHUNK_WORDS; j++) begin
+      chunk[j] = 16'h0000;
+      for (int i = 0; i < 8; i++) begin
+        logic [31:0] word_header;
+        word_header = header(open_type[i], in_row, {in_word, 3'(i)}, open_values[i], frame_low);
+        if ((j < 2) ? (i == j) : (3 * i >= 2 * (j - 2))) begin
+          if (keep[i] && value_slot[i] == 5'(j)) chunk[j] = chunk[j] | in_data[16*i +: 16];
+        end
+        if (3 * i >= 2 * j) begin
+          if (opens[i] && value_slot[i] == 5'(j + 2)) chunk[j] = chunk[j] | word_header[31:16];
+        end
+        if (j >= 1 && 3 * i >= 2 * (j - 1)) begin
+          if (opens[i] && value_slot[i] == 5'(j + 1)) chunk[j] = chunk[j] | word_header[15:0];
+        end
       end
     end
   end
 
   // next run state
   logic       last_open_found;
-  logic [1:0] last_segment;
+  logic [2:0] last_segment;
 
   always_comb begin
     last_open_found = 1'b0;
-    last_segment    = 2'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (seg_valid[s]) last_segment = 2'(s);
+    last_segment    = 3'd0;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      if (seg_valid[s]) last_segment = 3'(s);
     end
     last_open_found = seg_valid[last_segment] && !seg_close[last_segment];
   end
@@ -280,21 +304,20 @@ module zsc_run_builder #(
   logic        a_valid;
   logic        a_sof;
   logic        a_eof;
-  logic        a_abort;
   logic        a_row_end;
   logic        a_cont;
-  logic        a_seg_valid [4];
-  logic        a_seg_close [4];
-  logic [4:0]  a_seg_end   [4];
-  logic [4:0]  a_seg_header[4];
-  logic [5:0]  a_seg_values[4];
-  logic        a_seg_type  [4];
+  logic        a_seg_valid [SEGMENTS];
+  logic        a_seg_close [SEGMENTS];
+  logic [4:0]  a_seg_end   [SEGMENTS];
+  logic [4:0]  a_seg_header[SEGMENTS];
+  logic [5:0]  a_seg_values[SEGMENTS];
+  logic        a_seg_type  [SEGMENTS];
   logic [15:0] a_frame;
   logic [15:0] a_pulse_id;
   logic [15:0] a_threshold;
   logic [7:0]  a_row;
   logic [31:0] a_cont_header;
-  logic [15:0] a_chunk [16];
+  logic [15:0] a_chunk [CHUNK_WORDS];
   logic        a_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,10 +325,9 @@ module zsc_run_builder #(
       a_valid   <= 1'b0;
       a_sof     <= 1'b0;
       a_eof     <= 1'b0;
-      a_abort   <= 1'b0;
       a_row_end <= 1'b0;
       a_cont    <= 1'b0;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SEGMENTS; s++) begin
         a_seg_valid[s] <= 1'b0;
         a_seg_close[s] <= 1'b0;
       end
@@ -313,10 +335,9 @@ module zsc_run_builder #(
       a_valid   <= in_valid;
       a_sof     <= in_sof;
       a_eof     <= in_eof;
-      a_abort   <= in_abort;
       a_row_end <= row_end;
       a_cont    <= cont_open;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SEGMENTS; s++) begin
         a_seg_valid[s] <= in_valid && seg_valid[s];
         a_seg_close[s] <= seg_close[s];
       end
@@ -331,7 +352,7 @@ module zsc_run_builder #(
   );
 
   always_ff @(posedge a_gclk) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
       a_seg_end[s]    <= seg_end[s];
       a_seg_header[s] <= seg_header[s];
       a_seg_values[s] <= seg_values[s];
@@ -342,7 +363,7 @@ module zsc_run_builder #(
     a_threshold   <= in_threshold;
     a_row         <= in_row;
     a_cont_header <= header(rec_type, in_row, rec_column, seg_values[0], frame_low);
-    for (int j = 0; j < 16; j++) a_chunk[j] <= chunk[j];
+    for (int j = 0; j < CHUNK_WORDS; j++) a_chunk[j] <= chunk[j];
   end
 
   // ==========================================================================
@@ -365,7 +386,7 @@ module zsc_run_builder #(
   logic [4:0]   skip_words;
   logic [RW:0]  base;
   logic [RW:0]  ring_free;
-  logic         seg_accept [4];
+  logic         seg_accept [SEGMENTS];
   logic [2:0]   drop_count;
   logic [4:0]   chunk_limit;
   logic         unwind;
@@ -394,7 +415,7 @@ module zsc_run_builder #(
     chunk_limit   = skip_words;
     unwind        = 1'b0;
     record_pushes = '0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
       seg_accept[s] = 1'b0;
       fit           = 1'b0;
       if (a_seg_valid[s] && !(s == 0 && skip_cont) && a_valid && !(frame_skip && !a_sof) && !omit_frame) begin
@@ -426,17 +447,20 @@ module zsc_run_builder #(
   logic [RW:0] next_write;
 
   always_comb begin
-    logic [1:0] last;
-    last = 2'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (a_seg_valid[s]) last = 2'(s);
+    logic [2:0] last;
+    logic       any;
+    last = 3'd0;
+    any  = 1'b0;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      if (a_seg_valid[s]) last = 3'(s);
+      any = any | a_seg_valid[s];
     end
     end_open  = rec_open;
     end_kept  = rec_kept;
     end_start = rec_start;
-    if (a_valid && (a_seg_valid[0] || a_seg_valid[1] || a_seg_valid[2] || a_seg_valid[3])) begin
+    if (a_valid && any) begin
       end_open = a_seg_valid[last] && !a_seg_close[last] && !(frame_skip && !a_sof) && !omit_frame;
-      if (last == 2'd0 && a_cont) begin
+      if (last == 3'd0 && a_cont) begin
         end_kept = rec_kept && seg_accept[0];
       end else begin
         end_kept  = seg_accept[last];
@@ -481,61 +505,70 @@ module zsc_run_builder #(
   // ==========================================================================
 
   logic [15:0] ring [RING_WORDS];
-  logic [15:0] window [24];
-  logic        header_write;
 
-  assign header_write = a_valid && a_cont && seg_accept[0] && a_seg_close[0];
+  // rotate the chunk by the write offset
+  logic [15:0] rotated [16];
 
   always_comb begin
-    for (int x = 0; x < 24; x++) begin
-      window[x] = 16'h0000;
-      for (int b = 0; b < 8; b++) begin
-        if (base[2:0] == 3'(b) && x - b >= 0 && x - b < 16) window[x] = a_chunk[x - b];
-      end
+    logic [15:0] step [16];
+    for (int j = 0; j < 16; j++) rotated[j] = (j < CHUNK_WORDS) ? a_chunk[j] : 16'h0000;
+    for (int b = 0; b < 3; b++) begin
+      for (int j = 0; j < 16; j++) step[j] = base[b] ? rotated[(j + 16 - (1 << b)) % 16] : rotated[j];
+      rotated = step;
     end
   end
 
+  // Window words 0 to 7 and 16 to 23 share the first half of the rotated
+  // chunk, so rows of one parity take the same half.
+  logic [15:0] even_row [8];
+  logic [15:0] odd_row  [8];
+  logic [23:0] window_mask;
+
+  always_comb begin
+    logic [4:0] first;
+    logic [4:0] last;
+    first = 5'(base[2:0]) + skip_words;
+    last  = 5'(base[2:0]) + chunk_limit;
+    for (int c = 0; c < 8; c++) begin
+      even_row[c] = base[3] ? rotated[8 + c] : rotated[c];
+      odd_row[c]  = base[3] ? rotated[c] : rotated[8 + c];
+    end
+    for (int x = 0; x < 24; x++) window_mask[x] = 5'(x) >= first && 5'(x) < last;
+  end
+
+  // header fill of a record that closes in a later word
+  logic        header_write;
+  logic [15:0] header_even;
+  logic [15:0] header_odd;
+
+  assign header_write = a_valid && a_cont && seg_accept[0] && a_seg_close[0];
+  assign header_even  = rec_start[0] ? a_cont_header[15:0] : a_cont_header[31:16];
+  assign header_odd   = rec_start[0] ? a_cont_header[31:16] : a_cont_header[15:0];
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < RING_WORDS; w++) begin
-      logic [RW-1:0]   chunk_index;
-      logic [RW-4:0]   relative_row;
-      logic [15:0]     data;
-      chunk_index  = RW'(w) - base[RW-1:0];
+      logic [RW-4:0] relative_row;
+      logic          chunk_write;
+      logic          fill;
       relative_row = (RW-3)'(w / 8) - base[RW-1:3];
-      case (relative_row)
-        (RW-3)'(0): data = window[w % 8];
-        (RW-3)'(1): data = window[8 + w % 8];
-        default:    data = window[16 + w % 8];
-      endcase
-      if (header_write && RW'(w) == rec_start[RW-1:0]) begin
-        ring[w] <= a_cont_header[31:16];
-      end else if (header_write && RW'(w) == RW'(rec_start[RW-1:0] + 1'b1)) begin
-        ring[w] <= a_cont_header[15:0];
-      end else if (a_valid && !unwind && chunk_index >= RW'(skip_words) && chunk_index < RW'(chunk_limit)) begin
-        ring[w] <= data;
-      end
+      chunk_write  = (relative_row == (RW-3)'(0) && window_mask[w % 8])
+                     || (relative_row == (RW-3)'(1) && window_mask[8 + w % 8])
+                     || (relative_row == (RW-3)'(2) && window_mask[16 + w % 8]);
+      fill         = header_write && (RW'(w) == rec_start[RW-1:0] || RW'(w) == RW'(rec_start[RW-1:0] + 1'b1));
+      if (fill) ring[w] <= (w % 2 == 0) ? header_even : header_odd;
+      else if (a_valid && !unwind && chunk_write) ring[w] <= ((w / 8) % 2 == 0) ? even_row[w % 8] : odd_row[w % 8];
     end
   end
 
   // read window, words ring_read to ring_read + 7
   always_comb begin
-    logic [127:0] first_row;
-    logic [127:0] second_row;
-    logic [15:0]  merged [8];
+    logic [15:0]   merged [8];
     logic [RW-4:0] row_index;
-    row_index  = ring_read[RW-1:3];
-    first_row  = '0;
-    second_row = '0;
-    for (int r = 0; r < ROWS; r++) begin
-      if (row_index == (RW-3)'(r)) begin
-        for (int c = 0; c < 8; c++) first_row[16*c +: 16] = ring[8*r + c];
-      end
-      if ((RW-3)'(row_index + 1'b1) == (RW-3)'(r)) begin
-        for (int c = 0; c < 8; c++) second_row[16*c +: 16] = ring[8*r + c];
-      end
-    end
+    row_index = ring_read[RW-1:3];
     for (int c = 0; c < 8; c++) begin
-      merged[c] = (3'(c) >= ring_read[2:0]) ? first_row[16*c +: 16] : second_row[16*c +: 16];
+      logic [RW-4:0] row;
+      row       = (3'(c) >= ring_read[2:0]) ? row_index : (RW-3)'(row_index + 1'b1);
+      merged[c] = ring[8 * int'(row) + c];
     end
     for (int i = 0; i < 8; i++) begin
       ring_window[16*i +: 16] = merged[3'(ring_read[2:0] + 3'(i))];
@@ -560,7 +593,7 @@ module zsc_run_builder #(
       queue[slot] <= {KIND_START, a_frame};
       slot = slot + 1'b1;
     end
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SEGMENTS; s++) begin
       if (seg_accept[s] && a_seg_close[s]) begin
         queue[slot] <= {KIND_RUN, 9'd0, a_seg_type[s], a_seg_values[s] + 6'd2};
         slot = slot + 1'b1;
