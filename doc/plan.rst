@@ -389,9 +389,9 @@ whatever the others do. Each macro takes its own read address, so a fetch
 takes up to eight consecutive words of the region (seven from an odd word
 offset) and may run from one line into the next. In its slot a reader
 fetches whenever at least one word of its lane FIFO is free, counting words
-in flight, and takes the words that fit. Port B never reads a macro address
-that port A writes in the same cycle; the reader then fetches only the words
-before that address. The read line is captured beside
+in flight, and takes the words that fit. Port B never reads a line that port A
+writes in the same cycle: a reader lets its slot pass when port A writes the
+line in which its fetch starts or the next line. The read line is captured beside
 the macros, rotated by the alignment crossbar to the lane FIFO's write
 position and written into the lane FIFO, which holds ``LANE_FIFO_DEPTH``
 words (16). From a reader's fetch to the first fetched word on ``ln_data``
