@@ -4,7 +4,7 @@
 // ============================================================================
 
 module zsc #(
-  parameter int LANE_FIFO_DEPTH = 16
+  parameter int LANE_FIFO_DEPTH = 8
 ) (
   input  logic         clk_pix,
   input  logic         rst_pix_n,
