@@ -126,6 +126,13 @@ module zsc_index_builder (
 
   // An entry that the frame two on writes in the read's own cycle counts as written
   // first, so the trailer gives it up instead of reading it.
+  // a == b + c, tested without a carry chain
+  function automatic logic is_sum(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic [14:0] carry;
+    carry  = (b[14:0] & c[14:0]) | ((b[14:0] ^ c[14:0]) & ~a[14:0]);
+    is_sum = (a ^ b ^ c) == {carry, 1'b0};
+  endfunction
+
   always_comb begin
     abandon_count = 3'd0;
     for (int t = 0; t < 2; t++) begin
@@ -136,13 +143,14 @@ module zsc_index_builder (
       logic [15:0] frame;
       logic [7:0]  entry;
       logic        table_index;
-      logic [8:0]  filled;
+      logic        ahead;
       frame       = tr_frame[16*k +: 16];
       entry       = tr_entry[8*k +: 8];
       table_index = tr_table[k];
-      filled      = 9'(written[table_index]) + 9'(ix_eor && current_table == table_index);
+      ahead       = written[table_index] > entry
+                    || (written[table_index] == entry && ix_eor && current_table == table_index);
       tr_abandon[k] = tr_request[k] && owner[table_index] != frame
-                      && (owner[table_index] != frame + 16'd2 || filled > 9'(entry));
+                      && (!is_sum(owner[table_index], frame, 16'd2) || ahead);
       tr_grant[k]   = 1'b0;
       if (tr_abandon[k]) abandon_count = abandon_count + 3'd1;
       if (tr_request[k] && !tr_abandon[k] && !grant_table[table_index]) begin
@@ -228,12 +236,19 @@ module zsc_index_builder (
   // Abandoned-trailer counter
   // ==========================================================================
 
+  // Abandons are counted one cycle late, to keep the counter off the grant.
+  logic [2:0] abandon_events;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cnt_abandoned <= 16'd0;
-    end else if (abandon_count != 3'd0) begin
-      if (17'(cnt_abandoned) + 17'(abandon_count) > 17'hFFFF) cnt_abandoned <= 16'hFFFF;
-      else cnt_abandoned <= cnt_abandoned + 16'(abandon_count);
+      abandon_events <= 3'd0;
+      cnt_abandoned  <= 16'd0;
+    end else begin
+      abandon_events <= abandon_count;
+      if (abandon_events != 3'd0) begin
+        if (17'(cnt_abandoned) + 17'(abandon_events) > 17'hFFFF) cnt_abandoned <= 16'hFFFF;
+        else cnt_abandoned <= cnt_abandoned + 16'(abandon_events);
+      end
     end
   end
 

@@ -149,24 +149,25 @@ module zsc_packer #(
     end
   end
 
-  // argmin of the backlogs, lowest index on a tie, resynchronizing lanes excluded
+  // argmin of the backlogs, lowest index on a tie, resynchronizing lanes
+  // excluded, as a one-hot choice from the six pairwise compares
   logic [1:0] chosen;
+  logic [3:0] chosen_hot;
   logic       any_lane;
   logic [3:0] fits;
 
   always_comb begin
     logic [11:0] key [4];
-    logic [11:0] low_key;
-    logic [11:0] high_key;
-    logic [1:0]  low_lane;
-    logic [1:0]  high_lane;
     for (int k = 0; k < 4; k++) key[k] = {resync[k], backlog[k]};
-    low_lane  = (key[1] < key[0]) ? 2'd1 : 2'd0;
-    low_key   = (key[1] < key[0]) ? key[1] : key[0];
-    high_lane = (key[3] < key[2]) ? 2'd3 : 2'd2;
-    high_key  = (key[3] < key[2]) ? key[3] : key[2];
-    chosen    = (high_key < low_key) ? high_lane : low_lane;
-    any_lane  = resync != 4'hF;
+    for (int k = 0; k < 4; k++) begin
+      chosen_hot[k] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < k) chosen_hot[k] = chosen_hot[k] && key[k] < key[j];
+        if (j > k) chosen_hot[k] = chosen_hot[k] && key[k] <= key[j];
+      end
+    end
+    chosen   = {chosen_hot[3] || chosen_hot[2], chosen_hot[3] || chosen_hot[1]};
+    any_lane = resync != 4'hF;
     for (int k = 0; k < 4; k++) begin
       fits[k] = previous_hit[k] ? deal_fits_after[k] : deal_fits_plain[k];
     end
@@ -180,14 +181,13 @@ module zsc_packer #(
   always_comb begin
     logic single;
     single        = deal_kind == KIND_RUN || deal_kind == KIND_TRAILER;
-    deal_accept   = deal_go && single && any_lane && fits[chosen];
+    deal_accept   = deal_go && single && any_lane && (chosen_hot & fits) != 4'h0;
     start_accept  = (deal_go && deal_kind == KIND_START) ? fits : 4'h0;
     start_omitted = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (deal_go && deal_kind == KIND_START && !fits[k]) start_omitted = start_omitted + 3'd1;
     end
-    deal_hit = start_accept;
-    if (deal_accept) deal_hit[chosen] = 1'b1;
+    deal_hit = start_accept | (deal_accept ? chosen_hot : 4'h0);
   end
 
   // backlog: add the full length to the chosen lane, drain from registered transfers
@@ -201,13 +201,23 @@ module zsc_packer #(
     endcase
   end
 
+  // Both sums are formed from registers, and only the choice waits for the
+  // argmin, which keeps the dealer loop in one cycle.
+  logic [10:0] backlog_drained [4];
+  logic [10:0] backlog_loaded  [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      backlog_drained[k] = backlog[k] - 11'(sent[k]);
+      backlog_loaded[k]  = backlog[k] + 11'(backlog_add) - 11'(sent[k]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) backlog[k] <= 11'd0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        backlog[k] <= backlog[k] - 11'(sent[k]) + (deal_hit[k] ? 11'(backlog_add) : 11'd0);
-      end
+      for (int k = 0; k < 4; k++) backlog[k] <= deal_hit[k] ? backlog_loaded[k] : backlog_drained[k];
     end
   end
 
@@ -297,34 +307,44 @@ module zsc_packer #(
   // Trailer queues, two entries per lane
   // ==========================================================================
 
+  // The head entry is always entry 0, so the lane readers need no pointer.
+  // A finished trailer leaves the queue one cycle after its last entry,
+  // because that entry's grant arrives late in the cycle.
   logic [10:0] trailer_pos   [4][2];
   logic [15:0] trailer_frame [4][2];
   logic [7:0]  trailer_rows  [4][2];
-  logic [3:0]  trailer_head;
-  logic [3:0]  trailer_tail;
+  logic [3:0]  trailer_push;
+  logic [3:0]  trailer_finished;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) trailer_push[k] = deal_accept && deal_kind == KIND_TRAILER && deal_hit[k];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trailer_head <= 4'h0;
-      trailer_tail <= 4'h0;
+      trailer_finished <= 4'h0;
       for (int k = 0; k < 4; k++) trailer_count[k] <= 2'd0;
     end else begin
+      trailer_finished <= trailer_done;
       for (int k = 0; k < 4; k++) begin
-        logic push;
-        push = deal_accept && deal_kind == KIND_TRAILER && chosen == 2'(k);
-        if (push) trailer_tail[k] <= !trailer_tail[k];
-        if (trailer_done[k]) trailer_head[k] <= !trailer_head[k];
-        trailer_count[k] <= trailer_count[k] + 2'(push) - 2'(trailer_done[k]);
+        trailer_count[k] <= trailer_count[k] + 2'(trailer_push[k]) - 2'(trailer_finished[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (deal_accept && deal_kind == KIND_TRAILER && chosen == 2'(k)) begin
-        trailer_pos[k][trailer_tail[k]]   <= deal_ptr[k] + 11'd2;
-        trailer_frame[k][trailer_tail[k]] <= deal_data;
-        trailer_rows[k][trailer_tail[k]]  <= rows_dealt;
+      logic slot;
+      slot = trailer_count[k] == 2'd2 || (trailer_count[k] == 2'd1 && !trailer_finished[k]);
+      if (trailer_finished[k]) begin
+        trailer_pos[k][0]   <= trailer_pos[k][1];
+        trailer_frame[k][0] <= trailer_frame[k][1];
+        trailer_rows[k][0]  <= trailer_rows[k][1];
+      end
+      if (trailer_push[k]) begin
+        trailer_pos[k][slot]   <= deal_ptr[k] + 11'd2;
+        trailer_frame[k][slot] <= deal_data;
+        trailer_rows[k][slot]  <= rows_dealt;
       end
     end
   end
@@ -390,50 +410,58 @@ module zsc_packer #(
   logic [5:0]  copy_progress;
   logic [1:0]  start_lane;
 
-  logic        feed_valid;
-  logic [1:0]  feed_lane;
-  logic [3:0]  feed_count;
-  logic [127:0] feed_source;
+  logic         copy_feed_valid;
+  logic [1:0]   copy_feed_lane;
+  logic [3:0]   copy_feed_count;
+  logic [127:0] copy_feed_source;
+  logic [2:0]   copy_feed_rotate;
+
+  // The ring window comes in ring slots. The low bits of the ring read
+  // pointer are followed here, and the write assembler rotates once for both.
+  logic [2:0]   ring_phase;
 
   assign {copy_kind, copy_lane, copy_mask, copy_words, copy_frame} = dealt[dealt_read];
 
   always_comb begin
     logic       copy_valid;
     logic [5:0] remaining;
-    copy_valid   = dealt_count != 3'd0;
-    remaining    = copy_words - copy_progress;
-    feed_valid   = 1'b0;
-    feed_lane    = copy_lane;
-    feed_count   = 4'd0;
-    feed_source  = ring_window;
-    ring_consume = 6'd0;
-    dealt_pop    = 1'b0;
-    fs_pop       = 1'b0;
+    copy_valid       = dealt_count != 3'd0;
+    remaining        = copy_words - copy_progress;
+    copy_feed_valid  = 1'b0;
+    copy_feed_lane   = copy_lane;
+    copy_feed_count  = 4'd0;
+    copy_feed_source = ring_window;
+    copy_feed_rotate = ring_phase;
+    ring_consume     = 6'd0;
+    dealt_pop        = 1'b0;
+    fs_pop           = 1'b0;
     if (copy_valid) begin
       case (copy_kind)
         COPY_RUN: begin
-          feed_valid   = 1'b1;
-          feed_count   = (remaining > 6'd8) ? 4'd8 : 4'(remaining);
-          ring_consume = 6'(feed_count);
-          dealt_pop    = remaining <= 6'd8;
+          copy_feed_valid = 1'b1;
+          copy_feed_count = (remaining > 6'd8) ? 4'd8 : 4'(remaining);
+          ring_consume    = 6'(copy_feed_count);
+          dealt_pop       = remaining <= 6'd8;
         end
         COPY_SKIP: begin
           ring_consume = copy_words;
           dealt_pop    = 1'b1;
         end
         COPY_START: begin
-          feed_valid  = copy_mask[start_lane];
-          feed_lane   = start_lane;
-          feed_count  = 4'd4;
-          feed_source = {64'd0, copy_frame, fs_threshold, fs_pulse_id, 14'h1000, start_lane};
-          dealt_pop   = start_lane == 2'd3;
-          fs_pop      = start_lane == 2'd3;
+          copy_feed_valid  = copy_mask[start_lane];
+          copy_feed_lane   = start_lane;
+          copy_feed_count  = 4'd4;
+          copy_feed_source = {64'd0, copy_frame, fs_threshold, fs_pulse_id, 14'h1000, start_lane};
+          copy_feed_rotate = 3'd0;
+          dealt_pop        = start_lane == 2'd3;
+          fs_pop           = start_lane == 2'd3;
         end
         default: begin
-          feed_valid  = 1'b1;
-          feed_count  = 4'd2;
-          feed_source = {96'd0, copy_frame, 16'h8000};
-          dealt_pop   = 1'b1;
+          copy_feed_valid  = 1'b1;
+          copy_feed_count  = 4'd2;
+          copy_feed_source = {96'd0, copy_frame, 16'h8000};
+          copy_feed_rotate = 3'd0;
+          dealt_pop        = 1'b1;
         end
       endcase
     end
@@ -443,11 +471,71 @@ module zsc_packer #(
     if (!rst_n) begin
       copy_progress <= 6'd0;
       start_lane    <= 2'd0;
+      ring_phase    <= 3'd0;
     end else begin
+      ring_phase <= ring_phase + 3'(ring_consume);
       if (dealt_pop) copy_progress <= 6'd0;
-      else if (dealt_count != 3'd0 && copy_kind == COPY_RUN) copy_progress <= copy_progress + 6'(feed_count);
+      else if (dealt_count != 3'd0 && copy_kind == COPY_RUN) copy_progress <= copy_progress + 6'(copy_feed_count);
       if (dealt_count != 3'd0 && copy_kind == COPY_START) start_lane <= start_lane + 2'd1;
     end
+  end
+
+  // feed register, with the line position and masks of the write assembler
+  logic         feed_valid;
+  logic [1:0]   feed_lane;
+  logic [3:0]   feed_count;
+  logic [127:0] feed_source;
+  logic [2:0]   feed_position;
+  logic [2:0]   feed_shift;
+  logic         feed_completes;
+  logic [7:0]   feed_first_mask;
+  logic [7:0]   feed_spill_mask;
+  logic         feed_gclk;
+
+  logic [2:0]   copy_position;
+  logic         copy_completes;
+  logic [7:0]   copy_first_mask;
+  logic [7:0]   copy_spill_mask;
+
+  always_comb begin
+    logic [4:0] end_slot;
+    if (feed_valid && feed_lane == copy_feed_lane) copy_position = feed_position + 3'(feed_count);
+    else copy_position = assemble_ptr[copy_feed_lane][2:0];
+    end_slot       = 5'(copy_position) + 5'(copy_feed_count);
+    copy_completes = copy_feed_valid && end_slot >= 5'd8;
+    for (int s = 0; s < 8; s++) begin
+      copy_first_mask[s] = copy_feed_valid && 5'(s) >= 5'(copy_position) && 5'(s) < end_slot;
+      copy_spill_mask[s] = copy_feed_valid && 5'(s) + 5'd8 < end_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_valid      <= 1'b0;
+      feed_completes  <= 1'b0;
+      feed_first_mask <= 8'h00;
+      feed_spill_mask <= 8'h00;
+    end else begin
+      feed_valid      <= copy_feed_valid;
+      feed_completes  <= copy_completes;
+      feed_first_mask <= copy_first_mask;
+      feed_spill_mask <= copy_spill_mask;
+    end
+  end
+
+  zsc_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (copy_feed_valid),
+    .test_enable (scan_en),
+    .gclk        (feed_gclk)
+  );
+
+  always_ff @(posedge feed_gclk) begin
+    feed_lane     <= copy_feed_lane;
+    feed_count    <= copy_feed_count;
+    feed_source   <= copy_feed_source;
+    feed_position <= copy_position;
+    feed_shift    <= copy_feed_rotate - copy_position;
   end
 
   // ==========================================================================
@@ -465,18 +553,15 @@ module zsc_packer #(
   logic         completes;
   logic [127:0] merged;
 
+  assign completes  = feed_completes;
+  assign first_mask = feed_first_mask;
+  assign spill_mask = feed_spill_mask;
+
   always_comb begin
-    logic [2:0] position;
-    logic [4:0] end_slot;
-    position = assemble_ptr[feed_lane][2:0];
-    end_slot = 5'(position) + 5'(feed_count);
-    completes = feed_valid && end_slot >= 5'd8;
     for (int s = 0; s < 8; s++) begin
       logic [2:0] source_slot;
-      source_slot   = 3'(s) - position;
-      aligned[s]    = feed_source[16*source_slot +: 16];
-      first_mask[s] = feed_valid && 5'(s) >= 5'(position) && 5'(s) < end_slot;
-      spill_mask[s] = feed_valid && 5'(s) + 5'd8 < end_slot;
+      source_slot = 3'(s) + feed_shift;
+      aligned[s]  = feed_source[16*source_slot +: 16];
       merged[16*s +: 16] = first_mask[s] ? aligned[s] : assemble_line[feed_lane][16*s +: 16];
     end
   end
@@ -586,46 +671,142 @@ module zsc_packer #(
   logic [3:0]  abandoned;
   logic [5:0]  in_flight [4];
   logic [1:0]  read_turn;
-
-  logic [3:0]  read_request;
-  logic [3:0]  fetch_count [4];
   logic [3:0]  reach_trailer;
+  logic [3:0]  popped;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [10:0] avail;
-      logic [10:0] to_trailer;
-      logic [5:0]  free;
-      logic [3:0]  line_left;
-      logic [3:0]  n;
-      logic [10:0] head_pos;
-      head_pos   = trailer_pos[k][trailer_head[k]];
-      avail      = visible[k] - read_ptr[k];
-      to_trailer = head_pos - read_ptr[k];
-      if (trailer_count[k] != 2'd0 && to_trailer < avail) avail = to_trailer;
-      free      = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
-      line_left = read_ptr[k][0] ? 4'd7 : 4'd8;
-      n         = line_left;
-      if (avail < 11'(n)) n = 4'(avail);
-      if (free < 6'(n)) n = 4'(free);
-      fetch_count[k]   = n;
-      reach_trailer[k] = !trailer_mode[k] && trailer_count[k] != 2'd0 && to_trailer == 11'd0;
-      // port B never reads a line that port A writes in the same cycle
-      read_request[k]  = !trailer_mode[k] && free != 6'd0 && avail != 11'd0
-                         && !(write_next && write_addr_next == {2'(k), read_ptr[k][9:3]})
-                         && !(write_next && write_addr_next == {2'(k), 7'(read_ptr[k][9:3] + 7'd1)});
+      reach_trailer[k] = !trailer_mode[k] && !trailer_finished[k] && trailer_count[k] != 2'd0
+                         && trailer_pos[k][0] == read_ptr[k];
     end
   end
 
-  logic       read_grant_valid;
-  logic [1:0] read_grant;
+  // Port B is shared in fixed slots, one lane per cycle in turn. The fetch of
+  // a slot is planned over the two cycles before it. The region pointers are
+  // gathered first and the distances taken in the next cycle, from the lane's
+  // FIFO state then. Only that cycle's FIFO pop is added in the slot, so the
+  // free count stays exact. Words that turn visible meanwhile, or a trailer
+  // dealt meanwhile, wait for the next slot. A trailer dealt later always
+  // lies beyond the visible words.
+  logic [3:0]  gather_select;
+  logic [3:0]  plan_select;
+  logic [10:0] plan_pointer;
+  logic [10:0] plan_visible;
+  logic [10:0] plan_head;
+  logic        plan_bounded;
+  logic        plan_ready;
+  logic        plan_room;
+  logic [3:0]  plan_count;
+  logic [3:0]  plan_count_popped;
 
-  // Port B is shared in fixed slots, one lane per cycle in turn, and a lane
-  // fetches in its slot whatever fits. With a threshold of four free words a
-  // lane at depth 8 turns eligible one cycle after its slot and then alternates
-  // between short fetches and empty cycles.
-  assign read_grant       = read_turn;
-  assign read_grant_valid = read_request[read_turn];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_select <= 4'b0100;
+      plan_select   <= 4'b0010;
+    end else begin
+      gather_select <= {gather_select[2:0], gather_select[3]};
+      plan_select   <= {plan_select[2:0], plan_select[3]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [10:0] pointer;
+    logic [10:0] limit;
+    logic [10:0] head;
+    logic        bounded;
+    pointer = '0;
+    limit   = '0;
+    head    = '0;
+    bounded = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (gather_select[k]) begin
+        pointer = pointer | read_ptr[k];
+        limit   = limit | visible[k];
+        head    = head | trailer_pos[k][0];
+        bounded = bounded | (trailer_count[k] != 2'd0);
+      end
+    end
+    plan_pointer <= pointer;
+    plan_visible <= limit;
+    plan_head    <= head;
+    plan_bounded <= bounded;
+  end
+
+  // Distances are clipped to 8 words before the minimum is taken.
+  function automatic logic [3:0] clip(input logic [10:0] distance);
+    clip = (distance[10:3] != 8'd0) ? 4'd8 : 4'(distance[2:0]);
+  endfunction
+
+  always_comb begin
+    logic       waiting;
+    logic [4:0] filled;
+    logic [5:0] in_transit;
+    logic [5:0] free;
+    logic [3:0] n;
+    logic [3:0] to_visible;
+    logic [3:0] to_trailer;
+    waiting    = 1'b0;
+    filled     = '0;
+    in_transit = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (plan_select[k]) begin
+        waiting    = waiting | trailer_mode[k];
+        filled     = filled | fifo_count[k];
+        in_transit = in_transit | in_flight[k];
+      end
+    end
+    to_visible = clip(plan_visible - plan_pointer);
+    to_trailer = plan_bounded ? clip(plan_head - plan_pointer) : 4'd8;
+    free       = 6'(D) - 6'(filled) - in_transit;
+    n          = plan_pointer[0] ? 4'd7 : 4'd8;
+    if (to_visible < n) n = to_visible;
+    if (to_trailer < n) n = to_trailer;
+    plan_count        = (free < 6'(n)) ? 4'(free) : n;
+    plan_count_popped = (free + 6'd1 < 6'(n)) ? 4'(free + 6'd1) : n;
+    plan_ready        = !waiting && n != 4'd0;
+    plan_room         = free != 6'd0;
+  end
+
+  logic        fetch_ready;
+  logic        fetch_room;
+  logic [3:0]  fetch_plain;
+  logic [3:0]  fetch_popped;
+  logic [2:0]  fetch_offset;
+  logic [6:0]  fetch_line;
+  logic [6:0]  fetch_line_next;
+  logic [3:0]  fetch_count;
+  logic        port_a_clash;
+  logic        read_grant_valid;
+  logic [1:0]  read_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ready <= 1'b0;
+      fetch_room  <= 1'b0;
+    end else begin
+      fetch_ready <= plan_ready;
+      fetch_room  <= plan_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_plain     <= plan_count;
+    fetch_popped    <= plan_count_popped;
+    fetch_offset    <= plan_pointer[2:0];
+    fetch_line      <= plan_pointer[9:3];
+    fetch_line_next <= plan_pointer[9:3] + 7'd1;
+  end
+
+  // port B never reads a line that port A writes in the same cycle
+  always_comb begin
+    logic [6:0] write_line_index;
+    write_line_index = assemble_ptr[read_turn][9:3];
+    port_a_clash     = write_next && write_lane == read_turn
+                       && (write_line_index == fetch_line || write_line_index == fetch_line_next);
+    fetch_count      = popped[read_turn] ? fetch_popped : fetch_plain;
+    read_grant       = read_turn;
+    read_grant_valid = fetch_ready && (fetch_room || popped[read_turn]) && !port_a_clash;
+  end
 
   // trailer entries
   logic [3:0] entry_push;
@@ -633,17 +814,38 @@ module zsc_packer #(
 
   logic [3:0] entry_ready;
   logic [3:0] entry_beyond;
+  logic [3:0] entry_room;
+  logic [3:0] entry_pushed;
+  logic [7:0] entry_following [4];
+
+  // An entry is two words and a lane sends at most one word per cycle, so a
+  // lane asks for an entry at most every other cycle. The request is then
+  // formed from registers judged in the cycle before, which the push of an
+  // entry would have changed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_room   <= 4'h0;
+      entry_beyond <= 4'h0;
+      entry_pushed <= 4'h0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic [5:0] free;
+        free            = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
+        entry_room[k]   <= trailer_mode[k] && free >= 6'd2;
+        entry_beyond[k] <= entry_index[k] >= trailer_rows[k][0] || abandoned[k];
+      end
+      entry_pushed <= entry_push;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [5:0] free;
-      free            = 6'(D) - 6'(fifo_count[k]) - in_flight[k];
-      entry_ready[k]  = trailer_mode[k] && free >= 6'd2;
-      entry_beyond[k] = entry_index[k] >= trailer_rows[k][trailer_head[k]] || abandoned[k];
+      entry_following[k]   = entry_index[k] + 8'd1;
+      entry_ready[k]       = entry_room[k] && !entry_pushed[k];
       tr_request[k]        = entry_ready[k] && !entry_beyond[k];
-      tr_table[k]          = trailer_frame[k][trailer_head[k]][0];
+      tr_table[k]          = trailer_frame[k][0][0];
       tr_entry[8*k +: 8]   = entry_index[k];
-      tr_frame[16*k +: 16] = trailer_frame[k][trailer_head[k]];
+      tr_frame[16*k +: 16] = trailer_frame[k][0];
     end
   end
 
@@ -693,14 +895,12 @@ module zsc_packer #(
     // both of its words lie before the read offset.
     if (read_grant_valid) begin
       for (int m = 0; m < 4; m++) begin
-        logic [9:0] pointer;
-        pointer = read_ptr[read_grant][9:0];
-        if (3'(2 * m + 1) < pointer[2:0]) rb_addr[m] <= {read_grant, 7'(pointer[9:3] + 7'd1)};
-        else rb_addr[m] <= {read_grant, pointer[9:3]};
+        if (3'(2 * m + 1) < fetch_offset) rb_addr[m] <= {read_grant, fetch_line_next};
+        else rb_addr[m] <= {read_grant, fetch_line};
       end
       tag_lane[0]   <= read_grant;
-      tag_offset[0] <= read_ptr[read_grant][2:0];
-      tag_count[0]  <= fetch_count[read_grant];
+      tag_offset[0] <= fetch_offset;
+      tag_count[0]  <= fetch_count;
     end
     entry_tag_invalid[0] <= entry_invalid;
     entry_tag_table[0]   <= tr_table;
@@ -740,21 +940,23 @@ module zsc_packer #(
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        logic [5:0] taken;
-        taken = 6'd0;
+        logic [5:0] landed;
+        landed = in_flight[k] - 6'(written_count[k]);
         if (read_grant_valid && read_grant == 2'(k)) begin
-          read_ptr[k] <= read_ptr[k] + 11'(fetch_count[k]);
-          taken       = 6'(fetch_count[k]);
+          read_ptr[k]  <= read_ptr[k] + 11'(fetch_count);
+          in_flight[k] <= landed + 6'(fetch_count);
+        end else if (entry_push[k]) begin
+          in_flight[k] <= landed + 6'd2;
+        end else begin
+          in_flight[k] <= landed;
         end
-        if (entry_push[k]) taken = 6'd2;
-        in_flight[k] <= in_flight[k] + taken - 6'(written_count[k]);
 
         if (reach_trailer[k]) begin
           trailer_mode[k] <= 1'b1;
           entry_index[k]  <= 8'd0;
           abandoned[k]    <= 1'b0;
         end else if (entry_push[k]) begin
-          entry_index[k] <= entry_index[k] + 8'd1;
+          entry_index[k] <= entry_following[k];
           if (tr_abandon[k]) abandoned[k] <= 1'b1;
           if (trailer_done[k]) trailer_mode[k] <= 1'b0;
         end
@@ -799,37 +1001,56 @@ module zsc_packer #(
   // Lane FIFOs and lane ports
   // ==========================================================================
 
+  // Alignment crossbar, one for all lanes because only one lane takes a
+  // fetched line in a cycle. Trailer entries are placed per lane.
+  logic [2:0]  write_slot [4];
+  logic [2:0]  next_slot [4];
+  logic [2:0]  fetch_shift;
+  logic [15:0] fetched [8];
+
+  // the shift is formed a cycle early, from the FIFO's next write slot
+  always_ff @(posedge clk) begin
+    fetch_shift <= next_slot[tag_lane[1]] - tag_offset[1];
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [2:0] source_slot;
+      source_slot = 3'(s) - fetch_shift;
+      fetched[s]  = captured[16*source_slot +: 16];
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     logic [127:0] line;
-    logic [2:0]   offset;
     logic [31:0]  entry;
 
     always_comb begin
       entry = entry_tag_invalid[2][k] ? 32'hFFFF_FFFF : tr_data[32*entry_tag_table[2][k] +: 32];
-      if (entry_tag_valid[2][k]) begin
-        line   = {96'd0, entry[15:0], entry[31:16]};
-        offset = 3'd0;
-      end else begin
-        line   = captured;
-        offset = tag_offset[2];
+      for (int s = 0; s < 8; s++) begin
+        if (!entry_tag_valid[2][k]) line[16*s +: 16] = fetched[s];
+        else if (3'(s) == write_slot[k]) line[16*s +: 16] = entry[31:16];
+        else line[16*s +: 16] = entry[15:0];
       end
     end
 
     zsc_packer_lane_fifo #(
       .DEPTH (LANE_FIFO_DEPTH)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .wr_valid  (fifo_write[k]),
-      .wr_offset (offset),
-      .wr_count  (written_count[k]),
-      .wr_line   (line),
-      .count     (fifo_count[k]),
-      .sent      (sent[k]),
-      .ln_data   (ln_data[16*k +: 16]),
-      .ln_valid  (ln_valid[k]),
-      .ln_ready  (ln_ready[k])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .wr_valid   (fifo_write[k]),
+      .wr_count   (written_count[k]),
+      .wr_line    (line),
+      .write_slot (write_slot[k]),
+      .next_slot  (next_slot[k]),
+      .count      (fifo_count[k]),
+      .popped     (popped[k]),
+      .sent       (sent[k]),
+      .ln_data    (ln_data[16*k +: 16]),
+      .ln_valid   (ln_valid[k]),
+      .ln_ready   (ln_ready[k])
     );
   end
 
@@ -837,12 +1058,18 @@ module zsc_packer #(
   // Counters
   // ==========================================================================
 
+  // Events are counted one cycle late, to keep the counters off the dealer.
   logic [3:0] dropped_now;
   logic [3:0] omitted_now;
 
-  always_comb begin
-    dropped_now = 4'(rb_dropped) + 4'(deal_go && deal_kind == KIND_RUN && !deal_accept);
-    omitted_now = 4'(rb_omitted) + 4'(start_omitted) + 4'(deal_go && deal_kind == KIND_TRAILER && !deal_accept);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_now <= 4'd0;
+      omitted_now <= 4'd0;
+    end else begin
+      dropped_now <= 4'(rb_dropped) + 4'(deal_go && deal_kind == KIND_RUN && !deal_accept);
+      omitted_now <= 4'(rb_omitted) + 4'(start_omitted) + 4'(deal_go && deal_kind == KIND_TRAILER && !deal_accept);
+    end
   end
 
   function automatic logic [15:0] saturate(input logic [15:0] value, input logic [3:0] step);

@@ -11,11 +11,13 @@ module zsc_packer_lane_fifo #(
   input  logic         scan_en,
 
   input  logic         wr_valid,
-  input  logic [2:0]   wr_offset,
   input  logic [3:0]   wr_count,
   input  logic [127:0] wr_line,
+  output logic [2:0]   write_slot,
+  output logic [2:0]   next_slot,
 
   output logic [4:0]   count,
+  output logic         popped,
   output logic         sent,
 
   output logic [15:0]  ln_data,
@@ -27,29 +29,22 @@ module zsc_packer_lane_fifo #(
 
   logic [PW-1:0] write_ptr;
   logic [PW-1:0] read_ptr;
-  logic [15:0]   aligned [8];
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_wrapped;
   logic [15:0]   entry_data [DEPTH];
   logic [15:0]   mem [DEPTH];
 
   // ==========================================================================
-  // Alignment crossbar
+  // Entry writes
   // ==========================================================================
 
-  // rotate so that the first new word sits at slot write_ptr mod 8
-  always_comb begin
-    logic [2:0] shift;
-    shift = 3'(write_ptr) - wr_offset;
-    for (int s = 0; s < 8; s++) begin
-      logic [2:0] source_slot;
-      source_slot = 3'(s) - shift;
-      aligned[s]  = wr_line[16*source_slot +: 16];
-    end
-  end
+  // The first new word arrives at slot write_ptr mod 8 of the line. The
+  // slot of the next cycle lets the crossbar shift be registered.
+  assign write_slot = 3'(write_ptr);
+  assign next_slot  = 3'(wr_valid ? advance(write_ptr, wr_count) : write_ptr);
 
   // A write that runs past the last entry continues at entry 0, where its words sit
-  // DEPTH mod 8 slots further on in the aligned line.
+  // DEPTH mod 8 slots further on in the line.
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       logic [PW:0] distance;
@@ -57,7 +52,7 @@ module zsc_packer_lane_fifo #(
                                         : (PW+1)'(j + DEPTH - int'(write_ptr));
       entry_write[j]   = wr_valid && distance < (PW+1)'(wr_count);
       entry_wrapped[j] = j < int'(write_ptr);
-      entry_data[j]    = entry_wrapped[j] ? aligned[(j + DEPTH) % 8] : aligned[j % 8];
+      entry_data[j]    = entry_wrapped[j] ? wr_line[16*((j + DEPTH) % 8) +: 16] : wr_line[16*(j % 8) +: 16];
     end
   end
 
@@ -88,8 +83,12 @@ module zsc_packer_lane_fifo #(
   // Pointers and output register
   // ==========================================================================
 
-  logic load;
-  logic pop;
+  logic       load;
+  logic       pop;
+  logic [4:0] filled;
+
+  // ln_ready comes late, so it only picks between two counts
+  assign filled = count + (wr_valid ? 5'(wr_count) : 5'd0);
 
   assign load = ln_ready || !ln_valid;
   assign pop  = load && count != 5'd0;
@@ -109,11 +108,13 @@ module zsc_packer_lane_fifo #(
       ln_valid  <= 1'b0;
       ln_data   <= 16'h0000;
       sent      <= 1'b0;
+      popped    <= 1'b0;
     end else begin
       if (wr_valid) write_ptr <= advance(write_ptr, wr_count);
       if (pop) read_ptr <= advance(read_ptr, 4'd1);
-      count <= count + (wr_valid ? 5'(wr_count) : 5'd0) - 5'(pop);
-      sent  <= ln_valid && ln_ready;
+      count <= pop ? filled - 5'd1 : filled;
+      sent   <= ln_valid && ln_ready;
+      popped <= pop;
       if (load) begin
         ln_valid <= count != 5'd0;
         if (count != 5'd0) ln_data <= mem[read_ptr];

@@ -34,7 +34,7 @@ module zsc_run_builder #(
   output logic [15:0]  rq_data,
   input  logic         rq_pop,
 
-  // word ring read window
+  // word ring read window, word k at slot k mod 8
   output logic [127:0] ring_window,
   input  logic [5:0]   ring_consume,
 
@@ -115,6 +115,8 @@ module zsc_run_builder #(
   // run state
   logic        run_open;
   logic [5:0]  rec_count;
+  logic        rec_live;
+  logic [7:0]  rec_split;
   logic [7:0]  rec_column;
   logic        rec_type;
   logic [15:0] frame_number;
@@ -123,7 +125,6 @@ module zsc_run_builder #(
   logic        row_end;
   logic        cont;
   logic        cont_open;
-  logic [5:0]  split_at;
   logic [3:0]  lead;
   logic [7:0]  opens;
   logic [7:0]  open_type;
@@ -134,8 +135,7 @@ module zsc_run_builder #(
     keep      = in_word_valid ? in_keep : 8'h00;
     row_end   = in_word_valid && in_word == 5'd23;
     cont      = in_word_valid && run_open && in_word != 5'd0;
-    cont_open = cont && rec_count != 6'd0;
-    split_at  = 6'd32 - rec_count;
+    cont_open = cont && rec_live;
     frame_low = in_sof ? in_frame[7:0] : frame_number[7:0];
 
     lead = 4'd8;
@@ -149,10 +149,10 @@ module zsc_run_builder #(
       logic split_close;
       logic next_gap;
       previous    = (i == 0) ? cont : keep[i-1];
-      split_open  = cont_open && i != 0 && split_at == 6'(i) && i < lead;
-      split_close = cont_open && split_at == 6'(i + 1) && i < lead;
+      split_open  = cont_open && i != 0 && rec_split[(i + 7) % 8] && i < lead;
+      split_close = cont_open && rec_split[i] && i < lead;
       next_gap    = (i == 7) ? row_end : !keep[i+1];
-      opens[i]     = keep[i] && (!previous || (i == 0 && cont && rec_count == 6'd0) || split_open);
+      opens[i]     = keep[i] && (!previous || (i == 0 && cont && !rec_live) || split_open);
       open_type[i] = (i == 0 && cont) || split_open;
       closes[i]    = keep[i] && (next_gap || split_close);
     end
@@ -164,18 +164,15 @@ module zsc_run_builder #(
   logic [5:0] open_values [8];
 
   always_comb begin
-    logic [4:0] position;
-    logic [2:0] segment;
-    position = 5'd0;
-    segment  = cont_open ? 3'd0 : 3'd7;
     for (int i = 0; i < 8; i++) begin
-      if (opens[i]) begin
-        position = position + 5'd2;
-        segment  = segment + 3'd1;
-      end
-      value_slot[i]    = position;
-      pixel_segment[i] = segment;
-      if (keep[i]) position = position + 5'd1;
+      logic [3:0] opened;
+      logic [3:0] kept;
+      opened = 4'd0;
+      kept   = 4'd0;
+      for (int j = 0; j <= i; j++) opened = opened + 4'(opens[j]);
+      for (int j = 0; j < i; j++) kept = kept + 4'(keep[j]);
+      value_slot[i]    = {opened, 1'b0} + 5'(kept);
+      pixel_segment[i] = (cont_open ? 3'd0 : 3'd7) + 3'(opened);
     end
   end
 
@@ -197,40 +194,36 @@ module zsc_run_builder #(
   logic       seg_close  [SEGMENTS];
   logic [4:0] seg_end    [SEGMENTS];
   logic [4:0] seg_header [SEGMENTS];
-  logic [5:0] seg_values [SEGMENTS];
   logic [7:0] seg_column [SEGMENTS];
   logic       seg_type   [SEGMENTS];
 
   always_comb begin
     for (int s = 0; s < SEGMENTS; s++) begin
-      seg_valid[s]  = 1'b0;
-      seg_close[s]  = 1'b0;
+      logic [7:0] member;
+      logic       opened;
+      for (int i = 0; i < 8; i++) member[i] = keep[i] && pixel_segment[i] == 3'(s);
+      opened        = |(member & opens);
+      seg_valid[s]  = |member;
+      seg_close[s]  = |(member & closes);
       seg_end[s]    = 5'd0;
       seg_header[s] = 5'd0;
-      seg_values[s] = 6'd0;
-      seg_column[s] = rec_column;
-      seg_type[s]   = rec_type;
+      seg_column[s] = opened ? 8'd0 : rec_column;
+      seg_type[s]   = opened ? 1'b0 : rec_type;
+      for (int i = 0; i < 8; i++) begin
+        // the last pixel of a segment closes it or ends the word
+        if (member[i] && (closes[i] || i == 7)) seg_end[s] = seg_end[s] | (value_slot[i] + 5'd1);
+        if (member[i] && opens[i]) begin
+          seg_header[s] = seg_header[s] | (value_slot[i] - 5'd2);
+          seg_column[s] = seg_column[s] | {in_word, 3'(i)};
+          seg_type[s]   = seg_type[s] | open_type[i];
+        end
+      end
     end
 
     // a run that ended on the last pixel of the previous word closes here
     if (cont_open) begin
-      seg_valid[0]  = 1'b1;
-      seg_close[0]  = !keep[0];
-      seg_values[0] = rec_count;
-    end
-
-    for (int i = 0; i < 8; i++) begin
-      if (keep[i]) begin
-        seg_valid[pixel_segment[i]]  = 1'b1;
-        seg_end[pixel_segment[i]]    = value_slot[i] + 5'd1;
-        seg_values[pixel_segment[i]] = seg_values[pixel_segment[i]] + 6'd1;
-        if (closes[i]) seg_close[pixel_segment[i]] = 1'b1;
-        if (opens[i]) begin
-          seg_header[pixel_segment[i]] = value_slot[i] - 5'd2;
-          seg_column[pixel_segment[i]] = {in_word, 3'(i)};
-          seg_type[pixel_segment[i]]   = open_type[i];
-        end
-      end
+      seg_valid[0] = 1'b1;
+      seg_close[0] = seg_close[0] || !keep[0];
     end
   end
 
@@ -263,39 +256,83 @@ module zsc_run_builder #(
     end
   end
 
-  // next run state
-  logic       last_open_found;
-  logic [2:0] last_segment;
+  // Next run state, taken from the kept pixels at the end of the word and
+  // not from the segments, to keep rec_count off the segment logic. Column
+  // and type are left alone when no record stays open, as they are then unused.
+  logic [3:0] trailing;
+  logic [5:0] next_count;
+  logic [7:0] next_column;
+  logic       next_type;
 
   always_comb begin
-    last_open_found = 1'b0;
-    last_segment    = 3'd0;
-    for (int s = 0; s < SEGMENTS; s++) begin
-      if (seg_valid[s]) last_segment = 3'(s);
+    logic run;
+    run      = 1'b1;
+    trailing = 4'd0;
+    for (int i = 7; i >= 0; i--) begin
+      run = run && keep[i];
+      if (run) trailing = trailing + 4'd1;
     end
-    last_open_found = seg_valid[last_segment] && !seg_close[last_segment];
+
+    next_count  = 6'(trailing);
+    next_column = {in_word, 3'(4'd8 - trailing)};
+    next_type   = 1'b0;
+    if (trailing == 4'd8 && cont) begin
+      if (rec_count == 6'd0) begin
+        next_type = 1'b1;
+      end else if (rec_count <= 6'd23) begin
+        next_count  = rec_count + 6'd8;
+        next_column = rec_column;
+        next_type   = rec_type;
+      end else if (rec_count == 6'd24) begin
+        next_count  = 6'd0;
+        next_column = rec_column;
+        next_type   = rec_type;
+      end else begin
+        next_count  = rec_count - 6'd24;
+        next_column = {in_word, 3'(6'd32 - rec_count)};
+        next_type   = 1'b1;
+      end
+    end
   end
 
+  logic [5:0] count_update;
+
+  always_comb begin
+    count_update = rec_count;
+    if (in_valid) begin
+      if (in_eof || row_end) count_update = 6'd0;
+      else if (in_word_valid) count_update = next_count;
+      else if (in_sof) count_update = 6'd0;
+    end
+  end
+
+  // rec_live and rec_split decode the new count for the next word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_open     <= 1'b0;
       rec_count    <= 6'd0;
+      rec_live     <= 1'b0;
+      rec_split    <= 8'h00;
       rec_column   <= 8'd0;
       rec_type     <= 1'b0;
       frame_number <= 16'd0;
-    end else if (in_valid) begin
-      if (in_sof) frame_number <= in_frame;
-      if (in_eof || row_end) begin
-        run_open  <= 1'b0;
-        rec_count <= 6'd0;
-      end else if (in_word_valid) begin
-        run_open   <= keep[7];
-        rec_count  <= last_open_found ? seg_values[last_segment] : 6'd0;
-        rec_column <= seg_column[last_segment];
-        rec_type   <= seg_type[last_segment];
-      end else if (in_sof) begin
-        run_open  <= 1'b0;
-        rec_count <= 6'd0;
+    end else begin
+      rec_count <= count_update;
+      rec_live  <= count_update != 6'd0;
+      for (int i = 1; i <= 8; i++) rec_split[i-1] <= count_update == 6'(32 - i);
+      if (in_valid) begin
+        if (in_sof) frame_number <= in_frame;
+        if (in_eof || row_end) begin
+          run_open <= 1'b0;
+        end else if (in_word_valid) begin
+          run_open <= keep[7];
+          if (keep[7]) begin
+            rec_column <= next_column;
+            rec_type   <= next_type;
+          end
+        end else if (in_sof) begin
+          run_open <= 1'b0;
+        end
       end
     end
   end
@@ -310,13 +347,14 @@ module zsc_run_builder #(
   logic        a_seg_close [SEGMENTS];
   logic [4:0]  a_seg_end   [SEGMENTS];
   logic [4:0]  a_seg_header[SEGMENTS];
-  logic [5:0]  a_seg_values[SEGMENTS];
   logic        a_seg_type  [SEGMENTS];
   logic [15:0] a_frame;
   logic [15:0] a_pulse_id;
   logic [15:0] a_threshold;
   logic [7:0]  a_row;
-  logic [31:0] a_cont_header;
+  logic [5:0]  a_rec_count;
+  logic [7:0]  a_rec_column;
+  logic        a_rec_type;
   logic [15:0] a_chunk [CHUNK_WORDS];
   logic        a_gclk;
 
@@ -355,20 +393,30 @@ module zsc_run_builder #(
     for (int s = 0; s < SEGMENTS; s++) begin
       a_seg_end[s]    <= seg_end[s];
       a_seg_header[s] <= seg_header[s];
-      a_seg_values[s] <= seg_values[s];
       a_seg_type[s]   <= seg_type[s];
     end
     a_frame       <= in_sof ? in_frame : frame_number;
     a_pulse_id    <= in_pulse_id;
     a_threshold   <= in_threshold;
     a_row         <= in_row;
-    a_cont_header <= header(rec_type, in_row, rec_column, seg_values[0], frame_low);
+    a_rec_count   <= rec_count;
+    a_rec_column  <= rec_column;
+    a_rec_type    <= rec_type;
     for (int j = 0; j < CHUNK_WORDS; j++) a_chunk[j] <= chunk[j];
   end
 
   // ==========================================================================
   // Stage B: admission, ring writes, queue pushes
   // ==========================================================================
+
+  // Values of each segment from its slots. A continuing record adds its new
+  // values to those counted in earlier words.
+  logic [5:0] a_seg_values [SEGMENTS];
+
+  always_comb begin
+    for (int s = 0; s < SEGMENTS; s++) a_seg_values[s] = 6'(a_seg_end[s]) - 6'(a_seg_header[s]) - 6'd2;
+    if (a_cont) a_seg_values[0] = a_rec_count + 6'(a_seg_end[0]);
+  end
 
   logic         info_full;
   logic [RW:0]  ring_write;
@@ -386,7 +434,11 @@ module zsc_run_builder #(
   logic [4:0]   skip_words;
   logic [RW:0]  base;
   logic [RW:0]  ring_free;
+  logic [RW:0]  ring_advance;
   logic         seg_accept [SEGMENTS];
+  logic [QW-1:0] seg_slot [SEGMENTS];
+  logic [QW-1:0] eor_slot;
+  logic [QW-1:0] trailer_slot;
   logic [2:0]   drop_count;
   logic [4:0]   chunk_limit;
   logic         unwind;
@@ -397,47 +449,66 @@ module zsc_run_builder #(
   logic         omit_frame;
   logic [QW:0]  record_pushes;
 
+  // Each segment's fit is judged on its own, and a segment is accepted when
+  // every segment before it fits too. The queue check may count the closes
+  // of earlier segments that were not accepted, because a later segment then
+  // fails anyway.
   always_comb begin
-    logic alive;
-    logic fit;
+    logic          live;
+    logic          passed;
+    logic          considered;
+    logic          fit;
+    logic [2:0]    closes_before;
     logic [QW+1:0] used;
+    logic [4:0]    limit;
+    logic          accepted;
+    logic          roomy;
     skip_cont   = a_cont && rec_open && !rec_kept;
     skip_words  = skip_cont ? a_seg_end[0] : 5'd0;
-    base        = ring_write - (RW+1)'(skip_words);
-    ring_free   = (RW+1)'(RING_WORDS) - (ring_write - ring_read);
+    base        = skip_cont ? ring_write - (RW+1)'(a_seg_end[0]) : ring_write;
     start_ok    = 32'(queue_count) + 1 <= QUEUE_DEPTH - 2 && !info_full;
     omit_frame  = a_valid && a_sof && !start_ok;
     start_push  = a_valid && a_sof && start_ok;
 
+    // a chunk ends within 16 words, so a ring with that much room takes it
+    roomy         = ring_free >= (RW+1)'(16);
     used          = (QW+2)'(queue_count) + (QW+2)'(start_push);
-    alive         = a_valid && !(frame_skip && !a_sof) && !omit_frame;
+    live          = a_valid && !(frame_skip && !a_sof) && !omit_frame;
+    passed        = 1'b1;
+    closes_before = 3'd0;
     drop_count    = 3'd0;
-    chunk_limit   = skip_words;
     unwind        = 1'b0;
     record_pushes = '0;
     for (int s = 0; s < SEGMENTS; s++) begin
-      seg_accept[s] = 1'b0;
-      fit           = 1'b0;
-      if (a_seg_valid[s] && !(s == 0 && skip_cont) && a_valid && !(frame_skip && !a_sof) && !omit_frame) begin
-        fit = (RW+1)'(a_seg_end[s] - skip_words) <= ring_free;
-        if (a_seg_close[s]) fit = fit && 32'(used) + 1 <= QUEUE_DEPTH - 3;
-        seg_accept[s] = alive && fit;
-        alive         = seg_accept[s];
-        if (seg_accept[s]) begin
-          chunk_limit = a_seg_end[s];
-          if (a_seg_close[s]) begin
-            used          = used + 1;
-            record_pushes = record_pushes + 1;
-          end
-        end else begin
-          drop_count = drop_count + 3'd1;
-          if (s == 0 && a_cont) unwind = 1'b1;
-        end
+      considered = a_seg_valid[s] && !(s == 0 && skip_cont) && live;
+      fit        = (roomy || 5'(a_seg_end[s]) <= 5'(ring_free[3:0]) + skip_words)
+                   && (!a_seg_close[s] || 32'(used) + 32'(closes_before) + 1 <= QUEUE_DEPTH - 3);
+      seg_slot[s] = queue_write + QW'(start_push) + QW'(closes_before);
+      seg_accept[s] = considered && passed && fit;
+      if (considered) begin
+        passed = passed && fit;
+        if (a_seg_close[s]) closes_before = closes_before + 3'd1;
+      end
+      if (seg_accept[s] && a_seg_close[s]) record_pushes = record_pushes + 1'b1;
+      if (considered && !seg_accept[s]) begin
+        drop_count = drop_count + 3'd1;
+        if (s == 0 && a_cont) unwind = 1'b1;
       end
     end
 
+    // end of the last accepted segment
+    limit    = 5'd0;
+    accepted = 1'b0;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      accepted = accepted || seg_accept[s];
+      if (seg_accept[s] && (s == SEGMENTS - 1 || !seg_accept[(s + 1) % SEGMENTS])) limit = limit | a_seg_end[s];
+    end
+    chunk_limit = accepted ? limit : skip_words;
+    eor_slot     = queue_write + QW'(start_push) + QW'(record_pushes);
+
     eor_push     = a_valid && a_row_end && !(frame_skip && !a_sof) && !omit_frame;
     trailer_push = a_valid && a_eof && !(frame_skip && !a_sof) && !omit_frame;
+    trailer_slot = eor_slot + QW'(eor_push);
   end
 
   // open record at the end of the item
@@ -447,17 +518,21 @@ module zsc_run_builder #(
   logic [RW:0] next_write;
 
   always_comb begin
-    logic [2:0] last;
-    logic       any;
+    logic [2:0]  last;
+    logic        any;
+    logic [RW:0] back;
+    logic [RW:0] end_back;
     last = 3'd0;
     any  = 1'b0;
     for (int s = 0; s < SEGMENTS; s++) begin
       if (a_seg_valid[s]) last = 3'(s);
       any = any | a_seg_valid[s];
     end
+    back      = rec_start - ring_write;
     end_open  = rec_open;
     end_kept  = rec_kept;
     end_start = rec_start;
+    end_back  = back;
     if (a_valid && any) begin
       end_open = a_seg_valid[last] && !a_seg_close[last] && !(frame_skip && !a_sof) && !omit_frame;
       if (last == 3'd0 && a_cont) begin
@@ -465,17 +540,26 @@ module zsc_run_builder #(
       end else begin
         end_kept  = seg_accept[last];
         end_start = base + (RW+1)'(a_seg_header[last]);
+        end_back  = (RW+1)'(a_seg_header[last]) - (RW+1)'(skip_words);
       end
     end
 
-    next_write = unwind ? rec_start : base + (RW+1)'(chunk_limit);
-    if (a_valid && a_eof && end_open && end_kept) next_write = end_start;
+    // The free count is kept as a register, and the write pointer's step is
+    // formed beside the pointer, to keep the ring state off the fit checks.
+    next_write   = unwind ? rec_start : base + (RW+1)'(chunk_limit);
+    ring_advance = unwind ? back : (RW+1)'(chunk_limit) - (RW+1)'(skip_words);
+    if (a_valid && a_eof && end_open && end_kept) begin
+      next_write   = end_start;
+      ring_advance = end_back;
+    end
+    if (!a_valid) ring_advance = '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_write <= '0;
       ring_read  <= '0;
+      ring_free  <= (RW+1)'(RING_WORDS);
       rec_open   <= 1'b0;
       rec_kept   <= 1'b0;
       rec_start  <= '0;
@@ -485,6 +569,7 @@ module zsc_run_builder #(
       rb_omitted <= 3'd0;
     end else begin
       ring_read  <= ring_read + (RW+1)'(ring_consume);
+      ring_free  <= ring_free - ring_advance + (RW+1)'(ring_consume);
       rb_dropped <= drop_count;
       rb_omitted <= omit_frame ? 3'd5 : 3'd0;
       if (a_valid) begin
@@ -538,12 +623,14 @@ module zsc_run_builder #(
 
   // header fill of a record that closes in a later word
   logic        header_write;
+  logic [31:0] cont_header;
   logic [15:0] header_even;
   logic [15:0] header_odd;
 
   assign header_write = a_valid && a_cont && seg_accept[0] && a_seg_close[0];
-  assign header_even  = rec_start[0] ? a_cont_header[15:0] : a_cont_header[31:16];
-  assign header_odd   = rec_start[0] ? a_cont_header[31:16] : a_cont_header[15:0];
+  assign cont_header  = header(a_rec_type, a_row, a_rec_column, a_seg_values[0], a_frame[7:0]);
+  assign header_even  = rec_start[0] ? cont_header[15:0] : cont_header[31:16];
+  assign header_odd   = rec_start[0] ? cont_header[31:16] : cont_header[15:0];
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < RING_WORDS; w++) begin
@@ -560,18 +647,14 @@ module zsc_run_builder #(
     end
   end
 
-  // read window, words ring_read to ring_read + 7
+  // read window, words ring_read to ring_read + 7, left in their ring slots
   always_comb begin
-    logic [15:0]   merged [8];
     logic [RW-4:0] row_index;
     row_index = ring_read[RW-1:3];
     for (int c = 0; c < 8; c++) begin
       logic [RW-4:0] row;
-      row       = (3'(c) >= ring_read[2:0]) ? row_index : (RW-3)'(row_index + 1'b1);
-      merged[c] = ring[8 * int'(row) + c];
-    end
-    for (int i = 0; i < 8; i++) begin
-      ring_window[16*i +: 16] = merged[3'(ring_read[2:0] + 3'(i))];
+      row = (3'(c) >= ring_read[2:0]) ? row_index : (RW-3)'(row_index + 1'b1);
+      ring_window[16*c +: 16] = ring[8 * int'(row) + c];
     end
   end
 
@@ -587,25 +670,12 @@ module zsc_run_builder #(
   end
 
   always_ff @(posedge clk) begin
-    logic [QW-1:0] slot;
-    slot = queue_write;
-    if (start_push) begin
-      queue[slot] <= {KIND_START, a_frame};
-      slot = slot + 1'b1;
-    end
+    if (start_push) queue[queue_write] <= {KIND_START, a_frame};
     for (int s = 0; s < SEGMENTS; s++) begin
-      if (seg_accept[s] && a_seg_close[s]) begin
-        queue[slot] <= {KIND_RUN, 9'd0, a_seg_type[s], a_seg_values[s] + 6'd2};
-        slot = slot + 1'b1;
-      end
+      if (seg_accept[s] && a_seg_close[s]) queue[seg_slot[s]] <= {KIND_RUN, 9'd0, a_seg_type[s], a_seg_values[s] + 6'd2};
     end
-    if (eor_push) begin
-      queue[slot] <= {KIND_EOR, 7'd0, row_drop || drop_count != 3'd0, a_row};
-      slot = slot + 1'b1;
-    end
-    if (trailer_push) begin
-      queue[slot] <= {KIND_TRAILER, a_frame};
-    end
+    if (eor_push) queue[eor_slot] <= {KIND_EOR, 7'd0, row_drop || drop_count != 3'd0, a_row};
+    if (trailer_push) queue[trailer_slot] <= {KIND_TRAILER, a_frame};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
