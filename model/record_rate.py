@@ -58,6 +58,34 @@ def clustered(seed, clusters, radius):
     return dilate(hits)
 
 
+def blobs(seed, budget):
+    """Solid rectangles of 3 to 6 rows and 6 to 23 columns, added four at a
+    time while the volume stays under the budget."""
+    rng = random.Random(seed)
+    hits = [[False] * COLUMNS for _ in range(ROWS)]
+    best = dilate(hits)
+    while True:
+        for _ in range(4):
+            r0, c0 = rng.randrange(ROWS), rng.randrange(COLUMNS)
+            height, width = rng.randrange(3, 7), rng.randrange(6, 24)
+            for r in range(r0, min(r0 + height, ROWS)):
+                for c in range(c0, min(c0 + width, COLUMNS)):
+                    hits[r][c] = True
+        keep = dilate(hits)
+        if volume(keep) > budget:
+            return best
+        best = keep
+
+
+def long_runs():
+    """Single-row hit runs of 71, 33 and 96 pixels, kept over three rows each."""
+    hits = [[False] * COLUMNS for _ in range(ROWS)]
+    for row, first, last in ((60, 10, 81), (90, 101, 134), (70, 96, COLUMNS)):
+        for c in range(first, last):
+            hits[row][c] = True
+    return dilate(hits)
+
+
 def scattered(seed, count):
     rng = random.Random(seed)
     hits = [[False] * COLUMNS for _ in range(ROWS)]
@@ -236,12 +264,15 @@ def main():
         cases.append((f"scattered hits at the link budget, seed {seed}",
                       next(k for k in (scattered(seed, n) for n in range(100, 3000, 25))
                            if volume(k) > LINK_BUDGET * 0.95)))
+    for seed in range(3):
+        cases.append((f"blobs under the link budget, seed {seed}", blobs(seed, LINK_BUDGET * 0.96)))
+    cases.append(("long runs of up to 97 kept pixels", long_runs()))
     cases.append(("runs every four columns, 10 rows", every_fourth(range(0, 191, 19))))
     cases.append(("runs every four columns, all rows", every_fourth(range(ROWS))))
     cases.append(("fully kept rows, 10 rows", full_rows(range(0, 191, 19))))
     cases.append(("fully kept rows, all rows", full_rows(range(ROWS))))
 
-    sizes = [(32, 4), (64, 4), (64, 8), (128, 8)]
+    sizes = [(64, 8), (128, 4), (128, 8), (256, 8)]
     print(f"{'pattern':44s} {'volume':>7s} " + " ".join(f"{r:>4d}/{q:<2d}" for r, q in sizes))
     for name, keep in cases:
         cells = []

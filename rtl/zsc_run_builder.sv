@@ -4,7 +4,7 @@
 // ============================================================================
 
 module zsc_run_builder #(
-  parameter int RING_WORDS  = 64,
+  parameter int RING_WORDS  = 128,
   parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         clk,

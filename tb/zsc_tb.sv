@@ -886,6 +886,7 @@ module zsc_tb;
     int waited;
     align_pixel();
     waited = 0;
+    idle_cycles = 0;
     while (idle_cycles < DRAIN_CYCLES && waited < DRAIN_LIMIT) begin
       @(negedge clk_pix);
       waited++;
