@@ -593,3 +593,59 @@ the data of the last read. The clock gate wrapper has ``clk``, ``enable``,
 ``test_enable`` and ``gclk``, and holds one ``sg13g2_slgcp_1``. The
 synchronizer wrapper has ``clk``, ``rst_n``, ``d`` and ``q``, two flip-flops
 reset to 0.
+
+9 Sizes of the run builder
+==========================
+
+The word ring holds 128 words and the record queue holds 8 items. Both are
+set by the record-rate model (``model/record_rate.py``), which follows the
+run builder and the dealer at their built rates. A judged word enters every
+cycle, and a record takes two header words and its values in the ring. The
+header is written when the record closes, so the ring must hold the whole
+open record (up to 34 words) while the closed records before it wait for the
+copy engine. The dealer takes one queue item per cycle, and the copy engine
+moves at most eight words of one record per cycle, so a record of n words
+leaves the ring after ceil(n / 8) cycles. The queue keeps 3 slots free of
+run records, so that an end-of-row mark, a frame start item and a trailer
+always find one. Within one judged word, records are admitted in column
+order, and the first record that finds no room is dropped together with
+every later record of that word.
+
+The model gives the records dropped in one frame for the chosen sizes and
+their neighbors, as listed below. It assumes that the lanes keep up, so
+that the dealer accepts every record.
+
+.. table:: Dropped records per frame against ring words and queue items
+
+   ========================================  ======  ====  =====  =====  =====
+   Pattern                                   Volume  64/8  128/4  128/8  256/8
+   ========================================  ======  ====  =====  =====  =====
+   Clusters at the link budget (3 seeds)     15,917  0     37     0      0
+   Scattered hits at the link budget         15,412  0     327    0      0
+   Solid blobs under the link budget         15,345  11    25     0      0
+   Long runs of 96 pixels                    1,055   9     6      0      0
+   Runs every four columns, 10 rows          3,026   220   264    220    220
+   Runs every four columns, all rows         46,466  4,795 4,799  4,795  4,795
+   Fully kept rows, 10 rows                  2,630   22    0      0      0
+   Fully kept rows, all rows                 39,554  384   228    228    225
+   ========================================  ======  ====  =====  =====  =====
+
+Volume is in words, trailer included, and each row with several seeds gives
+the worst seed.
+
+No record is dropped while the judged stream, taken over any window of a few
+rows, leaves at most one record per cycle and at most eight ring words per
+cycle. Every clustered, scattered or solid hit pattern whose frame volume
+stays within ``LINK_BUDGET`` (16,000 words) meets this in the model and in
+the testbench (the ``budget`` run). Two patterns exceed it and drop records
+with any ring and queue size:
+
+- Runs every four columns (three kept pixels and one gap) give two records
+  per judged word, against one item per cycle at the dealer. About half of
+  the records of each such row are dropped.
+- Fully kept rows give 204 words in 24 cycles against the eight words per
+  cycle of the run buffer's write port, so that records are dropped while
+  such rows follow each other.
+
+Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
+bit of its row's index entry (the ``limit`` run).
