@@ -349,13 +349,21 @@ frame numbers) and index table 1 (odd). A frame takes ownership of its table
 when its frame start records are dealt.
 
 The trailer of frame F is dealt after its last row's entry. When its lane
-reaches it, the lane reads the 192 entries from table ``F mod 2``. If frame
-F+2 has written an entry into the table that the trailer has not yet read,
-the trailer is abandoned from that entry on. That entry and every later one
-is sent as the invalid code, so the trailer keeps its length. An entry that
-frame F+2 writes in the same cycle as the trailer would read it counts as
-written first. Each abandoned trailer counts once in the abandoned-trailer
-counter. No frame is ever dropped for a busy table.
+reaches it, the lane reads the 192 entries from table ``F mod 2``. Entries
+of rows that frame F did not complete are sent as the invalid code without a
+read. If a later frame of the same table (F+2, or any frame after it when
+the frames between were aborted) has written an entry into the table that
+the trailer has not yet read, the trailer is abandoned from that entry on.
+That entry and every later one is sent as the invalid code, so the trailer
+keeps its length. An entry that a later frame writes in the same cycle as
+the trailer would read it counts as written first, and is not read from the
+macro. Each abandoned trailer counts once in the abandoned-trailer counter.
+No frame is ever dropped for a busy table.
+
+Two trailers can wait on one table at once, when the frame between them was
+aborted. Each table serves one entry read per cycle, and the lower lane is
+served first. A lane fetch from the run buffer stops after the last word of
+a trailer header, so that no later record overtakes the trailer's entries.
 
 5.5 Lane packer
 ---------------
