@@ -972,18 +972,49 @@ module zsc_packer #(
   logic [127:0] captured;
   logic         capture_gclk;
 
-  for (genvar m = 0; m < 4; m++) begin : g_rb
-    zsc_sram_2p_512x32 u_rb (
-      .clk     (clk),
-      .wr_en   (wa_en),
-      .wr_addr (wa_addr),
-      .wr_data (wa_data[32*m +: 32]),
-      .wr_mask (wa_mask[32*m +: 32]),
-      .rd_en   (rb_en),
-      .rd_addr (rb_addr[m]),
-      .rd_data (rb_data[32*m +: 32])
-    );
-  end
+  zsc_sram_2p_512x32 u_rb_0 (
+    .clk     (clk),
+    .wr_en   (wa_en),
+    .wr_addr (wa_addr),
+    .wr_data (wa_data[31:0]),
+    .wr_mask (wa_mask[31:0]),
+    .rd_en   (rb_en),
+    .rd_addr (rb_addr[0]),
+    .rd_data (rb_data[31:0])
+  );
+
+  zsc_sram_2p_512x32 u_rb_1 (
+    .clk     (clk),
+    .wr_en   (wa_en),
+    .wr_addr (wa_addr),
+    .wr_data (wa_data[63:32]),
+    .wr_mask (wa_mask[63:32]),
+    .rd_en   (rb_en),
+    .rd_addr (rb_addr[1]),
+    .rd_data (rb_data[63:32])
+  );
+
+  zsc_sram_2p_512x32 u_rb_2 (
+    .clk     (clk),
+    .wr_en   (wa_en),
+    .wr_addr (wa_addr),
+    .wr_data (wa_data[95:64]),
+    .wr_mask (wa_mask[95:64]),
+    .rd_en   (rb_en),
+    .rd_addr (rb_addr[2]),
+    .rd_data (rb_data[95:64])
+  );
+
+  zsc_sram_2p_512x32 u_rb_3 (
+    .clk     (clk),
+    .wr_en   (wa_en),
+    .wr_addr (wa_addr),
+    .wr_data (wa_data[127:96]),
+    .wr_mask (wa_mask[127:96]),
+    .rd_en   (rb_en),
+    .rd_addr (rb_addr[3]),
+    .rd_data (rb_data[127:96])
+  );
 
   // capture registers at the macro outputs, no logic in front
   zsc_clock_gate u_capture_gate (
