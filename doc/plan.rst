@@ -355,7 +355,9 @@ read. If a later frame of the same table (F+2, or any frame after it when
 the frames between were aborted) has written an entry into the table that
 the trailer has not yet read, the trailer is abandoned from that entry on.
 That entry and every later one is sent as the invalid code, so the trailer
-keeps its length. An entry that a later frame writes in the same cycle as
+keeps its length. Only such a write abandons a trailer: a later frame that
+takes the table and is aborted before its first row leaves it intact. An
+entry that a later frame writes in the same cycle as
 the trailer would read it counts as written first, and is not read from the
 macro. Each abandoned trailer counts once in the abandoned-trailer counter.
 No frame is ever dropped for a busy table.
@@ -389,8 +391,9 @@ dealt to it until a later frame start record is accepted on it.
 
 Four write assemblers pack each lane's words into 128-bit lines. Port A of
 the run buffer writes one line per cycle, a full line first, otherwise a
-partial line under the bit mask of its new words, so that a record's words
-reach the readers without waiting for the line to fill. Four lane readers
+partial line under the bit mask of its new words, the lanes taking turns,
+so that a record's words reach the readers without waiting for the line to
+fill. Four lane readers
 read their regions in order through port B. Port B belongs to lane
 ``cycle mod 4`` in each cycle, so every lane has one read slot in four cycles
 whatever the others do. Each macro takes its own read address, so a fetch
@@ -403,8 +406,9 @@ line in which its fetch starts or the next line. The read line is captured besid
 the macros, rotated by the alignment crossbar to the lane FIFO's write
 position and written into the lane FIFO, which holds ``LANE_FIFO_DEPTH``
 words (16). From a reader's fetch to the first fetched word on ``ln_data``
-takes at most 7 cycles when the lane is ready and its FIFO is empty. A
-stalled lane blocks no other lane.
+takes at most 7 cycles when the lane is ready and its FIFO is empty. A lane
+that is ready and has words waiting in its region sends one word in every
+cycle, whatever the other lanes do, so a stalled lane blocks no other lane.
 
 Each lane sends its records in the order in which they were dealt to it.
 Frame F's trailer is dealt after its last run record and before frame F+1's

@@ -212,7 +212,7 @@ module zsc #(
   logic [3:0]   tr_request;
   logic [3:0]   tr_table;
   logic [31:0]  tr_entry;
-  logic [63:0]  tr_frame;
+  logic [3:0]   tr_dead;
   logic [3:0]   tr_grant;
   logic [3:0]   tr_abandon;
   logic [63:0]  tr_data;
@@ -279,9 +279,9 @@ module zsc #(
     .tr_request      (tr_request),
     .tr_table        (tr_table),
     .tr_entry        (tr_entry),
-    .tr_frame        (tr_frame),
     .tr_grant        (tr_grant),
     .tr_abandon      (tr_abandon),
+    .tr_dead         (tr_dead),
     .tr_data         (tr_data),
     .ln_data         (ln_data),
     .ln_valid        (ln_valid),
@@ -306,9 +306,9 @@ module zsc #(
     .tr_request      (tr_request),
     .tr_table        (tr_table),
     .tr_entry        (tr_entry),
-    .tr_frame        (tr_frame),
     .tr_grant        (tr_grant),
     .tr_abandon      (tr_abandon),
+    .tr_dead         (tr_dead),
     .tr_data         (tr_data),
     .cnt_abandoned   (cnt_abandoned)
   );

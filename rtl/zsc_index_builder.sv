@@ -23,9 +23,9 @@ module zsc_index_builder (
   input  logic [3:0]  tr_request,
   input  logic [3:0]  tr_table,
   input  logic [31:0] tr_entry,
-  input  logic [63:0] tr_frame,
   output logic [3:0]  tr_grant,
   output logic [3:0]  tr_abandon,
+  input  logic [3:0]  tr_dead,
   output logic [63:0] tr_data,
 
   output logic [15:0] cnt_abandoned
@@ -41,7 +41,6 @@ module zsc_index_builder (
   logic [6:0]  row_records;
   logic [6:0]  row_runs;
   logic        row_dropped;
-  logic [15:0] owner [2];
   logic [7:0]  written [2];
 
   logic        wr_en [2];
@@ -56,8 +55,6 @@ module zsc_index_builder (
       row_records   <= 7'd0;
       row_runs      <= 7'd0;
       row_dropped   <= 1'b0;
-      owner[0]      <= 16'hFFFE;
-      owner[1]      <= 16'hFFFF;
       written[0]    <= 8'd0;
       written[1]    <= 8'd0;
       wr_en[0]      <= 1'b0;
@@ -68,7 +65,6 @@ module zsc_index_builder (
 
       if (ix_start) begin
         current_table         <= ix_frame[0];
-        owner[ix_frame[0]]    <= ix_frame;
         written[ix_frame[0]]  <= 8'd0;
         offset                <= 16'd0;
         row_words             <= 16'd0;
@@ -124,15 +120,8 @@ module zsc_index_builder (
   logic [1:0] grant_lane [2];
   logic [2:0] abandon_count;
 
-  // An entry that the frame two on writes in the read's own cycle counts as written
-  // first, so the trailer gives it up instead of reading it.
-  // a == b + c, tested without a carry chain
-  function automatic logic is_sum(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
-    logic [14:0] carry;
-    carry  = (b[14:0] & c[14:0]) | ((b[14:0] ^ c[14:0]) & ~a[14:0]);
-    is_sum = (a ^ b ^ c) == {carry, 1'b0};
-  endfunction
-
+  // An entry that a later frame writes in the read's own cycle counts as
+  // written first, so the trailer gives it up instead of reading it.
   always_comb begin
     abandon_count = 3'd0;
     for (int t = 0; t < 2; t++) begin
@@ -140,17 +129,13 @@ module zsc_index_builder (
       grant_lane[t]  = 2'd0;
     end
     for (int k = 0; k < 4; k++) begin
-      logic [15:0] frame;
       logic [7:0]  entry;
       logic        table_index;
       logic        ahead;
-      frame       = tr_frame[16*k +: 16];
       entry       = tr_entry[8*k +: 8];
       table_index = tr_table[k];
-      ahead       = written[table_index] > entry
-                    || (written[table_index] == entry && ix_eor && current_table == table_index);
-      tr_abandon[k] = tr_request[k] && owner[table_index] != frame
-                      && (!is_sum(owner[table_index], frame, 16'd2) || ahead);
+      ahead       = written[table_index] == entry && ix_eor && current_table == table_index;
+      tr_abandon[k] = tr_request[k] && (tr_dead[k] || ahead);
       tr_grant[k]   = 1'b0;
       if (tr_abandon[k]) abandon_count = abandon_count + 3'd1;
       if (tr_request[k] && !tr_abandon[k] && !grant_table[table_index]) begin

@@ -44,9 +44,9 @@ module zsc_packer #(
   output logic [3:0]   tr_request,
   output logic [3:0]   tr_table,
   output logic [31:0]  tr_entry,
-  output logic [63:0]  tr_frame,
   input  logic [3:0]   tr_grant,
   input  logic [3:0]   tr_abandon,
+  output logic [3:0]   tr_dead,
   input  logic [63:0]  tr_data,
 
   // lanes
@@ -845,7 +845,6 @@ module zsc_packer #(
       tr_request[k]        = entry_ready[k] && !entry_beyond[k];
       tr_table[k]          = trailer_frame[k][0][0];
       tr_entry[8*k +: 8]   = entry_index[k];
-      tr_frame[16*k +: 16] = trailer_frame[k][0];
     end
   end
 
@@ -960,6 +959,44 @@ module zsc_packer #(
           if (tr_abandon[k]) abandoned[k] <= 1'b1;
           if (trailer_done[k]) trailer_mode[k] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // A table write by a later frame kills every waiting trailer of that table
+  // whose next entry it reaches, and the flag stays set until the trailer
+  // leaves its queue. Only a write abandons a trailer, never a frame that
+  // takes the table and is aborted before its first row.
+  logic       ix_table;
+  logic [1:0] trailer_dead [4];
+  logic [1:0] trailer_hit  [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ix_table <= 1'b0;
+    else if (deal_go && deal_kind == KIND_START) ix_table <= deal_data[0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      trailer_hit[k][0] = ix_eor && trailer_frame[k][0][0] == ix_table
+                          && (!trailer_mode[k] || entry_index[k] <= ix_row);
+      trailer_hit[k][1] = ix_eor && trailer_frame[k][1][0] == ix_table;
+      tr_dead[k]        = trailer_dead[k][0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) trailer_dead[k] <= 2'b00;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] dead;
+        logic       slot;
+        dead = trailer_dead[k] | trailer_hit[k];
+        slot = trailer_count[k] == 2'd2 || (trailer_count[k] == 2'd1 && !trailer_finished[k]);
+        if (trailer_finished[k]) dead = {1'b0, dead[1]};
+        if (trailer_push[k]) dead[slot] = 1'b0;
+        trailer_dead[k] <= dead;
       end
     end
   end
