@@ -86,6 +86,7 @@ class Case:
         self.epoch = 0
         self.flags = dict(drops=0, omit=0, abandon=0)
         self.closing = None
+        self.abandon_from = {}
 
     def source(self, base=-400, mask=255, seed=None):
         if seed is None:
@@ -205,6 +206,15 @@ class Case:
     def ready(self, *words):
         self.do("ready", *words)
 
+    def volume(self):
+        s = self.model.status
+        assert s["volume"] is not None, "volume of an aborted frame"
+        self.do("volume", s["frames"], s["volume"])
+
+    def expect_abandoned(self, frame, row):
+        """The trailer of frame (an index into the run's frames) is abandoned from row on."""
+        self.abandon_from[frame] = row
+
     def status(self, abandoned_min=0, omitted_min=0):
         s = self.model.status
         volume = "-" if s["volume"] is None else s["volume"]
@@ -240,7 +250,7 @@ class Case:
             lines.append(f"frame {index} epoch {frame.epoch} number {frame.number} pulse {frame.pulse} "
                          f"threshold {frame.threshold & 0xFFFF:04x} judged {judged} partial {partial} "
                          f"cut {int(frame.cut)} drops {f['drops']} omit {f['omit']} abandon {f['abandon']} "
-                         f"source {self.source_of(frame)}")
+                         f"from {self.abandon_from.get(index, -1)} source {self.source_of(frame)}")
             for row in range(ROWS):
                 if row < judged or row == partial:
                     for r in frame.rows[row]:
@@ -278,6 +288,22 @@ def runs_every_four(source, first, last):
     """Hits that keep runs of three pixels every four columns in rows first to last."""
     source.fill((first + 1, last, 3), (1, COLS, 4), HIT)
     source.fill((last - 1, last, 1), (1, COLS, 4), HIT)
+
+
+def split_runs(case, source, rows):
+    """Runs split at 32 values with two more records in the word of the split.
+
+    The word of the split gives a chunk of 12 ring words. A short run ahead
+    of each pattern moves the ring write pointer between patterns.
+    """
+    for row in range(rows[0] + 1, rows[1] - 1, 3):
+        for a in (1, 12):
+            lead = int(case.rng.integers(3, 8))
+            start = 8 * a - 8
+            source.fill((row, row + 1, 1), (start + 2, start + lead, 1), HIT)
+            source.fill((row, row + 1, 1), (8 * a + 2, 8 * a + 33, 2), HIT)
+            source.set(row, 8 * a + 36, HIT)
+            source.set(row, 8 * a + 40, HIT)
 
 
 def sparse(case, source, count, rows=(0, ROWS)):
@@ -353,7 +379,9 @@ def directed():
     sparse(case, scattered, 120)
     clusters(case, scattered, 12)
     case.frame(edges, pulse(case))
+    case.volume()
     case.rows(scattered, pulse(case), 0, ROWS, sor_with_sof=0)
+    case.volume()
 
     case.idle(64)
     case.write(THR_GLOBAL, -100)
@@ -369,6 +397,13 @@ def directed():
     case.words(low, pulse(case), 3, 0, 10)
     case.bad(1)
     case.frame(low, pulse(case))
+    case.volume()
+
+    splits = case.source()
+    split_runs(case, splits, (0, 90))
+    case.idle(64)
+    case.frame(splits, pulse(case))
+    case.volume()
     case.close()
     return case
 
@@ -382,6 +417,7 @@ def framing():
     first = case.source()
     sparse(case, first, 80)
     case.frame(first, pulse(case), gap=25)
+    case.volume()
     case.junk(48, 24)
 
     short = case.source()
@@ -404,6 +440,7 @@ def framing():
     whole = case.source()
     sparse(case, whole, 60)
     case.frame(whole, pulse(case), gap=10)
+    case.volume()
 
     early = case.source()
     sparse(case, early, 10, rows=(0, 3))
@@ -429,6 +466,7 @@ def lanes_random():
         sparse(case, source, 250)
         clusters(case, source, 10)
         case.frame(source, pulse(case))
+        case.volume()
     case.close()
     return case
 
@@ -541,10 +579,125 @@ def stalls():
     case.rows(after, pulse(case), 0, 24)
     case.bad(0)
     case.drain()
+
+    region_fill(case, blank)
+    abandoned_by_fifth(case, blank)
+    for delay in (0, 1):
+        shared_table(case, blank, delay)
+    kept_by_empty_frames(case, blank)
+
     case.short_frame(case.closing_source(), 0xC105)
     case.drain()
     case.status(abandoned_min=1, omitted_min=1)
     return case
+
+
+def mixed_records(case, rows):
+    source = case.source()
+    sparse(case, source, 4 * rows, rows=(0, rows))
+    clusters(case, source, rows // 2, rows=(0, rows), height=(1, 4), width=(2, 40))
+    return source
+
+
+def region_fill(case, blank):
+    """Lane 2 alone takes records until its region is down to the reserve.
+
+    The other lanes are left full, so their frame start records are omitted
+    and they resynchronize. Lane 2 must then still take a frame start record.
+    """
+    case.flags = dict(drops=1, omit=0, abandon=0)
+    case.ready("none")
+    case.rows(mixed_records(case, 60), pulse(case), 0, 60)
+    case.ready("lane", 2, 1)
+    case.bad(0)
+    case.idle(1600)
+
+    case.flags = dict(drops=1, omit=1, abandon=0)
+    for _ in range(10):
+        case.short_frame(blank, pulse(case))
+        case.idle(30)
+    case.ready("lane", 2, 0)
+    dense = case.source()
+    runs_every_four(dense, 0, 40)
+    case.rows(dense, pulse(case), 0, 40)
+    case.bad(0)
+    case.idle(100)
+    for lane in (0, 1, 3):
+        case.ready("lane", lane, 1)
+    case.idle(200)
+
+    case.flags = dict(drops=0, omit=0, abandon=0)
+    case.short_frame(blank, pulse(case))
+    case.idle(100)
+    case.ready("all")
+    case.drain()
+
+
+def abandoned_by_fifth(case, blank):
+    """A trailer held while frames 1 to 3 are aborted in row 0 and frame 4 writes row 0."""
+    case.flags = dict(drops=0, omit=0, abandon=0)
+    case.ready("none")
+    held = case.source()
+    sparse(case, held, 16, rows=(0, 3))
+    first = len(case.model.frames)
+    case.rows(held, pulse(case), 0, 2)
+    case.bad(0)
+    case.idle(60)
+    for _ in range(3):
+        case.short_frame(blank, pulse(case))
+        case.idle(60)
+    fifth = case.source()
+    sparse(case, fifth, 10, rows=(0, 3))
+    case.rows(fifth, pulse(case), 0, 2)
+    case.bad(0)
+    case.idle(200)
+    case.expect_abandoned(first, 0)
+    case.ready("all")
+    case.drain()
+
+
+def kept_by_empty_frames(case, blank):
+    """A held trailer outlives four later frames that write no entry."""
+    case.flags = dict(drops=0, omit=0, abandon=0)
+    case.ready("none")
+    held = case.source()
+    sparse(case, held, 16, rows=(0, 3))
+    case.rows(held, pulse(case), 0, 2)
+    case.bad(0)
+    case.idle(60)
+    for _ in range(4):
+        case.short_frame(blank, pulse(case))
+        case.idle(60)
+    case.ready("all")
+    case.drain()
+
+
+def shared_table(case, blank, delay):
+    """Two trailers read index table 0 together, neither abandoned."""
+    case.flags = dict(drops=0, omit=0, abandon=0)
+    whole = case.source()
+    sparse(case, whole, 60)
+    if case.model.frame_count % 2:
+        case.short_frame(blank, pulse(case))
+        case.idle(40)
+    # Lanes 0 and 1 hold their backlog over the frame, so that the dealer
+    # gives its trailer to lane 2. Lane 2 then stops after entry 0.
+    case.ready("lane", 0, 0)
+    case.ready("lane", 1, 0)
+    case.ready("stall_trailer", 4)
+    case.frame(whole, pulse(case))
+    case.idle(600)
+    case.ready("lane", 0, 1)
+    case.ready("lane", 1, 1)
+    case.short_frame(blank, pulse(case))
+    case.idle(40)
+    partial = case.source()
+    sparse(case, partial, 10, rows=(0, 3))
+    case.rows(partial, pulse(case), 0, 2)
+    case.bad(0)
+    case.idle(delay)
+    case.ready("all")
+    case.drain()
 
 
 def budget_volume(source):
@@ -571,6 +724,7 @@ def budget():
             assert backlog < 2500 and row_words <= 190 and max(len(r) for r in rows) <= 16, "outside envelope"
         assert v <= 0x3E80, v
         case.frame(source, pulse(case))
+        case.volume()
     case.close()
     return case
 
@@ -584,10 +738,12 @@ def limit():
     runs_every_four(dense, 20, 40)
     kept_rows_full(dense, 100, 131)
     case.frame(dense, pulse(case))
+    case.volume()
     case.flags = dict(drops=0, omit=0, abandon=0)
     after = case.source()
     sparse(case, after, 60)
     case.frame(after, pulse(case))
+    case.volume()
     case.close()
     return case
 
@@ -600,6 +756,7 @@ def pixel_reset():
     first = case.source()
     sparse(case, first, 80)
     case.frame(first, pulse(case))
+    case.volume()
     busy = case.source()
     sparse(case, busy, 40, rows=(0, 80))
     kept_rows_full(busy, 85, 99)
@@ -611,6 +768,23 @@ def pixel_reset():
     sparse(case, after, 80)
     case.frame(after, pulse(case))
     case.ahb([rd(THR_GLOBAL), rd(THR_STEP)])
+
+    # reset inside a fully kept row, with a run open in the run builder
+    case.drain()
+    wide = case.source()
+    sparse(case, wide, 40, rows=(0, 20))
+    kept_rows_full(wide, 22, 28)
+    case.rows(wide, pulse(case), 0, 25)
+    case.words(wide, pulse(case), 25, 0, 13)
+    case.pixel_reset()
+    case.release()
+    case.flags = dict(drops=1, omit=0, abandon=0)
+    case.rows(wide, pulse(case), 0, 40)
+    case.bad(0)
+    case.drain()
+    case.flags = dict(drops=0, omit=0, abandon=0)
+    case.frame(after, pulse(case))
+    case.volume()
     case.close()
     return case
 
@@ -668,6 +842,17 @@ def occupancy():
     case.short_frame(blank, pulse(case))
     case.idle(64)
     case.short_frame(blank, pulse(case))
+    case.drain()
+
+    # pixel reset while the loop runs, new configuration written during it
+    case.frame(high, pulse(case))
+    case.pixel_reset()
+    case.write(THR_GLOBAL, -120)
+    case.release()
+    case.idle(64)
+    for source in [high, middle]:
+        case.frame(source, pulse(case))
+        case.volume()
     case.close()
     return case
 
@@ -682,6 +867,17 @@ def workload():
         sparse(case, source, 150)
         clusters(case, source, 5)
         case.frame(source, pulse(case))
+
+    # lanes stalled over most of a frame, then released together
+    case.drain()
+    case.ready("none")
+    backlog = case.source()
+    sparse(case, backlog, 100, rows=(0, 120))
+    clusters(case, backlog, 4, rows=(0, 120))
+    case.rows(backlog, pulse(case), 0, 124)
+    case.bad(0)
+    case.idle(200)
+    case.do("stream")
     case.close()
     return case
 

@@ -124,7 +124,7 @@ module zsc_tb;
     if (errors == 1)
       first_error = message;
     if (errors <= MAX_MESSAGES)
-      $display("ERROR %0t ns: %s", $realtime, message);
+      $display("ERROR %0.1f ns: %s", $realtime, message);
   endfunction
 
   initial begin
@@ -179,6 +179,7 @@ module zsc_tb;
   int          fr_drops     [MAX_FRAMES];
   int          fr_omit      [MAX_FRAMES];
   int          fr_abandon   [MAX_FRAMES];
+  int          fr_abandon_from [MAX_FRAMES];
   int          fr_source    [MAX_FRAMES];
   bit          fr_done      [MAX_FRAMES];
   bit          fr_start_seen[MAX_FRAMES][LANES];
@@ -258,8 +259,8 @@ module zsc_tb;
               pixel_override[a[0] * 65536 + r * 192 + c] = a[7];
         end
         "frame": begin
-          void'($sscanf(line, "frame %d epoch %d number %d pulse %d threshold %h judged %d partial %d cut %d drops %d omit %d abandon %d source %d",
-                        frame, a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9], a[10]));
+          void'($sscanf(line, "frame %d epoch %d number %d pulse %d threshold %h judged %d partial %d cut %d drops %d omit %d abandon %d from %d source %d",
+                        frame, a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9], a[11], a[10]));
           frame_count = frame + 1;
           fr_epoch[frame]     = a[0];
           fr_number[frame]    = a[1];
@@ -270,6 +271,7 @@ module zsc_tb;
           fr_drops[frame]     = a[7];
           fr_omit[frame]      = a[8];
           fr_abandon[frame]   = a[9];
+          fr_abandon_from[frame] = a[11];
           fr_source[frame]    = a[10];
         end
         "record": begin
@@ -308,11 +310,13 @@ module zsc_tb;
   int          omitted_seen = 0;
   int          abandoned_seen = 0;
   int          abandon_chances = 0;
+  int          abandoned_exact = 0;
   int          idle_cycles = 0;
 
   int          ready_percent = 100;
   logic [3:0]  ready_mask = 4'hF;
   bit          stall_on_trailer = 1'b0;
+  int          stall_after = 0;
 
   int          lane_frame     [LANES];
   bit          lane_synced    [LANES];
@@ -508,7 +512,8 @@ module zsc_tb;
             fail($sformatf("lane %0d: offered word %h withdrawn or changed to %b %h", lane, held_data[lane], valid, data));
           if (valid !== 1'b1 && data !== last_sent[lane])
             fail($sformatf("lane %0d: ln_data %h while idle, last word sent %h", lane, data, last_sent[lane]));
-          if (valid === 1'b1 && stall_on_trailer && lane_length[lane] == 0 && data[15:14] == 2'b10) begin
+          if (valid === 1'b1 && stall_on_trailer && stall_after == 0 && lane_length[lane] == 0
+              && data[15:14] == 2'b10) begin
             stall_on_trailer = 1'b0;
             ready_mask[lane] = 1'b0;
           end
@@ -517,6 +522,11 @@ module zsc_tb;
             words_taken[lane]++;
             held_valid[lane] = 1'b0;
             take_word(lane, data);
+            if (stall_on_trailer && stall_after > 0 && lane_length[lane] == TRAILER_WORDS
+                && lane_position[lane] == stall_after) begin
+              stall_on_trailer = 1'b0;
+              ready_mask[lane] = 1'b0;
+            end
           end else begin
             held_valid[lane] = valid === 1'b1;
             held_data[lane]  = data;
@@ -619,6 +629,11 @@ module zsc_tb;
 
     if (fr_trailers[frame] == 0)
       return;
+    if (fr_abandon_from[frame] >= 0) begin
+      for (int row = fr_abandon_from[frame]; row < ROWS; row++)
+        expected[row] = INVALID_ENTRY;
+      abandoned_exact++;
+    end
     mismatch = -1;
     for (int row = ROWS - 1; row >= 0; row--)
       if (obs_entry[frame][row] !== expected[row])
@@ -760,6 +775,7 @@ module zsc_tb;
     omitted_seen = 0;
     abandoned_seen = 0;
     abandon_chances = 0;
+    abandoned_exact = 0;
     announced = 0;
     last_announced = '0;
     clear_lanes();
@@ -862,10 +878,10 @@ module zsc_tb;
       fail($sformatf("STAT_THRESHOLD %h, expected %h", value[2], threshold));
     if (value[3] !== 32'(saturate(dropped_seen)))
       fail($sformatf("STAT_DROPPED %0d, records missing at the lanes %0d", value[3], dropped_seen));
-    if (abandon_chances == 0 && value[4] !== 32'h0)
-      fail($sformatf("STAT_ABANDONED %0d, expected 0", value[4]));
-    if (abandon_chances > 0 && (value[4] < abandoned_seen || value[4] > abandon_chances))
-      fail($sformatf("STAT_ABANDONED %0d, abandoned trailers seen %0d", value[4], abandoned_seen));
+    if (abandon_chances == 0 && value[4] !== 32'(abandoned_exact))
+      fail($sformatf("STAT_ABANDONED %0d, expected %0d", value[4], abandoned_exact));
+    if (abandon_chances > 0 && (value[4] < abandoned_exact + abandoned_seen || value[4] > abandoned_exact + abandon_chances))
+      fail($sformatf("STAT_ABANDONED %0d, abandoned trailers seen %0d", value[4], abandoned_exact + abandoned_seen));
     if (value[4] < abandoned_min)
       fail($sformatf("STAT_ABANDONED %0d, the run must abandon at least %0d", value[4], abandoned_min));
     if (value[5] !== 32'(framing))
@@ -880,6 +896,63 @@ module zsc_tb;
       fail($sformatf("STAT_ANNOUNCED %0d, expected %0d", value[8], announced[15:0]));
     $display("status: frames %0d dropped %0d abandoned %0d framing %0d omitted %0d announced %0d",
              value[0], value[3], value[4], value[5], value[6], value[8]);
+  endtask
+
+  // The exchange of a frame's status is polled through STAT_FRAMES, so that
+  // the check needs no drain and leaves the lanes alone.
+  task automatic check_volume(int frames, int volume);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    ahb_read(12'h100, value);
+    while (value !== 32'(frames) && polls < 200) begin
+      ahb_read(12'h100, value);
+      polls++;
+    end
+    if (value !== 32'(frames))
+      fail($sformatf("STAT_FRAMES %0d, expected %0d for the volume check", value, frames));
+    ahb_read(12'h104, value);
+    if (value !== 32'(volume))
+      fail($sformatf("STAT_VOLUME %0d after frame %0d, expected %0d", value, frames, volume));
+  endtask
+
+  // Lanes released after a stall hold only words that are already in the run
+  // buffer, so each lane must send a word in every cycle until it is empty.
+  task automatic stream();
+    int words [LANES];
+    int gap   [LANES];
+    int idle  [LANES];
+    int waited;
+    align_pixel();
+    for (int lane = 0; lane < LANES; lane++) begin
+      words[lane] = 0;
+      gap[lane]   = 0;
+      idle[lane]  = 0;
+    end
+    ready_mask = 4'hF;
+    ready_percent = 100;
+    waited = 0;
+    idle_cycles = 0;
+    while (idle_cycles < DRAIN_CYCLES && waited < DRAIN_LIMIT) begin
+      @(negedge clk_pix);
+      #(2 * SETTLE);
+      waited++;
+      for (int lane = 0; lane < LANES; lane++)
+        if (ln_valid[lane] === 1'b1 && ln_ready[lane]) begin
+          words[lane]++;
+          idle[lane] += gap[lane];
+          gap[lane] = 0;
+        end else
+          gap[lane]++;
+    end
+    if (waited >= DRAIN_LIMIT)
+      fail("lanes did not drain");
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("stream lane %0d: %0d words, %0d idle cycles", lane, words[lane], idle[lane]);
+      if (idle[lane] != 0)
+        fail($sformatf("lane %0d idled %0d cycles while sending %0d words after the stall", lane, idle[lane],
+                       words[lane]));
+    end
   endtask
 
   task automatic drain();
@@ -961,16 +1034,18 @@ module zsc_tb;
         idle(a[0]);
       end
       "drain": drain();
+      "stream": stream();
       "ready": begin
         void'($sscanf(command, "do ready %s %d %d", text, a[0], a[1]));
-        stall_on_trailer = 1'b0;
         ready_percent = 100;
+        if (text != "lane")
+          stall_on_trailer = 1'b0;
         case (text)
           "all":           ready_mask = 4'hF;
           "none":          ready_mask = 4'h0;
           "random":        begin ready_mask = 4'hF; ready_percent = a[0]; end
           "lane":          ready_mask[a[0]] = a[1][0];
-          "stall_trailer": begin ready_mask = 4'hF; stall_on_trailer = 1'b1; end
+          "stall_trailer": begin stall_on_trailer = 1'b1; stall_after = a[0]; end
           default:         fail({"unknown ready mode ", text});
         endcase
       end
@@ -979,6 +1054,10 @@ module zsc_tb;
         pulses_on = a[0] != 0;
       end
       "status": check_status(command);
+      "volume": begin
+        void'($sscanf(command, "do volume %d %d", a[0], a[1]));
+        check_volume(a[0], a[1]);
+      end
       "end": finish_run();
       default: fail({"unknown command ", command});
     endcase
