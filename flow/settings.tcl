@@ -1,0 +1,72 @@
+# ============================================================================
+# settings.tcl
+# Kit views and settings shared by the layout stages
+# ============================================================================
+
+set design        zsc
+set build_dir     $::env(BUILD_DIR)
+set report_dir    $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir      $kit_dir/sg13g2_stdcell
+set sram_dir      $kit_dir/sg13g2_sram
+set sram_cells    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+set lef_files     [list $cell_dir/lef/sg13g2_tech.lef $cell_dir/lef/sg13g2_stdcell.lef]
+set slow_libs     [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach cell $sram_cells {
+    lappend lef_files $sram_dir/lef/$cell.lef
+    lappend slow_libs $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+}
+
+# Wire values correlated for this kit by OpenROAD-flow-scripts
+set rc_file       $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set site          CoreSite
+set dont_use      {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+
+# ----------------------------------------------------------------------------
+# Grid, halo, layers
+# ----------------------------------------------------------------------------
+
+# Track pitches follow the cell grid (0.48 um sites, 3.78 um rows of nine
+# 0.42 um steps), not the layers' own pitches, so that pins sit on tracks.
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set macro_halo    10.0
+set signal_layers Metal2-Metal5
+set timing_derate 0.05
+
+# ----------------------------------------------------------------------------
+# Stage database helpers
+# ----------------------------------------------------------------------------
+
+proc read_views {} {
+    foreach lef $::lef_files { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc load_stage {stage} {
+    read_views
+    read_db $::build_dir/$stage/$::design.odb
+}
+
+proc save_stage {stage} {
+    file mkdir $::build_dir/$stage
+    write_db  $::build_dir/$stage/$::design.odb
+    write_def $::build_dir/$stage/$::design.def
+}
+
+proc load_timing {} {
+    read_sdc $::env(SDC_FILE)
+    source $::rc_file
+    set_timing_derate -early [expr {1.0 - $::timing_derate}]
+    set_timing_derate -late  [expr {1.0 + $::timing_derate}]
+    set_dont_use $::dont_use
+}
