@@ -1,0 +1,74 @@
+# ============================================================================
+# flow.mk
+# Layout stages through global route, run by laypnr
+# ============================================================================
+
+LAYOUT_TOOL    ?= laypnr
+LAYOUT_THREADS ?= 4
+LAYOUT_BUILD   ?= build/zsc
+LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/zsc.v
+LAYOUT_SDC     ?= constraints/zsc_flow.sdc
+PICTURE_TOOL   ?= openroad
+FLOW_HOME      ?= /opt/orfs/flow
+
+export FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage is rerun when the content of its inputs changes. Each stage keeps
+# a list of their hashes, which is rewritten only when a hash differs, so
+# that its date moves only then.
+layout_db = $(LAYOUT_BUILD)/$(1)/zsc.odb
+
+layout_inputs.floorplan := flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST)
+layout_inputs.scan      := flow/scan.tcl flow/settings.tcl $(call layout_db,floorplan)
+layout_inputs.pins      := flow/pins.tcl flow/settings.tcl $(call layout_db,scan)
+layout_inputs.pdn       := flow/pdn.tcl flow/settings.tcl $(call layout_db,pins)
+layout_inputs.place     := flow/place.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,pdn)
+layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,place)
+
+LAYOUT_STAGES := floorplan scan pins pdn place groute
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+define layout_stage
+$(LAYOUT_BUILD)/$(1)/inputs.sha256: $(layout_inputs.$(1)) layout-force
+	@mkdir -p $$(@D)
+	@sha256sum $(layout_inputs.$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call layout_db,$(1)): $(LAYOUT_BUILD)/$(1)/inputs.sha256
+	BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
+	    || { rm -f $$@; tail -n 20 $(LAYOUT_BUILD)/$(1)/$(1).log; exit 1; }
+	@touch $$@
+
+.PHONY: $(1)
+$(1): $(call layout_db,$(1))
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(LAYOUT_SDC):
+	@echo "constraints $@ missing" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+LAYOUT_PICTURES := $(LAYOUT_BUILD)/reports/zsc_placed.png $(LAYOUT_BUILD)/reports/zsc_congestion.png
+
+$(LAYOUT_PICTURES) &: flow/pictures.tcl flow/settings.tcl $(call layout_db,groute)
+	BUILD_DIR=$(LAYOUT_BUILD) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/reports/pictures.log flow/pictures.tcl > /dev/null
+
+.PHONY: layout-pictures layout-force
+layout-pictures: $(LAYOUT_PICTURES)
+layout-force:
