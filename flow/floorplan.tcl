@@ -3,15 +3,15 @@
 # Outline, rows, tracks and macro columns
 # ============================================================================
 
-set die_width       2900.0
-set die_height      1300.0
+set die_width       3000.0
+set die_height      1350.0
 set core_margin     10.0
 set west_strip      50.0
 set threshold_band  270.0
-set trim_band       100.0
+set trim_band       130.0
 set lb_channel      80.0
-set idx_channel     80.0
-set rb_channel      90.0
+set idx_channel     100.0
+set rb_channel      110.0
 set back_gap        20.0
 set trim_stage_room 150.0
 set trim_density    20.0

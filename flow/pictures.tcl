@@ -12,7 +12,7 @@ read_def $build_dir/groute/$design.def
 # Placed layout
 # ----------------------------------------------------------------------------
 
-save_image -width 2400 \
+save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $report_dir/${design}_placed.png
@@ -33,7 +33,7 @@ foreach {layer share} $layer_adjust {
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations 5
 
 gui::set_heatmap Routing ShowLegend 1
-save_image -width 2400 \
+save_image -width 1200 \
     -display_option {Heat\ Maps/Routing\ Congestion true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

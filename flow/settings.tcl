@@ -16,7 +16,10 @@ set cell_dir      $kit_dir/sg13g2_stdcell
 set sram_dir      $kit_dir/sg13g2_sram
 set sram_cells    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-set lef_files     [list $cell_dir/lef/sg13g2_tech.lef $cell_dir/lef/sg13g2_stdcell.lef]
+# The technology and cell views of OpenROAD-flow-scripts' platform, which
+# the sign-off tools also read, so that every via of the layout is theirs.
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set lef_files     [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
 set slow_libs     [list $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach cell $sram_cells {
     lappend lef_files $sram_dir/lef/$cell.lef
@@ -61,6 +64,7 @@ proc save_stage {stage} {
     file mkdir $::build_dir/$stage
     write_db  $::build_dir/$stage/$::design.odb
     write_def $::build_dir/$stage/$::design.def
+    write_verilog $::build_dir/$stage/$::design.v
 }
 
 proc load_timing {} {

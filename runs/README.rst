@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the runs of the zsc block
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed below, with a record of its own.
+Timing is at the slow corner with 5% derate and 0.25 ns uncertainty, with
+ideal clocks until the clock tree exists.
+
+.. table:: Runs
+
+   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
+   Run  Purpose                        Stage         WNS (ns)   TNS (ns)   Hold   Overflow  DRC  Cell area (um2)
+   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
+   001  Trial synthesis, FIFO depth    synthesis     -1.52      -1017      none   none      none 786,067 (depth 8)
+   002  Outline and channels           global route  +0.484     0.000      none   8         none 1,086,858 (placed)
+   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
+
+Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
+worst slack of -0.332 ns in its record and the global route figure here.
+"none" means the figure was not measured at that stage.
