@@ -72,3 +72,27 @@ $(LAYOUT_PICTURES) &: flow/pictures.tcl flow/settings.tcl $(call layout_db,grout
 .PHONY: layout-pictures layout-force
 layout-pictures: $(LAYOUT_PICTURES)
 layout-force:
+
+# ----------------------------------------------------------------------------
+# Placement checks
+# ----------------------------------------------------------------------------
+
+# The checks run first on constraints that they must reject, then on the
+# design's own.
+.PHONY: check-place
+check-place: $(call layout_db,place)
+	@mkdir -p $(LAYOUT_BUILD)/checks
+	BUILD_DIR=$(LAYOUT_BUILD) SDC_FILE=tests/cases/place_check_bad.sdc \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/checks/check_place_bad.log flow/check_place.tcl > /dev/null; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "placement check passed bad constraints"; exit 1; fi; \
+	    grep -q "matches nothing" $(LAYOUT_BUILD)/checks/check_place_bad.log \
+	    && grep -q "unconstrained endpoints" $(LAYOUT_BUILD)/checks/check_place_bad.log \
+	    || { echo "placement check failed on bad constraints for another reason"; exit 1; }
+	@echo "placement check rejects bad constraints"
+	BUILD_DIR=$(LAYOUT_BUILD) SDC_FILE=$(LAYOUT_SDC) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/checks/check_place.log flow/check_place.tcl > /dev/null \
+	    || { grep "^FAIL" $(LAYOUT_BUILD)/checks/check_place.log; exit 1; }
+	@cat $(LAYOUT_BUILD)/reports/check_place.txt
