@@ -661,3 +661,123 @@ with any ring and queue size:
 
 Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
 bit of its row's index entry (the ``limit`` run).
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline and macro columns
+------------------------------
+
+The block follows its data flow from west to east in three macro columns,
+as listed below. Every macro has its pins on one long edge, so macros are
+placed R0 or MX in facing pairs that share a logic channel, and every
+channel opens end-on into a macro-free vertical band. Over a macro only
+Metal5 is free, so no signal crosses a macro from north to south, and the
+bands carry all north to south traffic.
+
+.. table:: Floorplan of the base revision (die 3,000 x 1,350 um)
+
+   ===================  ========================================  ==============
+   Region               Contents                                  Width (um)
+   ===================  ========================================  ==============
+   West strip           pixel pin escape                          50
+   West column          line buffer 1, two facing pairs           703
+   Threshold band       threshold stage, run builder, index       270
+   Middle column        line buffer 2 and index tables, 3 pairs   703
+   Trim band            trim bus, both register stages            130
+   East column          run buffer, two facing pairs              685
+   Packer band          dealer, lane readers, lane FIFOs, ports   438
+   ===================  ========================================  ==============
+
+Channels between facing pins are 80 um for the line buffers, 100 um for the
+index tables and 110 um for the run buffer, and back-to-back macros keep
+20 um (their two halos). Each column is stacked from the north edge of the
+core, so the free area south of the columns holds the register bank (under
+the middle column, beside the AHB pins) and the run builder. The trim band
+is kept at 20% cell density except for 150 um at each end, where the two
+trim register stages sit by the south and north pins, and the ends of every
+channel are kept at 30% over 60 um, where the channel's signals turn.
+
+10.2 Pins
+---------
+
+The pixel stream is spread along the west edge and the lanes along the east
+edge, lane 0 to the south. On the south edge lie, from west to east, the
+pulse timing, clocks, resets and scan, the AHB-Lite port under the register
+bank, and ``trim_in`` in the trim band; ``trim_out`` leaves the north edge
+at the same x. No north or south pin lies in the eastern 250 um of those
+edges. Pins use Metal2 to Metal5.
+
+10.3 Power grid
+---------------
+
+The grid uses Metal1 followpins and vertical TopMetal1 straps 2.2 um wide at
+a 60 um pitch, which carry the block's supply pins (``VDD``, ``VSS``).
+Horizontal Metal5 straps 2.0 um wide at a 25.2 um pitch lie over each macro,
+cross its vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+join the TopMetal1 straps. Metal5 carries no strap over the cells, because
+Metal5 and the Metal1 rails both run east to west, and it stays free for
+signals there. TopMetal2 belongs to the chip. Signals use Metal1 to Metal5.
+
+10.4 Clocking
+-------------
+
+``clk_pix`` clocks every unit but the register bank and the fabric side of
+the configuration crossing, which ``clk_ahb`` clocks. 103 clock gates
+(``sg13g2_slgcp_1`` behind ``zsc_clock_gate``) gate the register bank by
+write enable, each lane FIFO entry by its write enable and the wide
+pipeline stages by their valid, all with their test enable on ``scan_en``.
+The macros' clock pins must not receive the clock later than the capture
+registers of their read data, because the read path leaves no room for
+skew (section 11).
+
+11 Sizes and margins
+====================
+
+11.1 Outline and utilization
+----------------------------
+
+Utilization is standard-cell area over the core area that macros and their
+10 um halos leave free, at the start of placement. The macros cover
+1.565 mm2 (ten of 702.83 x 136.97 um, four of 685.49 x 219.77 um). The
+synthesized block with scan flip-flops has 1.000 mm2 of cells, so 47%
+needs 2.13 mm2 of free core. With the columns and bands of section 10.1
+this gives a die of 3,000 x 1,350 um, about 2.2 to 1, and 46.7% at the start
+of placement. The block is 48% over the planned cell count, so the outline
+follows the measured area rather than the planned 2,640 x 1,175 um.
+
+11.2 SRAM read capture
+----------------------
+
+The kit's slow-corner Liberty gives a read access of 6.56 to 6.86 ns for the
+512 x 32 macros and 5.25 to 5.57 ns for the 256 x 32 macros, over their load
+range. With 5% derate this is about 7.2 and 5.8 ns. Of the 8.33 ns period,
+0.25 ns of uncertainty and about 0.3 ns of setup leave 7.78 ns, so the run
+buffer's read data has about 0.6 ns for the wire and the skew between the
+macro clock and the capture clock, and the line buffers about 2.0 ns. Every
+read bit is therefore captured in a register with no logic in front,
+placed in the macro's channel, and the capture clock must not lead the
+macro clock.
+
+11.3 Dealer loop
+----------------
+
+The dealer's loop holds the argmin of four 11-bit backlogs, the add of a
+9-bit length and the subtract of the registered drains in one cycle,
+because the next record's choice depends on the result. After 0.25 ns of
+uncertainty and 5% derate the loop has about 7.6 ns. The argmin is one-hot
+from the six pairwise compares, and both backlog sums are formed in
+parallel, so the loop holds no other logic.
+
+11.4 Lane path
+--------------
+
+From a lane reader's read slot to the first fetched word on ``ln_data`` the
+path takes 5 cycles: the read address is registered in the slot's cycle,
+the macro reads at the next edge, the data is captured at the edge after,
+the alignment crossbar writes the lane FIFO in the following cycle, and the
+lane output register takes the word one cycle later. The limit is 7 cycles,
+checked by an assertion in the packer. Every lane has one read slot in four
+cycles and a fetch takes up to eight words, so every lane FIFO depth from 8
+to 24 carries one word per cycle per lane; the packer unit test measures
+this at depths 8, 16 and 24.
