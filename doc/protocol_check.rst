@@ -217,3 +217,14 @@ The models leave out the items below, which the testbench must cover.
   pipeline model cannot reach two trailers on one table.
 * The 7-cycle bound from a fetch to ``ln_data``. The pipeline model only
   bounds how long a lane with words due stands still.
+* The read slots of the lane readers as built. The pipeline model follows
+  the earlier rule of a round-robin grant among readers with four free
+  words, and a fetch within one line. The design now gives port B to lane
+  ``cycle mod 4`` and lets a fetch run into the next line (specification,
+  section 5.5), so the model's arbitration is a different one, and the
+  testbench's lane checks and the packer unit test stand for the built
+  rule.
+* The abandonment rule as now specified (section 5.4): the message model
+  checks it with abandonment by any later frame of the table, but it was
+  written before the rule that only a table write abandons a trailer, and
+  was not run again since.
