@@ -224,7 +224,3 @@ The models leave out the items below, which the testbench must cover.
   section 5.5), so the model's arbitration is a different one, and the
   testbench's lane checks and the packer unit test stand for the built
   rule.
-* The abandonment rule as now specified (section 5.4): the message model
-  checks it with abandonment by any later frame of the table, but it was
-  written before the rule that only a table write abandons a trailer, and
-  was not run again since.
