@@ -39,10 +39,10 @@ later reading.
      - ``ln_ready`` drives the load enable of its lane's output register in
        its cycle, and the AHB address phase is decoded from the ports
        into the registers that drive ``ahb_hrdata`` (section 2).
-     - ready, with each lane's ready randomized each cycle and each lane
+     - lanes_random, with each lane's ready randomized each cycle and each lane
        scored for loss and duplication. ahb, with back-to-back reads,
        writes and IDLE cycles at zero wait states.
-     - open
+     - closed (lanes_random, ahb)
    * - R2
      - With all lanes held not ready over a frame end the regions fill and
        the trailer is dropped. Its index table is then not released, and
@@ -56,7 +56,7 @@ later reading.
        5.5).
      - stalls, with all lanes held over a frame end and one lane held for
        more than two frames. Murphi message model.
-     - open
+     - closed (stalls, Murphi message model)
    * - R3
      - Two records closing in one cycle overflowed a double buffer that the
        dealer empties at one record per cycle. Frames at half to full link
@@ -67,10 +67,10 @@ later reading.
        without room is dropped whole and counted. The sizes and the
        envelope without loss come from a record-rate model
        (section 5.3).
-     - cluster, with clustered hits at the link budget and no drop. limits,
+     - budget, with clustered hits at the link budget and no drop. limit,
        with runs every four columns and fully kept rows, and their counted
        drops.
-     - open
+     - closed (budget, limit; section 9)
    * - R4
      - At a frame end a partial line is written under bit mask while its
        lane reader may read the same line in that cycle. The macros leave
@@ -81,7 +81,7 @@ later reading.
        one cycle (sections 5.5, 7).
      - Wrapper assertions in all runs. directed, with a frame end on an
        idle lane.
-     - open
+     - open: no directed frame-end case of its own; the wrapper assertions pass in every run
    * - R5
      - A split run counted as two runs, and one word offset per frame could
        not locate records spread over four lanes.
@@ -90,7 +90,7 @@ later reading.
        and column order, the delivered record count, the count of first
        records (a split run counts once) and a drop flag (section 4.4).
      - All trailer entries compared with the reference model, in all runs.
-     - open
+     - closed (directed)
    * - R6
      - A pixel-domain reset after a record header leaves the link block
        waiting for the values of a record that does not end, and it misparses
@@ -98,8 +98,8 @@ later reading.
      - Medium
      - The link block's lane receivers are reset by ``rst_pix_n``, and
        each lane starts again with a frame start record (section 3.2).
-     - reset_pix, with ``rst_pix_n`` alone in mid-record.
-     - open
+     - pixel_reset, with ``rst_pix_n`` alone in mid-record.
+     - closed (pixel_reset)
    * - R7
      - A two-stage reset synchronizer held the AHB slave in reset while the
        master's first transfer completed OKAY and was lost. A ``px_sof`` in
@@ -107,9 +107,9 @@ later reading.
      - Medium
      - Both resets are released in step with their clocks and used
        directly, and their release is timed as an input (section 3.2).
-     - reset_ahb and reset_pix, with an access in the first cycle after
+     - fabric_reset and pixel_reset, with an access in the first cycle after
        each reset.
-     - open
+     - closed (pixel_reset, fabric_reset)
    * - R8
      - The first frame after a reset ran on reset values, and a
        fabric-domain reset alone could toggle a snapshot that was not
@@ -118,9 +118,9 @@ later reading.
      - The pixel domain requests a snapshot when it leaves reset, and a
        reset of one side never makes the other side apply a snapshot that
        it did not request (sections 3.2, 5.8).
-     - reset_ahb, with ``rst_ahb_n`` alone in mid-frame. reset_pix, with
+     - fabric_reset, with ``rst_ahb_n`` alone in mid-frame. pixel_reset, with
        the configuration written before ``rst_pix_n`` ends.
-     - open
+     - closed (fabric_reset, occupancy)
    * - R9
      - Line-buffer signals from channels between facing macro pairs had to
        run north to south past macros, where only the horizontal Metal5 is
@@ -130,7 +130,7 @@ later reading.
        least 150 um between the two line-buffer columns for the threshold
        stage. The outline grows to about 2,640 x 1,175 um.
      - First floorplan and global route record in runs/.
-     - open
+     - closed (run 002)
    * - R10
      - With whole-line fetches, a lane FIFO of depth 8 must empty before
        each read. This gives 0.8 words per cycle per lane, while the FIFO
@@ -140,7 +140,7 @@ later reading.
        counting words in flight, and takes the words that fit
        (section 5.5).
      - Packer unit test at depths 8, 16 and 24.
-     - open
+     - closed (packer unit test)
    * - R11
      - Clocks that are not timed against each other leave the crossings
        without the bound that the constrained check needs. Outputs taken
@@ -153,7 +153,7 @@ later reading.
        8.33 ns with its hold check removed and without clock groups.
      - Early sign-off check in CI, and the constrained and electrical checks
        of the first full sign-off run.
-     - open
+     - open: early run passes; the full run's electrical check has not run
    * - R12
      - Averaged over the whole workload, the 420-cycle drain of the last
        frame keeps the frame rate under 26.0 kHz unless the run has about
@@ -162,7 +162,7 @@ later reading.
      - The figure is the steady-state rate of frames completed between the
        end of the first and of the last trailer.
      - workload, with its frame rate figure against the locked goal.
-     - open
+     - closed (workload, 26.05 kHz)
    * - S1
      - A lane held not ready while frames go on at 26 kHz collects frame
        start records that may not be dropped. They fill even an empty
@@ -178,7 +178,7 @@ later reading.
      - stalls, with one lane held past the point at which its region
        fills, and all lanes held over many frame ends. Murphi message
        model.
-     - open
+     - closed (stalls)
    * - S2
      - The index entry was written before the dealer decided whether the
        row's records were dropped. A trailer could then count dropped
@@ -186,9 +186,9 @@ later reading.
      - Medium
      - Entries are written at the end-of-row mark from the dealer's accept
        and drop results, and count only accepted records (section 5.4).
-     - limits, with its counted drops checked against the trailer entries.
+     - limit, with its counted drops checked against the trailer entries.
        Murphi pipeline model.
-     - open
+     - closed (limit, stalls)
    * - S3
      - The pulse ID that comes with the pixels had no port. Taking the last
        pulse-timing ID before ``px_sof`` could label a frame with the next
@@ -197,7 +197,7 @@ later reading.
      - ``px_pulse_id`` is on the pixel interface and is read with
        ``px_sof`` (sections 2, 4.3).
      - directed, with ``pt_valid`` before, with and after ``px_sof``.
-     - open
+     - closed (directed)
    * - S4
      - A frame cut short by an early start of frame had no defined end.
        Stale entries from two frames earlier looked valid, records went out
@@ -209,4 +209,4 @@ later reading.
        flushed, and surplus rows are ignored and counted as framing errors
        (sections 5.1, 5.2).
      - framing, with early ``px_sof`` and short, long and surplus rows.
-     - open
+     - closed (framing)
