@@ -23,16 +23,19 @@ def main():
         kind, target, value = words
         before = text
 
+        # hierarchy separators differ between netlists, so either matches
+        name = "[./]".join(re.escape(part) for part in re.split(r"[./]", target))
+
         if kind == "macro_orient":
-            pattern = r"(- %s \S+ \+ \w+ \( -?\d+ -?\d+ \) )\S+ ;" % re.escape(target)
+            pattern = r"(- %s \S+ \+ \w+ \( -?\d+ -?\d+ \) )\S+ ;" % name
             text = re.sub(pattern, r"\g<1>%s ;" % value, text, count=1)
         elif kind == "pin_move":
             x = die[2] - 10000
             y = die[3]
-            pattern = r"(- %s \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\S+" % re.escape(target)
+            pattern = r"(- %s \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) )\S+" % name
             text = re.sub(pattern, r"\g<1>%d %d\g<2>S" % (x, y), text, count=1, flags=re.S)
         elif kind == "pin_layer":
-            pattern = r"(- %s \+ NET .*?\+ LAYER )\S+" % re.escape(target)
+            pattern = r"(- %s \+ NET .*?\+ LAYER )\S+" % name
             text = re.sub(pattern, r"\g<1>%s" % value, text, count=1, flags=re.S)
         elif kind == "cell_master":
             text = re.sub(r"(- \S+ )sg13g2_sdf\S+", r"\g<1>%s" % value, text, count=1)
