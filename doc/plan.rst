@@ -440,13 +440,16 @@ The register map is in section 6.
 5.8 Configuration and status crossing
 -------------------------------------
 
-At the end of each frame's input, and once when the pixel domain leaves
-reset, the pixel domain requests a snapshot. It makes a request by setting
+The pixel domain requests an exchange at the end of each frame's input, for
+the next frame's configuration, once more when the frame's volume is final
+or its abort has passed the threshold stage, for the frame's status, and
+once when it leaves reset. It makes a request by setting
 its request flag to the inverse of the synchronized acknowledge, and then
 waits. The request at reset exit is made three cycles after the reset ends,
 once the acknowledge synchronizer holds the real acknowledge, so that a short
-pixel reset can never look like an exchange already served. A frame that
-ends while the pixel domain is waiting makes no new request. The fabric
+pixel reset can never look like an exchange already served. A request that
+falls due while the pixel domain is waiting is merged into one request made
+once the exchange in progress has completed. The fabric
 domain serves a request whenever the synchronized request differs from its
 acknowledge: it copies the configuration registers into the holding bank,
 copies the pixel domain's status bank into the status registers, and
@@ -457,8 +460,9 @@ boundary on, so a frame never mixes two configurations. A snapshot that has
 not completed when the next frame's row 0 is judged leaves the previous
 configuration in force for that frame.
 
-The status bank changes only at frame boundaries and is cleared by the
-pixel-domain reset. A reset of one side can make the other side serve one
+The status bank is loaded only together with a request, with the last
+fully judged frame's figures and the event counters as they stand, and is
+cleared by the pixel-domain reset. A reset of one side can make the other side serve one
 exchange that was not requested. The fabric side then only reloads its
 holding bank and status registers, and the pixel side ignores an acknowledge
 that it did not wait for. Such an exchange can sample the status bank while
