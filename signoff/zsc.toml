@@ -3,7 +3,7 @@
 # Sign-off configuration of the zsc block
 # ============================================================================
 
-include = "signoff/zsc.limits.toml"
+include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml"]
 name    = "zsc-$variant"
 design  = "design.json"
 patience = 3
