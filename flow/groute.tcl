@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set layer_adjust {Metal2 0.20 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 
-load_stage place
+load_stage stitch
 load_timing
 
 # ----------------------------------------------------------------------------

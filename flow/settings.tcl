@@ -74,3 +74,37 @@ proc load_timing {} {
     set_timing_derate -late  [expr {1.0 + $::timing_derate}]
     set_dont_use $::dont_use
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+set fast_libs     [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach cell $sram_cells {
+    lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
+}
+
+set cts_cluster   8
+set hold_margin   0.1
+
+# Decap cells break M1.b next to the rails, so the rows get plain fill only.
+set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell    sg13g2_antennanp
+set rcx_rules     $platform_dir/rcx_patterns.rules
+
+proc load_stage_corners {stage} {
+    define_corners slow fast
+    foreach lef $::lef_files { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+    read_db $::build_dir/$stage/$::design.odb
+}
+
+proc report_corner_timing {channel label} {
+    foreach corner {slow fast} {
+        puts $channel [format "%-22s %-5s setup wns %7.3f tns %9.3f   hold wns %7.3f tns %9.3f ns" \
+            $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+}

@@ -1,0 +1,125 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO round on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage_corners route
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+
+file mkdir $report_dir
+set report [open $report_dir/eco.txt w]
+
+read_spef $build_dir/route/$design.spef
+report_corner_timing $report "before eco"
+
+set failing 0
+foreach corner {slow fast} {
+    if {[sta::worst_slack -max -corner $corner] < 0.0} { set failing 1 }
+    if {[sta::worst_slack -min -corner $corner] < 0.0} { set failing 1 }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each cell with its master, place and nets, to find the nets that the
+# repair touches.
+proc cell_states {} {
+    set states {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} { continue }
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [$master getName] [$inst getLocation] \
+            [$inst getOrient] $nets]
+    }
+    return $states
+}
+
+if {$failing} {
+    set before [cell_states]
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+
+    set after [cell_states]
+    set touched {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach net [lindex $state 3] { dict set touched $net 1 }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [lindex $state 3] { dict set touched $net 1 }
+        }
+    }
+
+    # The old wires of a touched net no longer meet its pins, so they go
+    # before the router takes over the new guides.
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { continue }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts $report [format "%-22s %d of %d" "wires destroyed" $destroyed [dict size $touched]]
+    global_route -end_incremental
+
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+    # Long nets routed anew can break the antenna rules again.
+    if {[check_antennas] > 0} {
+        repair_antennas $diode_cell
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+            -output_drc $report_dir/eco_drc.rpt -verbose 1
+    }
+
+    filler_placement $fill_cells
+    global_connect
+} else {
+    puts $report "no setup or hold violation, design unchanged"
+}
+
+# ----------------------------------------------------------------------------
+# Checks and timing
+# ----------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
+set drc [open $report_dir/eco_drc.rpt]
+set router_markers [regexp -all {violation type} [read $drc]]
+close $drc
+puts $report [format "%-22s %8d" "router violations" $router_markers]
+puts $report [format "%-22s %8d" "antennas" [check_antennas -report_file $report_dir/eco_antenna.rpt]]
+
+save_stage eco
+
+if {$failing} {
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+}
+report_corner_timing $report "after eco"
+close $report
+report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/eco_paths.txt
