@@ -27,9 +27,17 @@ layout_inputs.scan      := flow/scan.tcl flow/settings.tcl $(call layout_db,floo
 layout_inputs.pins      := flow/pins.tcl flow/settings.tcl $(call layout_db,scan)
 layout_inputs.pdn       := flow/pdn.tcl flow/settings.tcl $(call layout_db,pins)
 layout_inputs.place     := flow/place.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,pdn)
-layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,place)
+layout_inputs.stitch    := flow/stitch.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,place)
+layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,stitch)
 
-LAYOUT_STAGES := floorplan scan pins pdn place groute
+LAYOUT_STAGES := floorplan scan pins pdn place stitch groute
+
+layout_inputs.cts       := flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,stitch)
+layout_inputs.route     := flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,cts) \
+                           $(call layout_db,groute)
+layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,route)
+
+LAYOUT_STAGES += cts route eco
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -57,6 +65,41 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 $(LAYOUT_SDC):
 	@echo "constraints $@ missing" >&2
 	@exit 1
+
+# ----------------------------------------------------------------------------
+# Final views and GDS
+# ----------------------------------------------------------------------------
+
+LAYOUT_FINAL ?= $(LAYOUT_BUILD)/$(VARIANT)/final
+GDS_TOOL     ?= klayout
+
+layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco)
+
+$(LAYOUT_BUILD)/finish/inputs.sha256: $(layout_inputs.finish) layout-force
+	@mkdir -p $(@D)
+	@sha256sum $(layout_inputs.finish) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_FINAL)/zsc.odb: $(LAYOUT_BUILD)/finish/inputs.sha256
+	@mkdir -p $(@D)
+	BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(LAYOUT_FINAL) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/finish/finish.log flow/finish.tcl > /dev/null \
+	    || { rm -f $@; tail -n 20 $(LAYOUT_BUILD)/finish/finish.log; exit 1; }
+	@touch $@
+
+$(LAYOUT_FINAL)/zsc.gds: flow/merge_gds.py $(LAYOUT_FINAL)/zsc.odb
+	$(GDS_TOOL) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_FINAL)/zsc.def -rd gds_file=$@ \
+	    > $(LAYOUT_BUILD)/finish/merge_gds.log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(LAYOUT_BUILD)/finish/merge_gds.log; exit 1; }
+
+$(LAYOUT_BUILD)/reports/zsc_routed.png: flow/routed_picture.tcl flow/settings.tcl $(LAYOUT_FINAL)/zsc.odb
+	BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(LAYOUT_FINAL) QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/reports/routed_picture.log flow/routed_picture.tcl > /dev/null
+
+.PHONY: finish
+finish: $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_BUILD)/reports/zsc_routed.png
 
 # ----------------------------------------------------------------------------
 # Pictures
