@@ -15,36 +15,45 @@ export PDK_ROOT ?= /opt/pdk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/flow.mk
+include tools/scan.mk
 include tools/sim.mk
+include tools/xcheck.mk
 include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
-# Checks
+# Help
 # ----------------------------------------------------------------------------
 
-.PHONY: help ci check-function check-early check-floorplan signoff
+.PHONY: help
 
 help:
-	@echo "make synth | floorplan | place | groute | layout-pictures | equiv"
-	@echo "make sim | sim-packer | cases | model"
+	@echo "make synth | place | stitch | groute | cts | route | eco | finish"
+	@echo "make equiv | scan-check | xcheck | check-clocks | check-floorplan"
+	@echo "make sim | sim-packer | cases | model | power-sources | views"
 	@echo "make ci        checks of every landing"
-	@echo "make signoff   every level from a clean checkout, then sign-off"
+	@echo "make signoff   every stage from a clean checkout, then sign-off"
+
+# ----------------------------------------------------------------------------
+# Checks of a landing
+# ----------------------------------------------------------------------------
+
+.PHONY: ci check-function check-early check-floorplan
 
 # Sign-off groups that need only the sources
 check-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Constraints and taps of the placed design
-check-early: $(call layout_db,place)
-	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_BUILD)/place/zsc.def --out build/signoff/early
+# Constraints and taps of the stitched layout
+check-early: $(call layout_db,stitch)
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_BUILD)/stitch/zsc.def --out build/signoff/early
 
-# Floorplan and scan targets of the placed design, and the check's own
+# Floorplan and scan targets of the stitched layout, and the check's own
 # response to a layout with planted faults
 FLOORPLAN_FAULTS := macro orientation,pins,scan flops
 
-check-floorplan: $(call layout_db,place)
-	python3 scripts/check_floorplan.py --variant $(VARIANT) \
-	    --start $(LAYOUT_BUILD)/pdn/zsc.def $(LAYOUT_BUILD)/place/zsc.def
+check-floorplan: $(call layout_db,stitch)
+	python3 scripts/check_floorplan.py --variant $(VARIANT) --chains stitched \
+	    --start $(LAYOUT_BUILD)/pdn/zsc.def $(LAYOUT_BUILD)/stitch/zsc.def
 	python3 scripts/plant_floorplan_faults.py $(LAYOUT_BUILD)/pdn/zsc.def \
 	    tests/cases/floorplan_faults.txt $(LAYOUT_BUILD)/checks/floorplan_bad.def
 	python3 scripts/check_floorplan.py --variant $(VARIANT) \
@@ -53,5 +62,46 @@ check-floorplan: $(call layout_db,place)
 ci:
 	bash scripts/ci_checks.sh
 
+# ----------------------------------------------------------------------------
+# Checks of the finished layout
+# ----------------------------------------------------------------------------
+
+.PHONY: check-clocks power-sources
+
+check-clocks: $(LAYOUT_FINAL)/zsc.odb
+	@mkdir -p $(LAYOUT_BUILD)/checks $(LAYOUT_BUILD)/reports
+	BUILD_DIR=$(LAYOUT_BUILD) DEF_FILE=$(LAYOUT_FINAL)/zsc.def SDC_FILE=constraints/zsc_func.sdc \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_BUILD)/checks/check_clocks.log scripts/check_clocks.tcl \
+	    > $(LAYOUT_BUILD)/reports/clocks.txt \
+	    || { grep "^FAIL" $(LAYOUT_BUILD)/reports/clocks.txt; exit 1; }
+	@cat $(LAYOUT_BUILD)/reports/clocks.txt
+
+# Regenerates the committed feed points from the finished layout
+power-sources: $(LAYOUT_FINAL)/zsc.odb
+	python3 scripts/ir_sources.py $(LAYOUT_FINAL)/zsc.def -o signoff/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-own
+
+# Every stage from the sources, then the sign-off command and the project's
+# own checks. Each step runs even when an earlier one fails, and the target
+# fails if any did.
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) synth finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/zsc-$(VARIANT) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	status=0; \
+	$(MAKE) scan-check SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) sim-packer || status=1; \
+	exit $$status

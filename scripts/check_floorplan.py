@@ -246,10 +246,32 @@ def main():
     result("scan flops", not plain and bool(scan),
            "%d scan flops, %d plain flops" % (len(scan), len(plain)))
     if args.chains == "stitched":
-        driven = [p for p in ("scan_out[%d]" % k for k in range(SCAN_CHAINS))
-                  if p in nets and "( PIN" in nets[p] and re.search(r"\( (?!PIN)\S+ Q \)", nets[p])]
-        result("scan chains", len(driven) == SCAN_CHAINS, "%d of %d chains end on a flop" % (
-            len(driven), SCAN_CHAINS))
+        masters = {c[0]: c[1] for c in components}
+        driver_of = {}
+        for net, record in nets.items():
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record):
+                if inst != "PIN" and pin in ("Q", "X", "Y"):
+                    driver_of[net] = (inst, pin)
+        inputs_of = {}
+        for net, record in nets.items():
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record):
+                if inst != "PIN" and pin == "A":
+                    inputs_of[inst] = net
+        ended = 0
+        for k in range(SCAN_CHAINS):
+            net = "scan_out[%d]" % k
+            hops = 0
+            while net in driver_of and hops < 24:
+                inst, pin = driver_of[net]
+                if SCAN_FLOP.match(masters.get(inst, "")):
+                    ended += 1
+                    break
+                if not re.match(r"sg13g2_(buf|inv|dlygate)", masters.get(inst, "")):
+                    break
+                net = inputs_of.get(inst)
+                hops += 1
+        result("scan chains", ended == SCAN_CHAINS, "%d of %d chains end on a scan flop" % (
+            ended, SCAN_CHAINS))
     else:
         lines.append("SKIP  scan chains            not stitched at this stage")
 

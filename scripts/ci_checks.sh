@@ -28,19 +28,27 @@ step() {
 # Sign-off groups on the sources: lock, design, bench, coverage, mutants
 step function make check-function
 
-# Synthesis, then the flow through global placement with its own checks
+# Synthesis, then the flow through placement and scan stitching with its own
+# checks
 step synthesis make synth
-step placement make place
+step placement make stitch
 step flow-checks make check-place
 
-# Equivalence of the placed netlist with the RTL
-step equivalence make equiv EQ_NETLIST=build/zsc/place/zsc.v
+# Equivalence of the stitched netlist with the RTL, scan outputs aside
+step equivalence make equiv EQ_NETLIST=build/zsc/stitch/zsc.v EQ_DROP=scan_out
 
-# Constraints and taps of the placed design
+# Constraints of the stitched layout
 step early make check-early
 
 # Floorplan and scan targets, and the check's response to a bad floorplan
 step floorplan make check-floorplan
+
+# Scan shift through every chain, and a broken chain it must find
+step scan make scan-check
+
+# No control output unknown after reset, on RTL and netlist, and a lost
+# reset it must find
+step xcheck make xcheck
 
 echo
 if [ "$failed" -gt 0 ]; then
