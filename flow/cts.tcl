@@ -98,9 +98,7 @@ proc move_macro_clocks {} {
         set captures [capture_clock_pins $name]
         set clock_pin [get_pins $name/B_CLK]
         set limit_late [expr {[earliest $captures max] - $::macro_clock_lead}]
-        set limit_early [expr {[earliest $captures min] - $::macro_clock_lead}]
-        if {[get_property $clock_pin arrival_max_rise] <= $limit_late
-            && [get_property $clock_pin arrival_min_rise] <= $limit_early} {
+        if {[get_property $clock_pin arrival_max_rise] <= $limit_late} {
             continue
         }
         set branch [lrange [tap_nets $clock_pin] 1 end]
@@ -111,7 +109,6 @@ proc move_macro_clocks {} {
             if {$loads + 2 > $::max_clock_fanout || $output eq ""} { continue }
             set pin [get_pins $output]
             if {[get_property $pin arrival_max_rise] > $limit_late} { continue }
-            if {[get_property $pin arrival_min_rise] > $limit_early} { continue }
             set tap $net
             break
         }
@@ -153,6 +150,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Hold repair can slow a macro branch once more. Moving a clock pin only
+# rewires it, so the placement stays legal.
+estimate_parasitics -placement
+move_macro_clocks
+
 estimate_parasitics -placement
 report_corner_timing $report "after repair"
 
@@ -180,8 +182,9 @@ foreach clock {clk_pix clk_ahb} {
         [expr {$latest - $earliest}]]
 }
 
-# The read data of each macro is captured one edge after the read, so the
-# macro clock may trail those registers by nothing.
+# The read data of each macro is captured one edge after the read, so at
+# the slow corner, where the read path binds, the macro clock may trail
+# those registers by nothing. The early side is reported only.
 puts $report ""
 puts $report [format "%-34s %8s %8s %8s   %8s %8s %8s" \
     "macro, clock late / early" macro capture lead macro capture lead]
@@ -195,7 +198,7 @@ foreach macro [lsort [lmap inst $macros {$inst getName}]] {
         set capture_arrival [earliest $capture_pins $side]
         set lead [expr {$capture_arrival - $macro_arrival}]
         append line [format " %8.3f %8.3f %8.3f  " $macro_arrival $capture_arrival $lead]
-        if {$lead < 0.0} { lappend late_macros $macro }
+        if {$side eq "max" && $lead < 0.0} { lappend late_macros $macro }
     }
     puts $report $line
 }

@@ -19,11 +19,21 @@ set report [open $report_dir/eco.txt w]
 read_spef $build_dir/route/$design.spef
 report_corner_timing $report "before eco"
 
+# The sign-off extraction read reset recovery about 0.02 ns worse than this
+# one, so setup is repaired to a small margin.
+set setup_margin 0.05
+
 set failing 0
 foreach corner {slow fast} {
-    if {[sta::worst_slack -max -corner $corner] < 0.0} { set failing 1 }
+    if {[sta::worst_slack -max -corner $corner] < $setup_margin} { set failing 1 }
     if {[sta::worst_slack -min -corner $corner] < 0.0} { set failing 1 }
 }
+
+# Long constant nets and SRAM inputs behind hold buffers broke the slew
+# limit after routing.
+set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $report [format "%-22s %d" "slew and load misses" $slew_violations]
+if {$slew_violations > 0} { set failing 1 }
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -54,7 +64,8 @@ if {$failing} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement

@@ -69,6 +69,10 @@ puts $report [utilization_line "start of placement"]
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# One tie cell beside every tied pin, so that no constant net spans the block
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
 # ----------------------------------------------------------------------------
