@@ -28,10 +28,10 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # The kit has no flop without a reset pin, so every register without a reset
-# ties RESET_B high. Groups of eight such pins share a buffer behind the tie
-# cell, which keeps the fanout limit and saves the layout a tie cell for
-# every pin.
-set_tie_cells -group 8
+# ties RESET_B high. The tied pins stay on plain tie nets, which layout splits
+# into a tie cell beside each pin: buffers shared behind one tie cell gave
+# constant nets across the block whose slew broke the limit.
+set_tie_cells
 
 # Scan flops are swapped in after the floorplan, so the mapping must not use
 # their multiplexers for plain enables.
