@@ -731,9 +731,12 @@ the configuration crossing, which ``clk_ahb`` clocks. 103 clock gates
 (``sg13g2_slgcp_1`` behind ``zsc_clock_gate``) gate the register bank by
 write enable, each lane FIFO entry by its write enable and the wide
 pipeline stages by their valid, all with their test enable on ``scan_en``.
-The macros' clock pins must not receive the clock later than the capture
-registers of their read data, because the read path leaves no room for
-skew (section 11).
+At the slow corner the macros' clock pins must not receive the clock later
+than the capture registers of their read data, because the read path leaves
+no room for skew there (section 11). At the fast corner the read path has
+several nanoseconds to spare, and a late macro clock only eases hold at the
+capture registers. The clock tree stage moves a late macro's clock pins up
+its branch and fails if one still trails its capture registers.
 
 11 Sizes and margins
 ====================
