@@ -22,8 +22,12 @@ set_max_transition 1.0 [current_design]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_pix clk_ahb}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# A timing view for the chip leaves the drivers out, since they would be
+# counted into every arc of the view.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_pix clk_ahb}]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 
 set_load 0.010 [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
