@@ -97,9 +97,12 @@ signoff:
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
+# The broken chain is planted in the stitched netlist, where each chain is a
+# plain path from its scan input.
 signoff-own:
 	status=0; \
-	$(MAKE) scan-check SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) scan-sim-broken || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
