@@ -67,11 +67,14 @@ puts $report [utilization_line "start of placement"]
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
-
-# One tie cell beside every tied pin, so that no constant net spans the block
+# Each tied pin gets a tie cell of its own before placement, which then
+# places the two together, so that no constant net spans the block and no
+# repair buffers one: the sign-off timer reads slew on such nets, the flow's
+# does not.
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
