@@ -23,17 +23,13 @@ report_corner_timing $report "before eco"
 # one, so setup is repaired to a small margin.
 set setup_margin 0.05
 
-set failing 0
-foreach corner {slow fast} {
-    if {[sta::worst_slack -max -corner $corner] < $setup_margin} { set failing 1 }
-    if {[sta::worst_slack -min -corner $corner] < 0.0} { set failing 1 }
-}
-
-# Long constant nets and SRAM inputs behind hold buffers broke the slew
-# limit after routing.
+# SRAM inputs behind hold buffers and a few long nets broke the slew limit
+# at sign-off, whose slow corner takes 12% more wire capacitance than this
+# extraction. Slew and load are therefore repaired to a 15% margin. The
+# round always runs, and changes nothing where every net and path already
+# keeps its margin.
 set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report [format "%-22s %d" "slew and load misses" $slew_violations]
-if {$slew_violations > 0} { set failing 1 }
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -59,60 +55,56 @@ proc cell_states {} {
     return $states
 }
 
-if {$failing} {
-    set before [cell_states]
+set before [cell_states]
 
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    check_placement
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
 
-    set after [cell_states]
-    set touched {}
-    dict for {name state} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-            foreach net [lindex $state 3] { dict set touched $net 1 }
-        }
+set after [cell_states]
+set touched {}
+dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach net [lindex $state 3] { dict set touched $net 1 }
     }
-    dict for {name state} $before {
-        if {![dict exists $after $name]} {
-            foreach net [lindex $state 3] { dict set touched $net 1 }
-        }
+}
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        foreach net [lindex $state 3] { dict set touched $net 1 }
     }
+}
 
-    # The old wires of a touched net no longer meet its pins, so they go
-    # before the router takes over the new guides.
-    set destroyed 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { continue }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
+# The old wires of a touched net no longer meet its pins, so they go
+# before the router takes over the new guides.
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
-    puts $report [format "%-22s %d of %d" "wires destroyed" $destroyed [dict size $touched]]
-    global_route -end_incremental
+}
+puts $report [format "%-22s %d of %d" "wires destroyed" $destroyed [dict size $touched]]
+global_route -end_incremental
 
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Long nets routed anew can break the antenna rules again.
+if {[check_antennas] > 0} {
+    repair_antennas $diode_cell
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -output_drc $report_dir/eco_drc.rpt -verbose 1
-
-    # Long nets routed anew can break the antenna rules again.
-    if {[check_antennas] > 0} {
-        repair_antennas $diode_cell
-        detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-            -output_drc $report_dir/eco_drc.rpt -verbose 1
-    }
-
-    filler_placement $fill_cells
-    global_connect
-} else {
-    puts $report "no setup or hold violation, design unchanged"
 }
+
+filler_placement $fill_cells
+global_connect
 
 # ----------------------------------------------------------------------------
 # Checks and timing
@@ -127,9 +119,7 @@ puts $report [format "%-22s %8d" "antennas" [check_antennas -report_file $report
 
 save_stage eco
 
-if {$failing} {
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
-}
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_corner_timing $report "after eco"
 close $report
 report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded \
