@@ -738,6 +738,26 @@ several nanoseconds to spare, and a late macro clock only eases hold at the
 capture registers. The clock tree stage moves a late macro's clock pins up
 its branch and fails if one still trails its capture registers.
 
+10.5 Scan chains
+----------------
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``), with its test
+enable on ``scan_en``. After placement the flip-flops are stitched into eight
+chains by location, in vertical stripes 40 um wide walked north and south in
+turn from west to east, and each clock's stripes are cut into chains of equal
+length, as listed below. Both stages of a synchronizer lie next to each other
+in a chain, first stage first, and never at a chain end. ``scan_en`` reaches
+the flip-flops through a buffer tree of fanout 8 at most.
+
+.. table:: Scan chains
+
+   ======  =========  ======  ===================
+   Chains  Clock      Length  Ports
+   ======  =========  ======  ===================
+   0 to 6  clk_pix    1,365   ``scan_in[k]``, ``scan_out[k]``
+   7       clk_ahb    1,171   ``scan_in[7]``, ``scan_out[7]``
+   ======  =========  ======  ===================
+
 11 Sizes and margins
 ====================
 
