@@ -153,7 +153,7 @@ later reading.
        8.33 ns with its hold check removed and without clock groups.
      - Early sign-off check in CI, and the constrained and electrical checks
        of the first full sign-off run.
-     - open: early run passes; the full run's electrical check has not run
+     - open: constrained passes; electrical has 2 slew misses (run 004)
    * - R12
      - Averaged over the whole workload, the 420-cycle drain of the last
        frame keeps the frame rate under 26.0 kHz unless the run has about
