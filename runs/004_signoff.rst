@@ -20,20 +20,28 @@ clocks. Their worst figures are listed below.
 
 .. table:: Worst slack by mode and corner (ns)
 
-   ======  ================  ======  ======
-   Mode    Corner            Setup   Hold
-   ======  ================  ======  ======
-   func    slow 1.08 V 125C  +0.642  +0.502
-   func    fast 1.32 V -40C  met     +0.154
-   shift   slow 1.08 V 125C  +7.543  met
-   shift   fast 1.32 V -40C  met     +0.154
-   ======  ================  ======  ======
+   ======  ==================  ======  ======
+   Mode    Corner              Setup   Hold
+   ======  ==================  ======  ======
+   func    slow 1.08 V 125 C   +0.384  +0.241
+   func    typ 1.20 V 25 C     +1.197  +0.161
+   func    fast 1.32 V -40 C   +1.492  +0.089
+   shift   slow 1.08 V 125 C   +6.402  +0.241
+   shift   fast 1.32 V -40 C   +7.972  +0.089
+   ======  ==================  ======  ======
+
+Clock skew was 0.43 ns and insertion delay 2.37 ns, and the registers on
+port paths lay within 0.13 ns of their mean arrival. The workload drew
+108.5 mW (50.8 mW in the macros, 16.2 mW in the clock network).
 
 The static drop at the workload's power, fed where the chip's TopMetal2
 straps would cross the block's TopMetal1 straps, was 0.21% on ``VDD`` and
-0.20% on ``VSS``. Routing, antennas, LVS, the grid, crossings, equivalence
-with the synthesized netlist and with the RTL, gate-level simulation of every
-bench run, coverage and mutants passed. Two checks failed:
+0.20% on ``VSS``. DRC (with the macros as the kit's black boxes, density not
+checked) found nothing in 70 minutes. Routing, antennas, LVS, the grid,
+crossings, equivalence with the synthesized netlist and with the RTL,
+gate-level simulation of every bench run, coverage and mutants passed, 27
+checks in all, and the run's figures went into ``signoff.csv``. Two checks
+failed:
 
 ::
 

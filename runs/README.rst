@@ -19,7 +19,7 @@ ideal clocks until the clock tree exists.
    001  Trial synthesis, FIFO depth    synthesis     -1.52      -1017      none   none      none 786,067 (depth 8)
    002  Outline and channels           global route  +0.484     0.000      none   8         none 1,086,858 (placed)
    003  First pass to GDS              sign-off      +0.067     0.000      +0.101 79        none 1,108,698 (placed)
-   004  Sign-off of the base revision  sign-off      +0.642     0.000      +0.154 163       DRC  1,136,375 (placed)
+   004  Sign-off of the base revision  sign-off      +0.384     0.000      +0.089 163       0    1,204,829 (routed)
    ===  =============================  ============  =========  =========  =====  ========  ===  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
@@ -27,5 +27,5 @@ worst slack of -0.332 ns in its record and the global route figure here.
 Runs 003 and 004 give the slow-corner setup and the fast-corner hold of the
 routed layout, run 003 in the flow's extraction and run 004 in sign-off's;
 their overflow is that of global route before detailed routing, which left
-no router violation. The DRC column of run 004 points to its record.
+no router violation.
 "none" means the figure was not measured at that stage.
