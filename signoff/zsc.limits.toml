@@ -115,3 +115,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_frame_rate_khz"
 min    = 26.0
+
+# Outline of the base revision at 47% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max    = 4025000
