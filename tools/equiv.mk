@@ -63,3 +63,39 @@ equiv: $(EQ_NETLIST)
 	    > $(EQ_DIR)/job.yaml
 	cd "$$(readlink -f $(EQ_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" run.log; exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Strip revision against the base revision
+# ----------------------------------------------------------------------------
+
+EQ_REV_GOLDEN  ?= build/zsc/base/final/zsc.v
+EQ_REV_NETLIST ?= build/zsc/strip/final/zsc.v
+EQ_REV_DIR     ?= build/zsc/equiv_revisions
+EQ_REV_WALL_S  ?= 1800
+
+.PHONY: equiv-revisions
+
+# Both netlists carry the same stitched chains, so the scan ports are compared
+# as ordinary ports and no input is held. Registers are paired by name, as the
+# strip revision may resize, buffer and move cells but keeps every register.
+# The macros and antenna diodes are compared at their pins.
+equiv-revisions: $(EQ_REV_GOLDEN) $(EQ_REV_NETLIST)
+	rm -rf $(EQ_REV_DIR)/in
+	mkdir -p $(EQ_REV_DIR)/in
+	cp $(EQ_REV_GOLDEN) $(EQ_REV_DIR)/in/base.v
+	cp $(EQ_REV_NETLIST) $(EQ_REV_DIR)/in/strip.v
+	printf '%s\n' \
+	    "input_paths: ['in/base.v', 'in/strip.v']" \
+	    "verilog_design1_top: 'zsc'" \
+	    "verilog_design2_top: 'zsc'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	    "mode: strict" \
+	    "clock: ['clk_pix', 'clk_ahb']" \
+	    "control_rule: off" \
+	    "threads: 4" \
+	    "budget_wall_s: $(EQ_REV_WALL_S)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" \
+	    > $(EQ_REV_DIR)/job.yaml
+	cd "$$(readlink -f $(EQ_REV_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; exit $$status; }

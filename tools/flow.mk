@@ -139,23 +139,3 @@ check-place: $(call layout_db,place)
 	    -log $(LAYOUT_BUILD)/checks/check_place.log flow/check_place.tcl > /dev/null \
 	    || { grep "^FAIL" $(LAYOUT_BUILD)/checks/check_place.log; exit 1; }
 	@cat $(LAYOUT_BUILD)/reports/check_place.txt
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-LAYOUT_VIEWS ?= $(LAYOUT_FINAL)/views
-
-.PHONY: views
-views: $(LAYOUT_FINAL)/zsc.gds
-	@mkdir -p $(LAYOUT_VIEWS)
-	for corner in slow fast; do \
-	    BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(LAYOUT_FINAL) VIEWS_DIR=$(LAYOUT_VIEWS) \
-	    VIEW_CORNER=$$corner VIEW_SDC=constraints/zsc_view.sdc \
-	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
-	    -log $(LAYOUT_VIEWS)/views_$$corner.log flow/views.tcl > /dev/null \
-	    || { tail -n 20 $(LAYOUT_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_FINAL)/zsc.def $(LAYOUT_VIEWS)/
-	cp constraints/zsc_func.sdc constraints/zsc_shift.sdc constraints/zsc_common.sdc $(LAYOUT_VIEWS)/
-	@ls $(LAYOUT_VIEWS)

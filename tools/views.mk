@@ -1,0 +1,67 @@
+# ============================================================================
+# views.mk
+# Hand-off views and pin comparison of both revisions
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+LAYOUT_VIEWS ?= $(dir $(LAYOUT_FINAL))views
+VIEW_CORNERS := slow typ fast
+VIEW_SDC     := constraints/zsc_view.sdc
+VIEW_MODES   := constraints/zsc_func.sdc constraints/zsc_shift.sdc constraints/zsc_common.sdc
+VIEW_INPUTS  := $(addprefix $(LAYOUT_FINAL)/zsc.,odb def v gds)
+VIEW_FILES   := zsc.gds zsc.def zsc.v zsc.lef zsc_pins.csv $(notdir $(VIEW_MODES)) \
+                $(foreach corner,$(VIEW_CORNERS),zsc_$(corner).lib zsc_$(corner).spef)
+
+.PHONY: views views-inputs
+
+# The views are taken from the finished layout as it stands, which make
+# finish builds. They never start the flow, so that they can be written from
+# a copy of a layout elsewhere.
+views-inputs:
+	@for file in $(VIEW_INPUTS); do \
+	    [ -f $$file ] || { echo "$$file missing, make finish builds it" >&2; exit 1; }; \
+	done
+
+# Each corner's timing model is written by a session of its own.
+views: views-inputs
+	@mkdir -p $(LAYOUT_VIEWS)/logs
+	rm -f $(addprefix $(LAYOUT_VIEWS)/,$(VIEW_FILES))
+	for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(LAYOUT_FINAL) VIEWS_DIR=$(LAYOUT_VIEWS) \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_VIEWS)/logs/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -n 20 $(LAYOUT_VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_FINAL)/zsc.def $(LAYOUT_FINAL)/zsc.v $(LAYOUT_VIEWS)/
+	cp $(VIEW_MODES) $(LAYOUT_VIEWS)/
+	python3 scripts/pin_map.py $(LAYOUT_FINAL)/zsc.def -o $(LAYOUT_VIEWS)/zsc_pins.csv
+	@cd $(LAYOUT_VIEWS) && ls -l $(VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Pins of the two revisions
+# ----------------------------------------------------------------------------
+
+PINS_BASE_DEF  ?= build/zsc/base/final/zsc.def
+PINS_STRIP_DEF ?= build/zsc/strip/final/zsc.def
+PINS_REPORT    ?= runs/pins_base_strip.txt
+PINS_CHECKS    ?= $(LAYOUT_BUILD)/checks
+
+# A west pin moved by one row, two lane pins swapped and a south pin moved
+# into the eastern band, planted in a copy of the base layout
+PINS_CASE   := tests/cases/pins_moved.txt
+PINS_FAULTS := px_data[37],ln_data[17],ln_data[18],trim_in[95]
+
+.PHONY: check-pins check-pins-faults
+
+check-pins:
+	python3 scripts/compare_pins.py $(PINS_BASE_DEF) $(PINS_STRIP_DEF) -o $(PINS_REPORT)
+
+check-pins-faults:
+	python3 scripts/pin_map.py $(PINS_BASE_DEF) --plant $(PINS_CASE) -o $(PINS_CHECKS)/pins_moved.def
+	python3 scripts/compare_pins.py $(PINS_BASE_DEF) $(PINS_CHECKS)/pins_moved.def \
+	    -o $(PINS_CHECKS)/pins_moved.txt --expect-fail "$(PINS_FAULTS)"
+	rm -f $(PINS_CHECKS)/pins_moved.def
