@@ -15,6 +15,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/synth.mk
 include tools/equiv.mk
 include tools/flow.mk
+include tools/views.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/xcheck.mk

@@ -15,9 +15,10 @@ takes corrected pixels from the correction block on its west edge, keeps the
 pixels around hits and sends them as records over four 16-bit lanes to the
 link block on its east edge. Its registers are reached over AHB-Lite on the
 south edge, and the 96-bit trim bus of the control block passes through it
-from south to north. The base revision measures 3,000 x 1,350 um. The
-behaviour at the ports is given in the interface document, and the
-floorplan in the specification.
+from south to north. The base revision measures 3,000 x 1,350 um. A second
+revision, the strip revision, has the same logic and pins in a narrower
+outline (section 7). The behaviour at the ports is given in the interface
+document, and the floorplan in the specification.
 
 2 Ports
 =======
@@ -64,6 +65,13 @@ the x of ``trim_in``. No north or south pin lies in the eastern 250 um of
 the block. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are received
 and not used.
 
+The position, layer and edge of every pin are given for each revision by its
+pin map (section 9.3).
+
+The block's abstract obstructs every layer from Metal1 to TopMetal1 over the
+whole outline, so the chip's wires may cross the block on TopMetal2 only.
+Below TopMetal2 the chip connects to the block at its pins alone.
+
 3 Clocks and resets
 ===================
 
@@ -86,7 +94,18 @@ them. Their periods are listed below.
 The port budgets are counted from the mean insertion delay of each clock
 inside the block. The chip's clock tree must therefore be balanced to that
 delay, which ``scripts/check_clocks.tcl`` reports for the routed block
-together with the skew.
+together with the skew. The figures of the base revision from run 004 are
+listed below. The strip revision gets its own figures from its own layout.
+
+.. table:: Clock arrival in the base revision, run 004
+
+   ===============================================  ========
+   Figure                                           Value
+   ===============================================  ========
+   Insertion delay                                  2.37 ns
+   Skew                                             0.43 ns
+   Registers on port paths, from the mean arrival   0.13 ns
+   ===============================================  ========
 
 3.2 Resets
 ----------
@@ -189,25 +208,48 @@ placed as listed below for the base revision.
 
 A current path in the block is thus at most 50 um along a strap and 30 um
 across from a feed point. A strap that is interrupted gets feed points only
-on its pieces. ``scripts/ir_sources.py`` reads these points from the finished layout. If
-the chip's grid is coarser, the block's drop must be judged again at the
-real crossings.
+on its pieces. ``scripts/ir_sources.py`` reads these points from the
+finished layout of each revision. If the chip's grid is coarser, the
+block's drop must be judged again at the real crossings.
 
-7 Reduced-outline revision
-==========================
+7 Strip revision
+================
 
-The second revision gives up a strip along the east edge for the link
-block's spare-lane serializer. The strip is one eighth of the core area
+The strip revision gives up a full-height strip along the east edge for the
+link block's spare-lane serializer. The strip is one eighth of the core area
 that macros and their halos leave free, which is 0.268 mm2 of 2.14 mm2.
 Over the core height of 1,327 um this is 202 um, so the reduced block
 measures about 2,798 x 1,350 um, with a starting utilization of about 53%.
-The strip is taken from the packer band.
+The strip is taken from the packer band. The two outlines are listed below.
 
-Every north, south and west pin keeps its coordinates. The lane pins keep
-their order and their y offsets on the new east edge. The netlist logic is
-the same in both revisions and is proved equivalent between them. The feed
-points of section 6.2 are taken again from the reduced layout, which has
-fewer TopMetal1 straps.
+.. table:: Outlines of the two revisions
+
+   ========  ======================  ============================================
+   Revision  Outline                 Source
+   ========  ======================  ============================================
+   Base      3,000 x 1,350 um        Measured area, run 002
+   Strip     about 2,798 x 1,350 um  Derivation above, until the strip floorplan
+                                     sets it
+   ========  ======================  ============================================
+
+The strip revision starts from the final netlist and layout of the base
+revision. Cells may be resized, buffered or moved, and macros may move, but
+the logic stays as signed off. The final netlists of the two revisions are
+proved equivalent register by register, with the macros compared at their
+pins. Both carry the same scan chains, so the scan ports are compared as
+ordinary ports.
+
+Every north, south and west pin keeps its coordinates, layer and shape. The
+lane pins keep their order and their offsets along the new east edge,
+counted from its south end, so that only their x changes. No north or south
+pin lies in the eastern 250 um of either outline. The check of these rules
+reads the two final layouts and writes ``runs/pins_base_strip.txt``, which
+lists every pin of both revisions with its edge, position, offset and
+difference. The chip can therefore take the west, south and north
+connections of both revisions from one pin map.
+
+The feed points of section 6.2 are taken again from the reduced layout,
+which has fewer TopMetal1 straps.
 
 8 Scan
 ======
@@ -230,3 +272,103 @@ Both clocks run at 20 ns in ``shift``. No chain crosses a clock, and no
 chain ends on the first stage of a synchronizer. The macros are outside the
 chains and their BIST inputs are tied off. In ``func`` the chip must hold
 ``scan_en`` at 0, and ``scan_out`` has no function.
+
+9 Hand-off views
+================
+
+9.1 Files
+---------
+
+The views of each revision are written by ``make views`` with ``VARIANT``
+set to ``base`` or ``strip``. They are taken from the finished layout in
+``build/zsc/<variant>/final``, which ``make finish`` builds and the views
+step only reads, and they are placed in ``build/zsc/<variant>/views``. None
+of them is committed. The files are listed below.
+
+.. table:: Files written by make views
+
+   ==================  ===============================================  ===============
+   File                Contents                                         Corner
+   ==================  ===============================================  ===============
+   ``zsc.gds``         Layout, copied from the finished revision
+   ``zsc.def``         Layout database, copied from the finished
+                       revision
+   ``zsc.lef``         Abstract with every pin's shapes and the
+                       obstructions of each layer
+   ``zsc.v``           Gate-level netlist, scan chains stitched
+   ``zsc_slow.lib``    Timing model                                     1.08 V, 125 C
+   ``zsc_typ.lib``     Timing model                                     1.20 V, 25 C
+   ``zsc_fast.lib``    Timing model                                     1.32 V, -40 C
+   ``zsc_slow.spef``   Parasitics, nominal extraction with every        slow
+                       capacitance times 1.12
+   ``zsc_typ.spef``    Parasitics, nominal extraction                   typical
+   ``zsc_fast.spef``   Parasitics, nominal extraction with every        fast
+                       capacitance times 0.88
+   ``zsc_func.sdc``    Functional mode constraints
+   ``zsc_shift.sdc``   Scan shift mode constraints
+   ``zsc_common.sdc``  Margins, port budgets and crossings, sourced by
+                       both mode files
+   ``zsc_pins.csv``    Pin map (section 9.3)
+   ``logs/``           Log of each corner's session
+   ==================  ===============================================  ===============
+
+The standard cells of a corner are the kit's ``sg13g2_stdcell`` library of
+that corner. The SRAM macros take the kit's views of the same corner, except
+that the kit characterizes the fast SRAM view at 1.32 V and -55 C.
+
+9.2 Timing models and parasitics
+--------------------------------
+
+The kit and the flow platform provide one reference set of extraction rules
+for the routed layout, and it describes nominal wires. The kit also holds
+minimum, nominal and maximum rule sets derived from Magic, which its own
+flow configuration leaves switched off and whose nominal set does not agree
+with the reference set. Those sets are not used, so the views have only one
+extraction corner.
+
+Each SPEF file therefore holds the same nominal extraction of the final
+layout. The slow and fast files state their capacitance unit as 1.12 pF and
+0.88 pF, which scales every capacitance as the sign-off command's slow and
+fast corners do, and the typical file states 1 pF. Resistance is nominal in
+all three files, and coupling capacitance is written as capacitance to
+ground. A reader that ignores the capacitance unit of the header takes the
+nominal extraction from each file.
+
+Each timing model is written in a session of its own, with only that
+corner's libraries loaded, because with several corners loaded the fast
+model takes the slow clock-to-output. The models are timed in ``func`` with
+propagated clocks and the corner's SPEF, from constraints that leave out the
+input drivers, since a driver would otherwise be counted into every arc. A
+path exception that names its end is not carried into the models, so a port
+path between the two clocks is timed there as an ordinary path, which is
+tighter than the block's own constraints.
+
+The mode constraints are copies of the block's own. ``zsc_common.sdc``
+sources the sign-off command's SDC helper, which sets each port delay
+against the mean clock arrival at the block's registers. The chip's timing
+must provide the same reference, or replace those lines by delays taken
+from the figures of section 3.1.
+
+9.3 Pin map
+-----------
+
+The pin map is a CSV file with one row for each signal pin and one row for
+each piece of a supply strap. Its columns are listed below.
+
+.. table:: Columns of the pin map
+
+   =============  ==========================================================
+   Column         Contents
+   =============  ==========================================================
+   ``pin``        Port name, with its bit in brackets
+   ``direction``  ``input``, ``output`` or ``inout``
+   ``layer``      Metal layer of the pin shape
+   ``edge``       ``west``, ``east``, ``south`` or ``north`` for a signal
+                  pin, ``top`` for a supply strap
+   ``x``, ``y``   Centre of the pin shape in um, from the lower left corner
+                  of the die
+   =============  ==========================================================
+
+The supply pins ``VDD`` and ``VSS`` are reached from above, so every
+TopMetal1 strap piece that carries them is listed with its centre. An
+interrupted strap gives a row for each piece.

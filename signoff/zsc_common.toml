@@ -1,0 +1,138 @@
+# ============================================================================
+# zsc_common.toml
+# Sign-off settings shared by both revisions of zsc
+# ============================================================================
+
+design   = "design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zsc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Reset release is timed as an input of its own clock, with the budget of
+# that clock's data inputs.
+[[timing.port]]
+name     = "rst_pix_n"
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name     = "rst_ahb_n"
+input_ns = [0.0, 10.0]
+
+# In shift mode every functional port keeps its functional budget, so that
+# no path goes unconstrained while the chains shift.
+[[timing.port]]
+name      = "px_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ln_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "trim_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+# In func mode the scan ports keep their shift budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite signals that a slave without bursts, protection or locking ignores, the byte offset of word transfers, the bit that tells SEQ from NONSEQ, and write data above bit 15, which no register holds"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.request"]
+reason = "snapshot request toggle into the fabric clock, two flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.acknowledge"]
+reason = "snapshot acknowledge toggle into the pixel clock, two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.hold_*"]
+reason = "holding bank, changed only when the fabric side serves a request and loaded by the pixel side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.bank_*"]
+reason = "status bank, changed only with a request and sampled by the fabric side only after the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Registers compared by simulation
+# ----------------------------------------------------------------------------
+
+# The register comparison pairs the index tables' read capture registers
+# apart from the RTL's, while the flow's own equivalence proof of the same
+# netlist against the RTL ends equivalent. What they feed rests on the
+# random runs of the comparison.
+[[retimed]]
+registers = ["u_index_builder.capture_pending*", "u_index_builder.g_capture*"]
+reason    = "paired apart by the register comparison, proved equal by the flow's equivalence check"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"

@@ -1,0 +1,31 @@
+# ============================================================================
+# zsc_strip.toml
+# Sign-off configuration of the zsc strip revision
+# ============================================================================
+
+include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml"]
+name    = "zsc_strip"
+
+[files]
+synth = "build/zsc/synth/zsc.v"
+def   = "build/zsc/strip/final/zsc.def"
+gds   = "build/zsc/strip/final/zsc.gds"
+
+# ----------------------------------------------------------------------------
+# Start of the revision
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/zsc/base/final/zsc.def"
+keep   = ["logic", "ports", "pin_order"]
+reason = "The strip revision starts from the signed-off base layout. Cells may be resized, buffered or moved, and the lane pins follow the new east edge, but the logic, the ports and the order of the pins on each edge stay as signed off."
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Placeholder, to be replaced by the outline that the strip floorplan's
+# derivation gives. The value must be checked before sign-off.
+[[goal]]
+figure = "die_area_um2"
+max    = 3760000
