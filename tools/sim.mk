@@ -1,6 +1,6 @@
 # ============================================================================
 # sim.mk
-# Testbench runs in Verilator and Poppy
+# Testbench runs in Poppy
 # ============================================================================
 
 SIM_BUILD    ?= build/sim
@@ -18,14 +18,11 @@ sim_name = $(word 1,$(subst :, ,$1))
 sim_seed = $(word 2,$(subst :, ,$1))
 sim_args = +test=$(call sim_name,$1) +seed=$(call sim_seed,$1) +period_ns=$(SIM_PERIOD)
 
-VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-                   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module zsc_tb
-
 POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/poppy/cache
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-verilator sim-poppy sim-packer
+.PHONY: cases sim sim-poppy sim-packer
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -38,30 +35,11 @@ cases:
 # Top-level runs
 # ----------------------------------------------------------------------------
 
-sim: sim-verilator sim-poppy
-
-$(SIM_BUILD)/verilator/Vzsc_tb: $(SIM_SOURCES) $(SIM_LIST)
-	mkdir -p $(SIM_BUILD)/verilator
-	verilator $(VERILATOR_FLAGS) -f $(SIM_LIST) $(SIM_RTL) -Mdir $(SIM_BUILD)/verilator/obj \
-	  > $(SIM_BUILD)/verilator/build.log 2>&1 || (tail -20 $(SIM_BUILD)/verilator/build.log; exit 1)
-	cp $(SIM_BUILD)/verilator/obj/Vzsc_tb $@
-
-sim-verilator: $(SIM_BUILD)/verilator/Vzsc_tb
-	@failed=0; start=$$(date +%s.%N); \
-	for run in $(SIM_RUNS); do \
-	  name=$${run%%:*}; seed=$${run##*:}; log=$(SIM_BUILD)/verilator/$$name.log; \
-	  $(SIM_BUILD)/verilator/Vzsc_tb +test=$$name +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
-	  result=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-14s %s\n' $$name "$$result"; \
-	  [ "$$result" = "BENCH PASS" ] || failed=1; \
-	done; \
-	end=$$(date +%s.%N); \
-	echo "verilator runs took $$(echo "$$end - $$start" | bc) s"; \
-	exit $$failed
+sim: sim-poppy
 
 sim-poppy: $(SIM_SOURCES) $(SIM_LIST)
 	@mkdir -p $(SIM_BUILD)/poppy
-	@failed=0; \
+	@failed=0; start=$$SECONDS; \
 	for run in $(SIM_RUNS); do \
 	  name=$${run%%:*}; seed=$${run##*:}; log=$(SIM_BUILD)/poppy/$$name.log; \
 	  poppy sim $(POPPY_FLAGS) --seed $$seed -f $(SIM_LIST) $(SIM_RTL) \
@@ -71,6 +49,7 @@ sim-poppy: $(SIM_SOURCES) $(SIM_LIST)
 	  printf '%-14s %s (exit %s)\n' $$name "$$result" $$status; \
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
+	echo "poppy runs took $$((SECONDS - start)) s"; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------
