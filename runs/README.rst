@@ -13,14 +13,15 @@ ideal clocks until the clock tree exists.
 
 .. table:: Runs
 
-   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
-   Run  Purpose                        Stage         WNS (ns)   TNS (ns)   Hold   Overflow  DRC  Cell area (um2)
-   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
-   001  Trial synthesis, FIFO depth    synthesis     -1.52      -1017      none   none      none 786,067 (depth 8)
-   002  Outline and channels           global route  +0.484     0.000      none   8         none 1,086,858 (placed)
-   003  First pass to GDS              sign-off      +0.067     0.000      +0.101 79        none 1,108,698 (placed)
-   004  Sign-off of the base revision  sign-off      +0.384     0.000      +0.089 163       0    1,204,829 (routed)
-   ===  =============================  ============  =========  =========  =====  ========  ===  ==================
+   ===  =============================  ============  =========  =========  ======  ========  ====  ==================
+   Run  Purpose                        Stage         WNS (ns)   TNS (ns)   Hold    Overflow  DRC   Cell area (um2)
+   ===  =============================  ============  =========  =========  ======  ========  ====  ==================
+   001  Trial synthesis, FIFO depth    synthesis     -1.52      -1017      none    none      none  786,067 (depth 8)
+   002  Outline and channels           global route  +0.484     0.000      none    8         none  1,086,858 (placed)
+   003  First pass to GDS              sign-off      +0.067     0.000      +0.101  79        none  1,108,698 (placed)
+   004  Sign-off of the base revision  sign-off      +0.384     0.000      +0.089  163       0     1,204,829 (routed)
+   005  Capture register comparison    sign-off      none       none       none    none      none  none
+   ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
 worst slack of -0.332 ns in its record and the global route figure here.

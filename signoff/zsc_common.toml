@@ -119,13 +119,15 @@ reason = "status bank, changed only with a request and sampled by the fabric sid
 # Registers compared by simulation
 # ----------------------------------------------------------------------------
 
-# The register comparison pairs the index tables' read capture registers
-# apart from the RTL's, while the flow's own equivalence proof of the same
-# netlist against the RTL ends equivalent. What they feed rests on the
-# random runs of the comparison.
+# The comparison's RTL reader packs the two-entry array capture_pending
+# with element 0 in bit 1, while synthesis names each element by its index,
+# so by name each table's capture-pending register meets the other table's
+# (run 005). The capture registers behind each table's clock gate then
+# differ too. The flow's equivalence proof pairs them by function and ends
+# equivalent.
 [[retimed]]
-registers = ["u_index_builder.capture_pending*", "u_index_builder.g_capture*"]
-reason    = "paired apart by the register comparison, proved equal by the flow's equivalence check"
+registers = ["u_index_builder.capture_pending*"]
+reason    = "the comparison reads element 0 of the two-entry array capture_pending as bit 1 while synthesis names it by its index, so by name each table's register pairs with the other table's (run 005)"
 
 # ----------------------------------------------------------------------------
 # Scan
