@@ -5,8 +5,8 @@
 
 LAYOUT_TOOL    ?= laypnr
 LAYOUT_THREADS ?= 4
-LAYOUT_BUILD   ?= build/zsc
-LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/synth/zsc.v
+LAYOUT_BUILD   ?= $(if $(filter strip,$(VARIANT)),build/zsc/strip,build/zsc)
+LAYOUT_NETLIST ?= build/zsc/synth/zsc.v
 LAYOUT_SDC     ?= constraints/zsc_flow.sdc
 PICTURE_TOOL   ?= openroad
 FLOW_HOME      ?= /opt/orfs/flow
@@ -32,6 +32,23 @@ layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC) $(cal
 
 LAYOUT_STAGES := floorplan scan pins pdn place stitch groute
 
+# The strip revision starts from the base revision's final layout: its
+# outline and pins come from strip.tcl, and its placement from
+# strip_place.tcl, which saves the stage that the clock tree reads.
+ifeq ($(VARIANT),strip)
+BASE_FINAL := build/zsc/base/final
+layout_inputs.pins      := flow/strip.tcl flow/settings.tcl $(BASE_FINAL)/zsc.odb
+layout_inputs.stitch    := flow/strip_place.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,pdn)
+layout_script.pins      := flow/strip.tcl
+layout_script.stitch    := flow/strip_place.tcl
+layout_env.pins         := BASE_FINAL=$(BASE_FINAL)
+LAYOUT_STAGES := pins pdn stitch groute
+
+$(BASE_FINAL)/zsc.odb:
+	@echo "$@ missing: the base revision is built first (make finish VARIANT=base)" >&2
+	@exit 1
+endif
+
 layout_inputs.cts       := flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,stitch)
 layout_inputs.route     := flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,cts) \
                            $(call layout_db,groute)
@@ -39,9 +56,29 @@ layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call l
 
 LAYOUT_STAGES += cts route eco
 
+# The second ECO round reads the sign-off command's own extraction of the
+# first round's layout, one SPEF a corner.
+ECO_SPEF_DIR := $(LAYOUT_BUILD)/eco_parasitics/parasitics
+ECO_SPEF     := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+layout_inputs.eco_signoff := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,eco) $(ECO_SPEF)
+layout_script.eco_signoff := flow/eco.tcl
+layout_env.eco            := ECO_ROUND=1
+layout_env.eco_signoff    := ECO_ROUND=2 SIGNOFF_SPEF_DIR=$(ECO_SPEF_DIR)
+
+LAYOUT_STAGES += eco_signoff
+
+$(ECO_SPEF) &: $(call layout_db,eco)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=$(LAYOUT_BUILD)/eco \
+	    --out $(LAYOUT_BUILD)/eco_parasitics > $(LAYOUT_BUILD)/eco/parasitics.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_BUILD)/eco/parasitics.log; exit 1; }
+	@touch $(ECO_SPEF)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+
+layout_script = $(or $(layout_script.$(1)),flow/$(1).tcl)
 
 define layout_stage
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: $(layout_inputs.$(1)) layout-force
@@ -50,9 +87,9 @@ $(LAYOUT_BUILD)/$(1)/inputs.sha256: $(layout_inputs.$(1)) layout-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call layout_db,$(1)): $(LAYOUT_BUILD)/$(1)/inputs.sha256
-	BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	BUILD_DIR=$(LAYOUT_BUILD) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) $(layout_env.$(1)) \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
-	    -log $(LAYOUT_BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
+	    -log $(LAYOUT_BUILD)/$(1)/$(1).log $(call layout_script,$(1)) > /dev/null \
 	    || { rm -f $$@; tail -n 20 $(LAYOUT_BUILD)/$(1)/$(1).log; exit 1; }
 	@touch $$@
 
@@ -70,10 +107,10 @@ $(LAYOUT_SDC):
 # Final views and GDS
 # ----------------------------------------------------------------------------
 
-LAYOUT_FINAL ?= $(LAYOUT_BUILD)/$(VARIANT)/final
+LAYOUT_FINAL ?= build/zsc/$(VARIANT)/final
 GDS_TOOL     ?= klayout
 
-layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco)
+layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_signoff)
 
 $(LAYOUT_BUILD)/finish/inputs.sha256: $(layout_inputs.finish) layout-force
 	@mkdir -p $(@D)
