@@ -3,20 +3,22 @@
 # Outline, rows, tracks and macro columns
 # ============================================================================
 
-set die_width       3000.0
-set die_height      1350.0
-set core_margin     10.0
-set west_strip      50.0
-set threshold_band  270.0
-set trim_band       130.0
-set lb_channel      80.0
-set idx_channel     100.0
-set rb_channel      110.0
-set back_gap        20.0
-set trim_stage_room 150.0
-set trim_density    20.0
-set mouth_length    60.0
-set mouth_density   30.0
+set die_width        2979.36
+set die_height       1350.0
+set core_margin      10.0
+set west_strip       50.0
+set threshold_band   270.0
+set trim_band        130.0
+set lb_channel       80.0
+set idx_channel      100.0
+set rb_channel       125.0
+set back_gap         20.0
+set trim_stage_room  150.0
+set trim_density     20.0
+set mouth_length     60.0
+set mouth_density    30.0
+set rb_mouth_length  40.0
+set rb_mouth_density 50.0
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -121,13 +123,16 @@ proc place_column {keys channels x} {
 
 set channel_boxes {}
 
+# The index tables sit under line buffer 1, so that the free area under
+# line buffer 2 lies on the way from the threshold band to the run buffer
+# channels and takes the run builder whole.
 set west_x   [on_grid [expr {$core_x0 + $west_strip}] $site_width]
-set west_end [place_column {u_lb1_3 u_lb1_2 u_lb1_1 u_lb1_0} \
-    [list $lb_channel $lb_channel] $west_x]
+set west_end [place_column {u_lb1_3 u_lb1_2 u_lb1_1 u_lb1_0 u_idx_1 u_idx_0} \
+    [list $lb_channel $lb_channel $idx_channel] $west_x]
 
 set middle_x   [expr {ceil(($west_end + $threshold_band) / $site_width) * $site_width}]
-set middle_end [place_column {u_lb2_3 u_lb2_2 u_lb2_1 u_lb2_0 u_idx_1 u_idx_0} \
-    [list $lb_channel $lb_channel $idx_channel] $middle_x]
+set middle_end [place_column {u_lb2_3 u_lb2_2 u_lb2_1 u_lb2_0} \
+    [list $lb_channel $lb_channel] $middle_x]
 
 set east_x   [expr {ceil(($middle_end + $trim_band) / $site_width) * $site_width}]
 set east_end [place_column {u_rb_3 u_rb_2 u_rb_1 u_rb_0} \
@@ -152,10 +157,19 @@ proc thin_out {x0 y0 x1 y1 density} {
     $blockage setMaxDensity $density
 }
 
+# The run buffer channels open east into the packer band, whose cells fill
+# them up to that end. Thinned to 30%, the end left the cells crowded
+# against its edge, where global route overflowed, so those two ends are
+# thinned less and over a shorter length.
+set rb_channels [lrange $channel_boxes end-1 end]
 foreach box $channel_boxes {
     lassign $box x0 y0 x1 y1
     thin_out [expr {$x0 - $macro_halo}] $y0 [expr {$x0 + $mouth_length}] $y1 $mouth_density
-    thin_out [expr {$x1 - $mouth_length}] $y0 [expr {$x1 + $macro_halo}] $y1 $mouth_density
+    if {$box in $rb_channels} {
+        thin_out [expr {$x1 - $rb_mouth_length}] $y0 [expr {$x1 + $macro_halo}] $y1 $rb_mouth_density
+    } else {
+        thin_out [expr {$x1 - $mouth_length}] $y0 [expr {$x1 + $macro_halo}] $y1 $mouth_density
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -36,8 +36,8 @@ proc column_span {pattern} {
     return [list $x0 $x1]
 }
 
-lassign [column_span {u_lb1_[0-3][./]u_mem$}] west_x0 west_x1
-lassign [column_span {u_(lb2|idx)_[0-3][./]u_mem$}] middle_x0 middle_x1
+lassign [column_span {u_(lb1|idx)_[0-3][./]u_mem$}] west_x0 west_x1
+lassign [column_span {u_lb2_[0-3][./]u_mem$}] middle_x0 middle_x1
 lassign [column_span {u_rb_[0-3][./]u_mem$}] east_x0 east_x1
 
 # ----------------------------------------------------------------------------
