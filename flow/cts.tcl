@@ -22,8 +22,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 
+# Leaf clusters are bounded in span as well as in count. Bounded in count
+# alone, a leaf buffer took eight word ring registers far apart, and its
+# long wire left the clock pins' edges too slow at sign-off.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster
+clock_tree_synthesis -sink_clustering_size $cts_cluster \
+    -sink_clustering_max_diameter $cts_cluster_span -max_sink_slew $cts_sink_slew
 
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the trees stand.
@@ -145,6 +149,7 @@ repair_timing -setup
 move_macro_clocks
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+puts $report [format "%-26s %d" "macro input buffers" [drive_macro_inputs]]
 
 detailed_placement
 optimize_mirroring

@@ -47,8 +47,25 @@ repair_antennas $diode_cell
 puts $report [format "%-26s %8d" "antennas, global route" [check_antennas]]
 
 # ----------------------------------------------------------------------------
-# Fill
+# Decap and fill
 # ----------------------------------------------------------------------------
+
+# The static drop of the placed grid steers the decap cells, which are then
+# fixed so that later legalization leaves them where the router saw them.
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+global_connect
+
+set decap_count 0
+set decap_total 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $decap_cells [[$inst getMaster] getName]]
+    if {$index < 0} { continue }
+    $inst setPlacementStatus FIRM
+    incr decap_count
+    set decap_total [expr {$decap_total + [lindex $decap_cells [expr {$index + 1}]]}]
+}
+puts $report [format "%-26s %8d cells %8.1f pF" "decap" $decap_count $decap_total]
 
 filler_placement $fill_cells
 global_connect

@@ -84,11 +84,22 @@ foreach cell $sram_cells {
     lappend fast_libs $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
 }
 
-set cts_cluster   8
+# Leaf clusters: eight sinks within 60 um, and a slow-corner slew aim at
+# the register clock pins that keeps the typical corner under 150 ps.
+set cts_cluster      8
+set cts_cluster_span 60.0
+set cts_sink_slew    0.20
 set hold_margin   0.1
 
-# Decap cells break M1.b next to the rails, so the rows get plain fill only.
 set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Decap cells go in before detailed routing, which then routes around them.
+# Their capacitance at 1.2 V and 25 C comes from the deck in
+# scripts/decap_cap.sp. The target is the capacitance that the block
+# switches in one clock cycle at the workload's power (section 11 of the
+# specification).
+set decap_cells   {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target  630.0
 set diode_cell    sg13g2_antennanp
 set rcx_rules     $platform_dir/rcx_patterns.rules
 
@@ -107,4 +118,46 @@ proc report_corner_timing {channel label} {
             [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
             [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Fill and macro inputs
+# ----------------------------------------------------------------------------
+
+# Fill cells alone are removed for an ECO. Decap cells stay where the
+# router has routed around them.
+proc remove_fill {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::fill_cells} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Hold repair puts delay cells in front of SRAM inputs, whose slow edges
+# then break the macros' slew limit. Each such input gets a buffer of its
+# own after hold repair, which adds delay and sharpens the edge.
+set macro_input_buffer sg13g2_buf_2
+
+proc drive_macro_inputs {} {
+    set inserted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} { continue }
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { continue }
+            if {![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} { continue }
+            set pin "[$inst getName]/[[$term getMTerm] getName]"
+            insert_buffer -buffer_cell $::macro_input_buffer -load_pins [get_pins $pin] \
+                -buffer_name macro_input -net_name macro_input
+            incr inserted
+        }
+    }
+    return $inserted
 }

@@ -92,6 +92,48 @@ report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
 
 # ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+
+# Each net that drives register clock pins, with its fanout, the span of
+# its loads and the slowest edge at them. The five slowest are listed.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"
+            && [string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+            lappend sinks $term
+        }
+    }
+    if {[llength $sinks] == 0} { continue }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set slowest 0.0
+    foreach term $sinks {
+        lassign [$term getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+        set pin [get_pins [[$term getInst] getName]/CLK]
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+    lappend leaves [list [$net getName] [llength $sinks] $span $slowest]
+}
+puts ""
+puts [format "%-40s %7s %12s %12s" "leaf net, slowest five" fanout "span um" "slew ns"]
+foreach leaf [lrange [lsort -real -decreasing -index 3 $leaves] 0 4] {
+    puts [format "%-40s %7d %12.1f %12.3f" {*}$leaf]
+}
+set widest [lindex [lsort -real -decreasing -index 2 $leaves] 0]
+puts [format "%-40s %7d %12.1f %12.3f" "widest: [lindex $widest 0]" {*}[lrange $widest 1 end]]
+
+# ----------------------------------------------------------------------------
 # Macro clock against read data capture
 # ----------------------------------------------------------------------------
 
