@@ -5,7 +5,15 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage_corners route
+# The first round repairs the routed layout on the flow's own extraction.
+# The second repairs the first round's layout on sign-off's extraction of
+# it, one file a corner, whose slow corner reads about 12% more wire
+# capacitance than the flow's.
+set round $::env(ECO_ROUND)
+set stage [dict get {1 eco 2 eco_signoff} $round]
+set start [dict get {1 route 2 eco} $round]
+
+load_stage_corners $start
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
@@ -14,20 +22,21 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 file mkdir $report_dir
-set report [open $report_dir/eco.txt w]
+set report [open $report_dir/$stage.txt w]
 
-read_spef $build_dir/route/$design.spef
-report_corner_timing $report "before eco"
+if {$round == 1} {
+    read_spef $build_dir/route/$design.spef
+} else {
+    read_spef -corner slow $::env(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
+}
+report_corner_timing $report "before round $round"
 
-# The sign-off extraction read reset recovery about 0.02 ns worse than this
-# one, so setup is repaired to a small margin.
+# Setup is repaired to a small margin, slew and load to 15%. Each round
+# always runs, and changes nothing where every net and path already keeps
+# its margin.
 set setup_margin 0.05
 
-# SRAM inputs behind hold buffers and a few long nets broke the slew limit
-# at sign-off, whose slow corner takes 12% more wire capacitance than this
-# extraction. Slew and load are therefore repaired to a 15% margin. The
-# round always runs, and changes nothing where every net and path already
-# keeps its margin.
 set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report [format "%-22s %d" "slew and load misses" $slew_violations]
 
@@ -57,11 +66,12 @@ proc cell_states {} {
 
 set before [cell_states]
 
-remove_fillers
+remove_fill
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts $report [format "%-22s %d" "macro input buffers" [drive_macro_inputs]]
 detailed_placement
 check_placement
 
@@ -94,13 +104,13 @@ puts $report [format "%-22s %d of %d" "wires destroyed" $destroyed [dict size $t
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $report_dir/eco_drc.rpt -verbose 1
+    -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 
 # Long nets routed anew can break the antenna rules again.
 if {[check_antennas] > 0} {
     repair_antennas $diode_cell
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-        -output_drc $report_dir/eco_drc.rpt -verbose 1
+        -output_drc $report_dir/${stage}_drc.rpt -verbose 1
 }
 
 filler_placement $fill_cells
@@ -110,17 +120,17 @@ global_connect
 # Checks and timing
 # ----------------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
-set drc [open $report_dir/eco_drc.rpt]
+detailed_route -check_only -output_drc $report_dir/${stage}_drc.rpt
+set drc [open $report_dir/${stage}_drc.rpt]
 set router_markers [regexp -all {violation type} [read $drc]]
 close $drc
 puts $report [format "%-22s %8d" "router violations" $router_markers]
-puts $report [format "%-22s %8d" "antennas" [check_antennas -report_file $report_dir/eco_antenna.rpt]]
+puts $report [format "%-22s %8d" "antennas" [check_antennas -report_file $report_dir/${stage}_antenna.rpt]]
 
-save_stage eco
+save_stage $stage
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
-report_corner_timing $report "after eco"
+report_corner_timing $report "after round $round"
 close $report
 report_checks -path_delay min_max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $report_dir/eco_paths.txt
+    -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_paths.txt

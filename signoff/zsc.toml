@@ -6,7 +6,12 @@
 include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml"]
 name    = "zsc-base"
 
+# The flow's second ECO round has sign-off extract the first round's
+# layout, which it names here.
+[vars]
+layout = "build/zsc/base/final"
+
 [files]
 synth = "build/zsc/synth/zsc.v"
-def   = "build/zsc/base/final/zsc.def"
-gds   = "build/zsc/base/final/zsc.gds"
+def   = "$layout/zsc.def"
+gds   = "$layout/zsc.gds"

@@ -6,10 +6,15 @@
 include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml"]
 name    = "zsc_strip"
 
+# The flow's second ECO round has sign-off extract the first round's
+# layout, which it names here.
+[vars]
+layout = "build/zsc/strip/final"
+
 [files]
 synth = "build/zsc/synth/zsc.v"
-def   = "build/zsc/strip/final/zsc.def"
-gds   = "build/zsc/strip/final/zsc.gds"
+def   = "$layout/zsc.def"
+gds   = "$layout/zsc.gds"
 
 # ----------------------------------------------------------------------------
 # Start of the revision
