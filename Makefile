@@ -6,7 +6,7 @@
 SHELL   := /bin/bash
 VARIANT ?= base
 SIGNOFF ?= signoff
-CONFIG  := signoff/zsc.toml
+CONFIG  := $(if $(filter strip,$(VARIANT)),signoff/zsc_strip.toml,signoff/zsc.toml)
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -52,9 +52,14 @@ check-early: $(call layout_db,stitch)
 # response to a layout with planted faults
 FLOORPLAN_FAULTS := macro orientation,pins,scan flops
 
+# Utilization counts the cells of the base revision's start of placement in
+# both revisions, so that the strip's figure is the same logic over its
+# smaller free area.
+FLOORPLAN_START := build/zsc/pdn/zsc.def
+
 check-floorplan: $(call layout_db,stitch)
 	python3 scripts/check_floorplan.py --variant $(VARIANT) --chains stitched \
-	    --start $(LAYOUT_BUILD)/pdn/zsc.def $(LAYOUT_BUILD)/stitch/zsc.def
+	    --start $(FLOORPLAN_START) $(LAYOUT_BUILD)/stitch/zsc.def
 	python3 scripts/plant_floorplan_faults.py $(LAYOUT_BUILD)/pdn/zsc.def \
 	    tests/cases/floorplan_faults.txt $(LAYOUT_BUILD)/checks/floorplan_bad.def
 	python3 scripts/check_floorplan.py --variant $(VARIANT) \
@@ -79,23 +84,37 @@ check-clocks: $(LAYOUT_FINAL)/zsc.odb
 	@cat $(LAYOUT_BUILD)/reports/clocks.txt
 
 # Regenerates the committed feed points from the finished layout
+POWER_SOURCES := signoff/power_sources$(if $(filter strip,$(VARIANT)),_strip).toml
+
 power-sources: $(LAYOUT_FINAL)/zsc.odb
-	python3 scripts/ir_sources.py $(LAYOUT_FINAL)/zsc.def -o signoff/power_sources.toml
+	python3 scripts/ir_sources.py $(LAYOUT_FINAL)/zsc.def -o $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-revision signoff-own
 
-# Every stage from the sources, then the sign-off command and the project's
-# own checks. Each step runs even when an earlier one fails, and the target
-# fails if any did.
+# Every stage of the base revision from the sources, its sign-off and own
+# checks, then the strip revision from the base's final layout, its
+# sign-off and own checks, and the checks between the two revisions. Each
+# step runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_ARGS passes options such as --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff:
-	$(MAKE) synth finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/zsc-$(VARIANT) || status=1; \
-	$(MAKE) signoff-own || status=1; \
+	$(MAKE) synth finish VARIANT=base || status=1; \
+	$(MAKE) signoff-revision VARIANT=base || status=1; \
+	$(MAKE) finish VARIANT=strip || status=1; \
+	$(MAKE) signoff-revision VARIANT=strip || status=1; \
+	$(MAKE) equiv-revisions check-pins check-pins-faults || status=1; \
+	exit $$status
+
+signoff-revision:
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
+	$(MAKE) signoff-own VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
 # The broken chain is planted in the stitched netlist, where each chain is a
