@@ -679,28 +679,38 @@ channel opens end-on into a macro-free vertical band. Over a macro only
 Metal5 is free, so no signal crosses a macro from north to south, and the
 bands carry all north to south traffic.
 
-.. table:: Floorplan of the base revision (die 3,000 x 1,350 um)
+.. table:: Floorplan of the base revision (die 2,979.36 x 1,350 um)
 
-   ===================  ========================================  ==============
-   Region               Contents                                  Width (um)
-   ===================  ========================================  ==============
-   West strip           pixel pin escape                          50
-   West column          line buffer 1, two facing pairs           703
-   Threshold band       threshold stage, run builder, index       270
-   Middle column        line buffer 2 and index tables, 3 pairs   703
-   Trim band            trim bus, both register stages            130
-   East column          run buffer, two facing pairs              685
-   Packer band          dealer, lane readers, lane FIFOs, ports   438
-   ===================  ========================================  ==============
+   ===================  ==========================================  ==========
+   Region               Contents                                    Width (um)
+   ===================  ==========================================  ==========
+   West strip           pixel pin escape                            50
+   West column          line buffer 1 and index tables, 3 pairs     703
+   Threshold band       threshold stage                             250
+   Middle column        line buffer 2, two pairs                    703
+   Trim band            trim bus, both register stages              130
+   East column          run buffer, two facing pairs                685
+   Packer band          dealer, lane readers, lane FIFOs, ports     418
+   ===================  ==========================================  ==========
 
 Channels between facing pins are 80 um for the line buffers, 100 um for the
-index tables and 110 um for the run buffer, and back-to-back macros keep
+index tables and 125 um for the run buffer, and back-to-back macros keep
 20 um (their two halos). Each column is stacked from the north edge of the
-core, so the free area south of the columns holds the register bank (under
-the middle column, beside the AHB pins) and the run builder. The trim band
-is kept at 20% cell density except for 150 um at each end, where the two
-trim register stages sit by the south and north pins, and the ends of every
+core. Line buffer 2 alone fills the middle column to about half the core's
+height, so the free area under it, about 700 x 590 um, lies between the
+threshold band and the run buffer's south channel and holds the run
+builder, with the register bank at its south edge beside the AHB pins. The
+index tables sit under line buffer 1, where their entries arrive at the row
+rate and the trailer reads them at one entry per cycle. The trim band is
+kept at 20% cell density except for 150 um at each end, where the two trim
+register stages sit by the south and north pins, and the ends of every
 channel are kept at 30% over 60 um, where the channel's signals turn.
+
+The index tables first formed a third pair in the middle column, under line
+buffer 2. The run builder then had no room between the threshold band and
+the run buffer, and its word ring was spread over 1.7 by 1.2 mm south and
+east of the middle column. The ring's 16 to 1 read window then crossed up to
+2 mm to the packer, 2.47 ns over the period at placement (run 005).
 
 10.2 Pins
 ---------
@@ -758,6 +768,28 @@ the flip-flops through a buffer tree of fanout 8 at most.
    7       clk_ahb    1,171   ``scan_in[7]``, ``scan_out[7]``
    ======  =========  ======  ===================
 
+10.6 Strip revision
+-------------------
+
+The strip revision gives the link block a full-height strip along the east
+edge and keeps the base revision's netlist, scan chains and pins. It starts
+from the base revision's final layout. Wires, grid, fill and decap are
+removed, the outline is cut back by the strip, and the lane pins move onto
+the new east edge at their old heights. Every north, south and west pin
+stays where it is, and no north or south pin lies in the eastern 250 um of
+either outline.
+
+No macro column moves. The trim pins fix the trim band, and the run buffer
+column stands against it with its pin channels open east, so the strip is
+taken from the packer band alone, which keeps 216 um of its 418 um. The
+packer's cells then fill the packer band, the east ends of the run buffer
+channels and the free area under the run buffer column, which the base
+revision leaves thinly used. The lane output registers stay in the packer
+band by the lane pins. Placement starts from the base revision's places, so
+that cells west of the strip move little, and the clock trees are built
+again for the new places. Cells may be resized or buffered, and the logic
+stays as signed off.
+
 11 Sizes and margins
 ====================
 
@@ -765,13 +797,30 @@ the flip-flops through a buffer tree of fanout 8 at most.
 ----------------------------
 
 Utilization is standard-cell area over the core area that macros and their
-10 um halos leave free, at the start of placement. The macros cover
-1.565 mm2 (ten of 702.83 x 136.97 um, four of 685.49 x 219.77 um). The
-synthesized block with scan flip-flops has 1.000 mm2 of cells, so 47%
-needs 2.13 mm2 of free core. With the columns and bands of section 10.1
-this gives a die of 3,000 x 1,350 um, about 2.2 to 1, and 46.7% at the start
-of placement. The block is 48% over the planned cell count, so the outline
+10 um halos leave free, at the start of placement, as the floorplan check
+measures it. The macros cover 1.565 mm2 (ten of 702.83 x 136.97 um, four of
+685.49 x 219.77 um). The synthesized block with scan flip-flops has
+0.994 mm2 of cells, which is 48% over the planned cell count, so the outline
 follows the measured area rather than the planned 2,640 x 1,175 um.
+
+A die of 3,000 x 1,350 um left 2.142 mm2 free, 46.4% utilization. At 47% the
+cells need 2.115 mm2, so the free area shrinks by 0.027 mm2. The macro
+columns, channels and bands stay as they are, so the width comes off the
+packer band, 20.64 um over the core's 1,326.78 um height, rounded to whole
+sites. The base revision's outline is listed below.
+
+.. table:: Outline of the base revision
+
+   ======================  ==================
+   Figure                  Value
+   ======================  ==================
+   Die                     2,979.36 x 1,350 um
+   Die area                4.022 mm2
+   Core                    2,959.20 x 1,326.78 um
+   Free area               2.115 mm2
+   Utilization at start    47.0%
+   Aspect ratio            2.2 to 1
+   ======================  ==================
 
 11.2 SRAM read capture
 ----------------------
@@ -808,3 +857,39 @@ checked by an assertion in the packer. Every lane has one read slot in four
 cycles and a fetch takes up to eight words, so every lane FIFO depth from 8
 to 24 carries one word per cycle per lane; the packer unit test measures
 this at depths 8, 16 and 24.
+
+11.5 Decoupling
+---------------
+
+At the workload's 108.5 mW (run 004) and 1.2 V the block switches about
+630 pF in each 8.33 ns cycle (P / V\ :sup:`2` / f). Decap cells of that total
+capacitance are placed before detailed routing, first where the placed
+grid's static drop is highest, and the rest of the free row space gets fill.
+The kit's ``sg13g2_decap_8`` and ``sg13g2_decap_4`` give 35.5 fF and
+17.9 fF at 1.2 V and 25 C, from a small-signal simulation of their
+transistor netlists with the kit's typical models (``scripts/decap_cap.sp``),
+so 630 pF takes about 17,700 of the larger cell, 0.23 mm2 or about a quarter
+of the free row space after placement.
+
+11.6 Strip outline
+------------------
+
+The strip takes one eighth of the base revision's free area, the core less
+the macros and their 10 um halos clipped to the core, measured on the base
+revision's final layout by the strip stage. That area is 2.136 mm2, so the
+strip takes 0.267 mm2 of it, which over the core's 1,326.78 um height is
+201.6 um once rounded up to whole sites. The strip revision's outline is
+listed below, with the utilization that the floorplan check measures.
+
+.. table:: Outline of the strip revision
+
+   ======================  ==================
+   Figure                  Value
+   ======================  ==================
+   Strip                   201.6 x 1,350 um
+   Die                     2,777.76 x 1,350 um
+   Die area                3.750 mm2
+   Core                    2,757.60 x 1,326.78 um
+   Utilization at start    53.8%
+   Aspect ratio            2.1 to 1
+   ======================  ==================
