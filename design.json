@@ -63,7 +63,8 @@
       "+test=pixel_reset +seed=8",
       "+test=fabric_reset +seed=9",
       "+test=occupancy +seed=10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=frame_end +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,9 +79,17 @@ later reading.
      - Port B never reads the line that port A writes in that cycle, and
        each SRAM wrapper asserts that no address is read and written in
        one cycle (sections 5.5, 7).
-     - Wrapper assertions in all runs. directed, with a frame end on an
-       idle lane.
-     - open: no directed frame-end case of its own; the wrapper assertions pass in every run
+     - Wrapper assertions in all runs. frame_end, with frames that end in
+       three short runs on lanes 0 to 2 and the trailer on lane 3, each
+       followed at once by the next frame, whose frame start records are
+       written into the lines that the idle lanes read next. In the
+       frame_end run a probe bound into the packer (``make sim-probe``)
+       counted 22 read slots
+       let pass for the line that port A wrote in that cycle, 4 of them on
+       an idle lane whose partial line took a frame start record or a
+       trailer header. No wrapper assertion fired, and every record and
+       trailer matched the reference model.
+     - closed (frame_end)
    * - R5
      - A split run counted as two runs, and one word offset per frame could
        not locate records spread over four lanes.
@@ -210,3 +218,54 @@ later reading.
        (sections 5.1, 5.2).
      - framing, with early ``px_sof`` and short, long and surplus rows.
      - closed (framing)
+
+2 Mutants
+=========
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic. A mutant that a proof shows to change no
+output is replaced as equivalent, which happened to mutants 10 and 31, and
+one that only changes a RAM's idle pins, unused reads, word order or scan
+mode is set aside and replaced, which happened to mutants 1 and 7. With the
+frame_end run in the bench, the default draw catches 29 of 30 and 19 of
+20. Mutants 12 and 106 remain survivors of the check, because its proof
+does not decide them, and the reasons below show that no input tells them
+apart in simulation. The mutants that the bench runs let through before
+the frame_end run are listed below.
+
+.. list-table:: Mutants left by the bench runs
+   :header-rows: 1
+   :widths: 5 8 27 60
+
+   * - No.
+     - Draw
+     - Mutant
+     - Answer
+   * - 12
+     - all
+     - Port A clock of run buffer macro 0 (``u_packer.u_rb_0.u_mem``)
+       inverted
+     - No output changes. Every write into macro 0 then takes place
+       at the falling edge, half a cycle before the rising edge that takes
+       it. A read can only see this on that rising edge at the same
+       address, which port B never reads (section 5.5). A reader also uses
+       only words that were written in earlier cycles, and a later write
+       of their line keeps them, so the lanes send the same words even
+       then.
+   * - 98
+     - control
+     - Partial-line turn of port A stuck at lane 0
+     - Caught by frame_end. Lane 3 holds a trailer whose second header word
+       waits as a partial line while lanes 0 to 2 take a record in every
+       cycle. Without the turn, lanes 0 to 2 always write first, and lane 3
+       idles 267 cycles inside its trailer. The testbench allows 32 cycles,
+       and the design takes at most 15 in this run.
+   * - 106
+     - control
+     - ``run_open`` of the run builder left out of the pixel-domain reset
+     - No output changes. ``run_open`` is read only for a run that
+       continues from the previous word, which needs a word index other
+       than 0. After a pixel-domain reset the first item of the judged
+       stream opens a new frame, alone or with word 0 of row 0, and every
+       item writes ``run_open``. The value from before the reset is
+       therefore overwritten before it is read.

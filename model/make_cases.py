@@ -882,8 +882,83 @@ def workload():
     return case
 
 
+def run_of(source, row, col, length):
+    """Hits that keep one run of length pixels (3 or more) starting at col."""
+    source.fill((row, row + 1, 1), (col + 1, col + length - 1, 1), HIT)
+
+
+def held_header(case):
+    """Lane 3 holds a trailer whose second header word waits in a partial line.
+
+    Words fill the lines of a region in the order they are dealt, so the
+    records dealt since reset set each lane's place in its line. Lanes 0 to 2
+    stand at word 7 when the dense frame's start records come, and lane 3
+    when its trailer header comes, so each of them spills into a new line.
+    The dense frame then gives every record to lanes 0 to 2, and lane 3 must
+    get its turn at port A before it can send the rest of its trailer.
+    """
+    lanes = case.source()
+    for col, length in ((20, 5), (60, 3), (100, 3)):
+        run_of(lanes, 60, col, length)
+    case.rows(lanes, pulse(case), 0, 63)
+    case.bad(0)
+    case.idle(500)
+
+    for lane in (0, 1, 2):
+        case.ready("lane", lane, 0)
+    single = case.source()
+    run_of(single, 100, 49, 3)
+    case.frame(single, pulse(case))
+
+    # a record of 7 words in every cycle
+    case.flags = dict(drops=1, omit=0, abandon=0)
+    dense = case.source()
+    for row in range(1, 30, 3):
+        for col in range(0, 184, 8):
+            run_of(dense, row, col, 5)
+    case.rows(dense, pulse(case), 0, 2)
+    for lane in (0, 1, 2):
+        case.ready("lane", lane, 1)
+    case.rows(dense, pulse(case), 2, 32)
+    case.bad(0)
+    case.drain()
+    case.flags = dict(drops=0, omit=0, abandon=0)
+
+
+def idle_lane_ends(case, gaps):
+    """Frame ends on idle lanes with the next frame right behind.
+
+    Row 191 ends in three short runs, which go to lanes 0 to 2, and the
+    trailer goes to lane 3. The next frame's start records follow at once
+    and are written into the lines that the idle lanes read next. The gaps
+    move the frame end against the read slots of port B.
+    """
+    sources = []
+    for shift in range(len(gaps) + 1):
+        source = case.source()
+        for col in (169, 176, 183):
+            run_of(source, 191, col + shift, 3)
+        sources.append(source)
+    case.frame(sources[0], pulse(case))
+    for gap, source in zip(gaps, sources[1:]):
+        if gap:
+            case.idle(gap)
+        case.frame(source, pulse(case))
+    case.drain()
+
+
+def frame_end():
+    case = Case("frame_end", 12)
+    case.reset()
+    case.release()
+    held_header(case)
+    idle_lane_ends(case, (0, 1, 2, 3))
+    case.close()
+    return case
+
+
 RUNS = [directed, framing, lanes_random, ahb, stalls, budget, limit, pixel_reset, fabric_reset,
-        occupancy, workload]
+        occupancy, workload, frame_end]
 
 
 def main():

@@ -18,6 +18,7 @@ module zsc_tb;
   localparam int DRAIN_LIMIT   = 40000;
   localparam int CYCLE_LIMIT   = 150000;
   localparam int MAX_MESSAGES  = 20;
+  localparam int TRAILER_GAP   = 32;
   localparam real SETTLE       = 0.1;
   localparam logic [31:0] INVALID_ENTRY = 32'hFFFF_FFFF;
 
@@ -312,6 +313,7 @@ module zsc_tb;
   int          abandon_chances = 0;
   int          abandoned_exact = 0;
   int          idle_cycles = 0;
+  int          trailer_gap_worst = 0;
 
   int          ready_percent = 100;
   logic [3:0]  ready_mask = 4'hF;
@@ -329,6 +331,7 @@ module zsc_tb;
   int          words_taken    [LANES];
   bit          held_valid     [LANES];
   logic [15:0] held_data      [LANES];
+  int          trailer_gap    [LANES];
 
   logic [3:0]  early_valid = '0;
   logic [63:0] early_data  = '0;
@@ -347,6 +350,7 @@ module zsc_tb;
       last_sent[lane]          = '0;
       held_valid[lane]         = 1'b0;
       held_data[lane]          = '0;
+      trailer_gap[lane]        = 0;
     end
   endfunction
 
@@ -533,6 +537,18 @@ module zsc_tb;
           end
           if (valid !== 1'b0 || lane_length[lane] != 0)
             idle = 1'b0;
+
+          // Entries stream from the index table, so a ready lane idles inside a
+          // trailer only while the header's second word waits in a partial line
+          // for its port A turn.
+          if (lane_length[lane] == TRAILER_WORDS && ln_ready[lane] && valid !== 1'b1)
+            trailer_gap[lane]++;
+          else
+            trailer_gap[lane] = 0;
+          if (trailer_gap[lane] > trailer_gap_worst)
+            trailer_gap_worst = trailer_gap[lane];
+          if (trailer_gap[lane] == TRAILER_GAP + 1)
+            fail($sformatf("lane %0d: ready and idle for more than %0d cycles inside a trailer", lane, TRAILER_GAP));
         end
         idle_cycles = idle ? idle_cycles + 1 : 0;
       end
@@ -977,6 +993,9 @@ module zsc_tb;
     string       text;
     int          a [8];
     logic [31:0] data;
+    bit          junk_sof;
+    bit          junk_sor;
+    logic [15:0] junk_pulse;
 
     void'($sscanf(command, "do %s", op));
     case (op)
@@ -995,8 +1014,14 @@ module zsc_tb;
       "resetjunk": begin
         void'($sscanf(command, "do resetjunk %d", a[0]));
         align_pixel();
-        repeat (a[0])
-          drive_word(next_random(rand_data) % 2, next_random(rand_data) % 2, 16'(next_random(rand_data)), random_word());
+        // The draws are taken one statement each, because the order in which
+        // a call's arguments are evaluated is left open by the language.
+        repeat (a[0]) begin
+          junk_sof   = 1'(next_random(rand_data) % 2);
+          junk_sor   = 1'(next_random(rand_data) % 2);
+          junk_pulse = 16'(next_random(rand_data));
+          drive_word(junk_sof, junk_sor, junk_pulse, random_word());
+        end
         stop_words();
       end
       "write": begin
@@ -1073,6 +1098,7 @@ module zsc_tb;
     finished = 1'b1;
     evaluate_sent();
     $display("lane words: %0d %0d %0d %0d", words_taken[0], words_taken[1], words_taken[2], words_taken[3]);
+    $display("longest idle inside a trailer: %0d cycles", trailer_gap_worst);
     $display("FIGURE cycles %0d", cycles);
     if (test_name == "workload") begin
       count = 0;
