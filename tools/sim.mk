@@ -12,7 +12,7 @@ SIM_SOURCES  := $(SIM_RTL) tb/zsc_tb.sv
 
 # test name and seed of every run, as the sign-off bench entry lists them
 SIM_RUNS := directed:1 framing:2 lanes_random:3 ahb:4 stalls:5 budget:6 limit:7 \
-            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11
+            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11 frame_end:12
 
 sim_name = $(word 1,$(subst :, ,$1))
 sim_seed = $(word 2,$(subst :, ,$1))
@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer
+.PHONY: cases sim sim-poppy sim-packer sim-probe
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -71,3 +71,18 @@ sim-packer:
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Frame-end probe
+# ----------------------------------------------------------------------------
+
+# The frame_end run with a probe bound into the packer, which prints each
+# read slot that port A's write of the same line holds off. The run fails
+# unless the probe saw such a slot on an idle lane's partial line.
+sim-probe:
+	@mkdir -p $(SIM_BUILD)/probe
+	poppy sim $(POPPY_FLAGS) --seed 12 -f $(SIM_LIST) $(SIM_RTL) tb/zsc_clash_probe.sv \
+	  +test=frame_end +seed=12 +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/probe/frame_end.log 2>&1
+	@grep -v '^- ' $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -q "BENCH PASS"
+	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1
+	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -qv " 0 partial at an idle lane's frame end"
