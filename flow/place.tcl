@@ -82,6 +82,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 buffer_ports
+build_reset_trees
 repair_design
 repair_timing -setup
 puts $report [utilization_line "after repair"]

@@ -161,3 +161,44 @@ proc drive_macro_inputs {} {
     }
     return $inserted
 }
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Each reset reaches its registers from the port's input buffer through a
+# balanced tree that the clock tree builder makes on the reset net, so that
+# recovery and removal see arrivals as even as the clock's. Left to repair,
+# the distribution grew into chains of up to 30 buffers, which hold repair
+# then slowed for removal and setup repair split again for recovery. The
+# buffers below the input buffer are removed first, and the clocks are
+# left ideal again afterwards.
+set reset_ports {rst_pix_n rst_ahb_n}
+
+proc reset_buffers {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} { continue }
+        set inst [$term getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+        lappend found [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend found {*}[reset_buffers [$output getNet]] }
+        }
+    }
+    return $found
+}
+
+proc build_reset_trees {} {
+    set block [ord::get_db_block]
+    foreach port $::reset_ports {
+        set input_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+        foreach term [$input_buffer getITerms] {
+            if {[$term isOutputSignal]} { set reset_net [$term getNet] }
+        }
+        set names [reset_buffers $reset_net]
+        if {[llength $names] > 0} { remove_buffers {*}$names }
+        clock_tree_synthesis -clk_nets [list [$reset_net getName]] -sink_clustering_size $::cts_cluster
+    }
+    unset_propagated_clock [all_clocks]
+}

@@ -32,6 +32,7 @@ set report [open $report_dir/place.txt w]
 # The netlist keeps its scan chains and their order. Placement goes on from
 # the base revision's places, so that only the packer's cells move far.
 global_placement -incremental -routability_driven -density $place_density
+build_reset_trees
 
 estimate_parasitics -placement
 puts $report [format "%-22s wns %8.3f ns  tns %10.3f ns" "incremental, slow" \
