@@ -3,7 +3,7 @@
 # Outline, rows, tracks and macro columns
 # ============================================================================
 
-set die_width        2979.36
+set die_width        2963.52
 set die_height       1350.0
 set core_margin      10.0
 set west_strip       50.0
@@ -19,6 +19,7 @@ set mouth_length     60.0
 set mouth_density    30.0
 set rb_mouth_length  40.0
 set rb_mouth_density 50.0
+set rb_edge_room     10.0
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -171,6 +172,12 @@ foreach box $channel_boxes {
         thin_out [expr {$x1 - $mouth_length}] $y0 [expr {$x1 + $macro_halo}] $y1 $mouth_density
     }
 }
+
+# The channels' signals and the clock trunks turn north and south along the
+# run buffer column's east edge, where global route overflowed by a track
+# with the packer's cells up against the halo. A strip 10 um wide beyond
+# the halo is kept free of cells, so that those tracks carry no pins.
+thin_out [expr {$east_end + $macro_halo}] $core_y0 [expr {$east_end + $macro_halo + $rb_edge_room}] $core_y1 0.0
 
 # ----------------------------------------------------------------------------
 # Trim band

@@ -172,7 +172,12 @@ def main():
     core_y0 = min(r[1] for r in rows)
     core_y1 = max(r[1] for r in rows) + row_height
     core = (core_x1 - core_x0) * (core_y1 - core_y0)
-    blocked = sum((b[2] - b[0] + 2 * HALO_UM) * (b[3] - b[1] + 2 * HALO_UM) for b in boxes)
+    # halos are clipped to the core, since a halo outside it blocks nothing
+    blocked = 0.0
+    for x0, y0, x1, y1 in boxes:
+        width = min(x1 + HALO_UM, core_x1) - max(x0 - HALO_UM, core_x0)
+        height = min(y1 + HALO_UM, core_y1) - max(y0 - HALO_UM, core_y0)
+        blocked += max(width, 0.0) * max(height, 0.0)
     start_components = read_def(args.start)[2] if args.start else components
     cell_area = 0.0
     for name, master, x, y, orient in start_components:
