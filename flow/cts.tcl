@@ -24,10 +24,14 @@ foreach inst [$block getInsts] {
 
 # Leaf clusters are bounded in span as well as in count. Bounded in count
 # alone, a leaf buffer took eight word ring registers far apart, and its
-# long wire left the clock pins' edges too slow at sign-off.
+# long wire left the clock pins' edges too slow at sign-off. Only the root
+# net gets the wider spacing of a non-default rule: with it on the upper
+# half of the levels, the trunks took the last track at the run buffer's
+# east corner, where global route overflowed.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster \
-    -sink_clustering_max_diameter $cts_cluster_span -max_sink_slew $cts_sink_slew
+    -sink_clustering_max_diameter $cts_cluster_span -max_sink_slew $cts_sink_slew \
+    -apply_ndr root_only
 
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the trees stand.
