@@ -32,10 +32,15 @@ if {$round == 1} {
 }
 report_corner_timing $report "before round $round"
 
-# Setup is repaired to a small margin, slew and load to 15%. Each round
-# always runs, and changes nothing where every net and path already keeps
-# its margin.
-set setup_margin 0.05
+# Setup and hold are repaired to a margin that covers the difference
+# between the round's parasitics and sign-off's, slew and load to 15%. On
+# sign-off's own extraction the second round needs only what its own
+# reroutes move: at the first round's 0.1 ns it put over 2,000 hold buffers
+# on reset removal paths that sign-off passed, and their delay broke
+# recovery. Each round always runs, and changes nothing where every net
+# and path already keeps its margin.
+set setup_margin      [dict get {1 0.05 2 0.02} $round]
+set round_hold_margin [dict get {1 0.10 2 0.03} $round]
 
 set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report [format "%-22s %d" "slew and load misses" $slew_violations]
@@ -70,7 +75,7 @@ remove_fill
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $round_hold_margin
 puts $report [format "%-22s %d" "macro input buffers" [drive_macro_inputs]]
 detailed_placement
 check_placement
