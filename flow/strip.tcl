@@ -15,6 +15,15 @@ read_db $::env(BASE_FINAL)/$design.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The logic stays as signed off: repair may size and buffer, but never
+# rebuild logic or swap pins. The setting is kept in the database, so the
+# later stages follow it too.
+set_opt_config -keep_logic 1
+
+# Every port keeps its own buffer, which repair in the reduced outline had
+# taken from a lane's ready input.
+set_opt_config -keep_port_buffers 1
+
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
@@ -71,6 +80,16 @@ foreach inst [$block getInsts] {
 
 set core_x1 [expr {$core_x1 - $strip_width}]
 
+# The density blockages of the base floorplan are set aside while the rows
+# are made, because the rows are cut only around the macros, as in the base
+# floorplan.
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+    odb::dbBlockage_destroy $blockage
+}
+
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -82,6 +101,11 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+foreach blockage $blockages {
+    lassign $blockage x0 y0 x1 y1 density
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+}
 
 # Cells of the strip start at the new core edge. The density blockages of
 # the base floorplan all lie west of the strip.

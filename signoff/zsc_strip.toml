@@ -29,8 +29,9 @@ reason = "The strip revision starts from the signed-off base layout. Cells may b
 # Goals
 # ----------------------------------------------------------------------------
 
-# Placeholder, to be replaced by the outline that the strip floorplan's
-# derivation gives. The value must be checked before sign-off.
+# The strip revision's outline, 2,763.84 x 1,350 um: the base outline less
+# a full-height strip of one eighth of its free area (specification,
+# section 11.6).
 [[goal]]
 figure = "die_area_um2"
-max    = 3760000
+max    = 3731200
