@@ -174,9 +174,9 @@ def main():
     core = (core_x1 - core_x0) * (core_y1 - core_y0)
     # halos are clipped to the core, since a halo outside it blocks nothing
     blocked = 0.0
-    for x0, y0, x1, y1 in boxes:
-        width = min(x1 + HALO_UM, core_x1) - max(x0 - HALO_UM, core_x0)
-        height = min(y1 + HALO_UM, core_y1) - max(y0 - HALO_UM, core_y0)
+    for left, bottom, right, top in boxes:
+        width = min(right + HALO_UM, core_x1) - max(left - HALO_UM, core_x0)
+        height = min(top + HALO_UM, core_y1) - max(bottom - HALO_UM, core_y0)
         blocked += max(width, 0.0) * max(height, 0.0)
     start_components = read_def(args.start)[2] if args.start else components
     cell_area = 0.0
