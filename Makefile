@@ -28,11 +28,11 @@ include model/murphi/model.mk
 .PHONY: help
 
 help:
-	@echo "make synth | place | stitch | groute | cts | route | eco | finish"
-	@echo "make equiv | scan-check | xcheck | check-clocks | check-floorplan"
-	@echo "make sim | sim-packer | cases | model | power-sources | views"
+	@echo "make synth | place | stitch | groute | cts | route | eco | finish   (VARIANT=base or strip)"
+	@echo "make equiv | equiv-revisions | check-pins | xcheck | check-clocks | check-floorplan"
+	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
 	@echo "make ci        checks of every landing"
-	@echo "make signoff   every stage from a clean checkout, then sign-off"
+	@echo "make signoff   both revisions from a clean checkout, each signed off"
 
 # ----------------------------------------------------------------------------
 # Checks of a landing
