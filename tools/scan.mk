@@ -5,7 +5,9 @@
 
 SCAN_BUILD   ?= build/scan
 SCAN_NETLIST ?= $(LAYOUT_BUILD)/stitch/zsc.v
-SCAN_REPORT  ?= $(LAYOUT_BUILD)/reports/scan.txt
+# The chains are stitched in the base revision and kept by the strip
+# revision, so both read the base revision's chain report.
+SCAN_REPORT  ?= build/zsc/reports/scan.txt
 SCAN_CASE    ?= tests/cases/scan_broken_chain.txt
 SCAN_THREADS ?= 4
 
