@@ -117,12 +117,13 @@ signoff-revision:
 	$(MAKE) signoff-own VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
-# The broken chain is planted in the stitched netlist, where each chain is a
-# plain path from its scan input.
+# The broken chain is planted in the base revision's stitched netlist,
+# where each chain is a plain path from its scan input, and both revisions
+# share those chains.
 signoff-own:
 	status=0; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
-	$(MAKE) scan-sim-broken || status=1; \
+	$(MAKE) scan-sim-broken SCAN_NETLIST=build/zsc/stitch/zsc.v || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
