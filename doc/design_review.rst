@@ -18,7 +18,10 @@ plan and the requirements, and nothing was run for it.
 The findings are listed below with its failing case, its severity, the fix
 as the specification now has it, and the test or run that covers it.
 Findings R1 to R12 come from the review of the plan and S1 to S4 from the
-later reading.
+later reading. F1 to F5 come from a review of the floorplan change of run
+006 (index tables under line buffer 1, the outline cut for 47% starting
+utilization, the strip revision's outline), by a reviewer who had only the
+requirements and the specification.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -218,6 +221,61 @@ later reading.
        (sections 5.1, 5.2).
      - framing, with early ``px_sof`` and short, long and surplus rows.
      - closed (framing)
+   * - F1
+     - Under line buffer 1 the index tables lie at least 1,768 um from the
+       packer band, whose dealer writes their entries and whose lanes read
+       them, 953 um farther than under line buffer 2. The RTL is frozen, so
+       no register can be added, and the plan gave no estimate for the
+       read address, the read data into the lane FIFOs or the entry
+       writes.
+     - High
+     - The three paths were timed on the routed layout at the slow corner
+       (runs 006 and 007): read address +7.44 ns, entry writes +6.43 ns and
+       captured entries to the lane FIFOs +6.50 ns in the flow's
+       extraction, and the read data into its capture registers +0.52 ns
+       at sign-off, the worst setup path of the base revision. The read data is buffered to its capture
+       registers, which the clock check lists, against the plan's capture
+       beside the macro (section 10.1 says so).
+     - Run 006 and the sign-off run 007, timing at every corner.
+     - closed (run 007)
+   * - F2
+     - Sections 11.1 and 11.6 counted the free area two ways: 11.1 with
+       full halos (2.115 mm2, 47.0%), 11.6 with halos clipped to the core
+       (2.136 mm2). Clipped, the base started at 46.5% and the strip at
+       53.2%, not 53.8%.
+     - Medium
+     - One definition, halos clipped to the core, in the specification and
+       the floorplan check. The base outline is cut by 33 more sites to
+       2,963.52 x 1,350 um, 47.0%, and the strip is derived from that
+       (sections 11.1, 11.6).
+     - Floorplan check in CI and in ``make signoff``, both revisions.
+     - closed (run 007)
+   * - F3
+     - The floorplan table's widths added to 2,939 um against a
+       2,959.20 um core, and gave the 685.49 um run buffer macros a
+       685 um column, so the packer band that the strip leaves was
+       misstated.
+     - Low
+     - Widths taken from the floorplan stage's report (section 10.1), and
+       the packer band after the strip restated (section 10.6).
+     - Floorplan report of each run.
+     - closed
+   * - F4
+     - The register map gives ``rst_ahb_n`` at least 642 reset bits, but
+       section 10.4 said its tree drives 428.
+     - Low
+     - The tree's sinks are the pins on the reset net once its buffers are
+       removed, registers and the cells in front of further registers, so
+       the count of registers is stated apart (section 10.4).
+     - Reset tree report of the placement stage.
+     - closed
+   * - F5
+     - 17,700 decap cells of 3.84 x 3.78 um take 0.257 mm2, not 0.23 mm2.
+     - Low
+     - None. The kit's Liberty gives ``sg13g2_decap_8`` an area of
+       12.70 um2 (seven sites), so the cells take 0.225 mm2.
+     - Route stage report of decap cells.
+     - rejected
 
 2 Mutants
 =========

@@ -679,18 +679,18 @@ channel opens end-on into a macro-free vertical band. Over a macro only
 Metal5 is free, so no signal crosses a macro from north to south, and the
 bands carry all north to south traffic.
 
-.. table:: Floorplan of the base revision (die 2,979.36 x 1,350 um)
+.. table:: Floorplan of the base revision (die 2,963.52 x 1,350 um)
 
    ===================  ==========================================  ==========
    Region               Contents                                    Width (um)
    ===================  ==========================================  ==========
-   West strip           pixel pin escape                            50
-   West column          line buffer 1 and index tables, 3 pairs     703
-   Threshold band       threshold stage                             250
-   Middle column        line buffer 2, two pairs                    703
-   Trim band            trim bus, both register stages              130
-   East column          run buffer, two facing pairs                685
-   Packer band          dealer, lane readers, lane FIFOs, ports     418
+   West strip           pixel pin escape                            49.92
+   West column          line buffer 1 and index tables, 3 pairs     702.83
+   Threshold band       threshold stage                             270.13
+   Middle column        line buffer 2, two pairs                    702.83
+   Trim band            trim bus, both register stages              130.45
+   East column          run buffer, two facing pairs                685.49
+   Packer band          dealer, lane readers, lane FIFOs, ports     401.71
    ===================  ==========================================  ==========
 
 Channels between facing pins are 80 um for the line buffers, 100 um for the
@@ -704,7 +704,11 @@ index tables sit under line buffer 1, where their entries arrive at the row
 rate and the trailer reads them at one entry per cycle. The trim band is
 kept at 20% cell density except for 150 um at each end, where the two trim
 register stages sit by the south and north pins, and the ends of every
-channel are kept at 30% over 60 um, where the channel's signals turn.
+channel are kept at 30% over 60 um, where the channel's signals turn. The
+east ends of the run buffer channels, which open into the packer band, are
+kept at 50% over 40 um, and a strip 10 um wide beyond the run buffer
+column's east halo is kept free of cells, because the channels' signals and
+the clock trunks turn there (run 006).
 
 The index tables first formed a third pair in the middle column, under line
 buffer 2. The run builder then had no room between the threshold band and
@@ -748,6 +752,18 @@ several nanoseconds to spare, and a late macro clock only eases hold at the
 capture registers. The clock tree stage moves a late macro's clock pins up
 its branch and fails if one still trails its capture registers.
 
+Leaf clusters of the trees hold at most eight sinks within 60 um, and the
+tree aims at 0.2 ns of slew at the register clock pins at the slow corner,
+which keeps the typical corner's clock-pin slew well under its 150 ps.
+
+Each reset reaches its registers from the port's input buffer through a
+balanced buffer tree, built at placement by the clock tree builder on the
+reset net, so that recovery at the slow corner and removal at the fast
+corner see arrivals about as even as the clock's. ``rst_pix_n`` resets
+2,807 registers and ``rst_ahb_n`` 690. Each tree is built on the net below
+the port's input buffer once its repair buffers are removed, so it drives
+the registers on that net and the inverters in front of the rest.
+
 10.5 Scan chains
 ----------------
 
@@ -781,7 +797,7 @@ either outline.
 
 No macro column moves. The trim pins fix the trim band, and the run buffer
 column stands against it with its pin channels open east, so the strip is
-taken from the packer band alone, which keeps 216 um of its 418 um. The
+taken from the packer band alone, which keeps 202 um of its 402 um. The
 packer's cells then fill the packer band, the east ends of the run buffer
 channels and the free area under the run buffer column, which the base
 revision leaves thinly used. The lane output registers stay in the packer
@@ -803,10 +819,11 @@ measures it. The macros cover 1.565 mm2 (ten of 702.83 x 136.97 um, four of
 0.994 mm2 of cells, which is 48% over the planned cell count, so the outline
 follows the measured area rather than the planned 2,640 x 1,175 um.
 
-A die of 3,000 x 1,350 um left 2.142 mm2 free, 46.4% utilization. At 47% the
-cells need 2.115 mm2, so the free area shrinks by 0.027 mm2. The macro
+Halos are clipped to the core, since a halo outside it blocks nothing. A
+die of 3,000 x 1,350 um left 2.163 mm2 free, 46.0% utilization. At 47% the
+cells need 2.115 mm2, so the free area shrinks by 0.048 mm2. The macro
 columns, channels and bands stay as they are, so the width comes off the
-packer band, 20.64 um over the core's 1,326.78 um height, rounded to whole
+packer band, 36.48 um over the core's 1,326.78 um height, rounded to whole
 sites. The base revision's outline is listed below.
 
 .. table:: Outline of the base revision
@@ -814,9 +831,9 @@ sites. The base revision's outline is listed below.
    ======================  ==================
    Figure                  Value
    ======================  ==================
-   Die                     2,979.36 x 1,350 um
-   Die area                4.022 mm2
-   Core                    2,959.20 x 1,326.78 um
+   Die                     2,963.52 x 1,350 um
+   Die area                4.001 mm2
+   Core                    2,943.36 x 1,326.78 um
    Free area               2.115 mm2
    Utilization at start    47.0%
    Aspect ratio            2.2 to 1
@@ -876,20 +893,22 @@ of the free row space after placement.
 
 The strip takes one eighth of the base revision's free area, the core less
 the macros and their 10 um halos clipped to the core, measured on the base
-revision's final layout by the strip stage. That area is 2.136 mm2, so the
-strip takes 0.267 mm2 of it, which over the core's 1,326.78 um height is
-201.6 um once rounded up to whole sites. The strip revision's outline is
-listed below, with the utilization that the floorplan check measures.
+revision's final layout by the strip stage. That area is 2.115 mm2, so the
+strip takes 0.264 mm2 of it, which over the core's 1,326.78 um height is
+199.68 um once rounded up to whole sites. The strip revision's outline is
+listed below, with the utilization that the floorplan check measures for
+the cells of the base revision's start of placement.
 
 .. table:: Outline of the strip revision
 
    ======================  ==================
    Figure                  Value
    ======================  ==================
-   Strip                   201.6 x 1,350 um
-   Die                     2,777.76 x 1,350 um
-   Die area                3.750 mm2
-   Core                    2,757.60 x 1,326.78 um
-   Utilization at start    53.8%
-   Aspect ratio            2.1 to 1
+   Strip                   199.68 x 1,350 um
+   Die                     2,763.84 x 1,350 um
+   Die area                3.731 mm2
+   Core                    2,743.68 x 1,326.78 um
+   Free area               1.850 mm2
+   Utilization at start    53.7%
+   Aspect ratio            2.0 to 1
    ======================  ==================

@@ -21,12 +21,16 @@ ideal clocks until the clock tree exists.
    003  First pass to GDS              sign-off      +0.067     0.000      +0.101  79        none  1,108,698 (placed)
    004  Sign-off of the base revision  sign-off      +0.384     0.000      +0.089  163       0     1,204,829 (routed)
    005  Capture register comparison    sign-off      none       none       none    none      none  none
+   006  Closure of the base revision   ECO round 2   +0.470     0.000      +0.092  0         none  1,124,734 (placed)
+   007  Sign-off of the base revision  sign-off      +0.519     0.000      +0.091  0         0     1,207,325 (routed)
+   008  Strip revision and sign-off    sign-off      S_SETUP     0.000      S_HOLD  1         S_DRC     S_AREA (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
 worst slack of -0.332 ns in its record and the global route figure here.
-Runs 003 and 004 give the slow-corner setup and the fast-corner hold of the
-routed layout, run 003 in the flow's extraction and run 004 in sign-off's;
+Runs 003, 004, 007 and 008 give the slow-corner setup and the fast-corner
+hold of the routed layout, run 003 in the flow's extraction and the others
+in sign-off's, and run 006 the flow's figures after the second ECO round;
 their overflow is that of global route before detailed routing, which left
 no router violation.
 "none" means the figure was not measured at that stage.
