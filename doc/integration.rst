@@ -15,10 +15,10 @@ takes corrected pixels from the correction block on its west edge, keeps the
 pixels around hits and sends them as records over four 16-bit lanes to the
 link block on its east edge. Its registers are reached over AHB-Lite on the
 south edge, and the 96-bit trim bus of the control block passes through it
-from south to north. The base revision measures 3,000 x 1,350 um. A second
-revision, the strip revision, has the same logic and pins in a narrower
-outline (section 7). The behaviour at the ports is given in the interface
-document, and the floorplan in the specification.
+from south to north. The base revision measures 2,963.52 x 1,350 um. A
+second revision, the strip revision, has the same logic and pins in an
+outline of 2,763.84 x 1,350 um (section 7). The behaviour at the ports is
+given in the interface document, and the floorplan in the specification.
 
 2 Ports
 =======
@@ -94,18 +94,18 @@ them. Their periods are listed below.
 The port budgets are counted from the mean insertion delay of each clock
 inside the block. The chip's clock tree must therefore be balanced to that
 delay, which ``scripts/check_clocks.tcl`` reports for the routed block
-together with the skew. The figures of the base revision from run 004 are
-listed below. The strip revision gets its own figures from its own layout.
+together with the skew. The figures of both revisions, from the sign-off
+command's clock check at the slow corner, are listed below.
 
-.. table:: Clock arrival in the base revision, run 004
+.. table:: Clock arrival at the registers
 
-   ===============================================  ========
-   Figure                                           Value
-   ===============================================  ========
-   Insertion delay                                  2.37 ns
-   Skew                                             0.43 ns
-   Registers on port paths, from the mean arrival   0.13 ns
-   ===============================================  ========
+   ===============================================  ==============  ==============
+   Figure                                           Base, run 007   Strip, run 008
+   ===============================================  ==============  ==============
+   Insertion delay                                  2.16 ns         2.13 ns
+   Skew                                             0.23 ns         0.54 ns
+   Registers on port paths, from the mean arrival   0.11 ns         0.15 ns
+   ===============================================  ==============  ==============
 
 3.2 Resets
 ----------
@@ -216,21 +216,23 @@ block's drop must be judged again at the real crossings.
 ================
 
 The strip revision gives up a full-height strip along the east edge for the
-link block's spare-lane serializer. The strip is one eighth of the core area
-that macros and their halos leave free, which is 0.268 mm2 of 2.14 mm2.
-Over the core height of 1,327 um this is 202 um, so the reduced block
-measures about 2,798 x 1,350 um, with a starting utilization of about 53%.
-The strip is taken from the packer band. The two outlines are listed below.
+link block's spare-lane serializer. The strip takes one eighth of the free
+area of the base revision's core, the core less the macros and their 10 um
+halos, which is 0.264 mm2 of 2.115 mm2. Over the core height of 1,326.78 um
+this is 199.68 um, rounded up to whole sites. The strip is taken from the
+packer band, and no macro moves. The two outlines are listed below.
 
 .. table:: Outlines of the two revisions
 
-   ========  ======================  ============================================
-   Revision  Outline                 Source
-   ========  ======================  ============================================
-   Base      3,000 x 1,350 um        Measured area, run 002
-   Strip     about 2,798 x 1,350 um  Derivation above, until the strip floorplan
-                                     sets it
-   ========  ======================  ============================================
+   ========  =====================  ==========  ========================
+   Revision  Die                    Die area    Utilization at start
+   ========  =====================  ==========  ========================
+   Base      2,963.52 x 1,350 um    4.001 mm2   47.0%
+   Strip     2,763.84 x 1,350 um    3.731 mm2   53.7%
+   ========  =====================  ==========  ========================
+
+Both cores start 10.08 um from the west edge and 11.34 um from the south
+edge, and end 10.08 um and 11.88 um short of the east and north edges.
 
 The strip revision starts from the final netlist and layout of the base
 revision. Cells may be resized, buffered or moved, and macros may move, but

@@ -3,9 +3,9 @@
 .. Sign-off run of the closed base revision
 .. ===========================================================================
 
-============================================
+=============================================
 Run 007: sign-off of the closed base revision
-============================================
+=============================================
 
 The layout of commit 19fbb38 (flow of run 006, feed points of the final
 outline) went through the sign-off command in both modes at the slow,

@@ -23,7 +23,7 @@ ideal clocks until the clock tree exists.
    005  Capture register comparison    sign-off      none       none       none    none      none  none
    006  Closure of the base revision   ECO round 2   +0.470     0.000      +0.092  0         none  1,124,734 (placed)
    007  Sign-off of the base revision  sign-off      +0.519     0.000      +0.091  0         0     1,207,325 (routed)
-   008  Strip revision and sign-off    sign-off      S_SETUP     0.000      S_HOLD  1         S_DRC     S_AREA (routed)
+   008  Strip revision and sign-off    sign-off      +0.622     0.000      +0.092  1         0     1,203,098 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
