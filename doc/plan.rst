@@ -487,28 +487,28 @@ read only.
 
 .. table:: Register map
 
-   =======  ==================  ====  =======  ==================================================
-   Address  Name                Bits  Reset    Function
-   =======  ==================  ====  =======  ==================================================
-   0x000    ``ID``              31:0  5A5C0001 Block identifier
-   0x004    ``CTRL``            0     0        ``LOOP_EN``, occupancy loop enable
-   0x008    ``THR_GLOBAL``      15:0  0x0200   Threshold with the loop disabled, signed
-   0x00C    ``THR_STEP``        15:0  0x0010   Loop step, unsigned
-   0x010    ``THR_MIN``         15:0  0x0040   Lower clamp, signed
-   0x014    ``THR_MAX``         15:0  0x4000   Upper clamp, signed
-   0x018    ``LINK_BUDGET``     15:0  0x3E80   Volume above which the threshold rises
-   0x01C    ``LOW_WATER``       15:0  0x1F40   Volume below which the threshold falls
-   0x040    ``REGION_OFFSET``   15:0  0        24 registers at 0x040 + 4k, signed
-   0x100    ``STAT_FRAMES``     15:0  0        Frames completed or aborted
-   0x104    ``STAT_VOLUME``     16:0  0        Volume V of the last frame
-   0x108    ``STAT_THRESHOLD``  15:0  0        Threshold of the last frame
-   0x10C    ``STAT_DROPPED``    15:0  0        Dropped run records, saturating
-   0x110    ``STAT_ABANDONED``  15:0  0        Abandoned trailers, saturating
-   0x114    ``STAT_FRAMING``    15:0  0        Framing errors, saturating
-   0x118    ``STAT_OMITTED``    15:0  0        Omitted start records and trailers, saturating
-   0x11C    ``STAT_PULSE``      31:0  0        31:16 last ``pt_pulse_id``, 15:0 pulse ID of the last frame
-   0x120    ``STAT_ANNOUNCED``  15:0  0        ``pt_valid`` announcements, wrapping
-   =======  ==================  ====  =======  ==================================================
+   =======  ==================  ====  ========  ==================================================
+   Address  Name                Bits  Reset     Function
+   =======  ==================  ====  ========  ==================================================
+   0x000    ``ID``              31:0  5A5C0001  Block identifier
+   0x004    ``CTRL``            0     0         ``LOOP_EN``, occupancy loop enable
+   0x008    ``THR_GLOBAL``      15:0  0x0200    Threshold with the loop disabled, signed
+   0x00C    ``THR_STEP``        15:0  0x0010    Loop step, unsigned
+   0x010    ``THR_MIN``         15:0  0x0040    Lower clamp, signed
+   0x014    ``THR_MAX``         15:0  0x4000    Upper clamp, signed
+   0x018    ``LINK_BUDGET``     15:0  0x3E80    Volume above which the threshold rises
+   0x01C    ``LOW_WATER``       15:0  0x1F40    Volume below which the threshold falls
+   0x040    ``REGION_OFFSET``   15:0  0         24 registers at 0x040 + 4k, signed
+   0x100    ``STAT_FRAMES``     15:0  0         Frames completed or aborted
+   0x104    ``STAT_VOLUME``     16:0  0         Volume V of the last frame
+   0x108    ``STAT_THRESHOLD``  15:0  0         Threshold of the last frame
+   0x10C    ``STAT_DROPPED``    15:0  0         Dropped run records, saturating
+   0x110    ``STAT_ABANDONED``  15:0  0         Abandoned trailers, saturating
+   0x114    ``STAT_FRAMING``    15:0  0         Framing errors, saturating
+   0x118    ``STAT_OMITTED``    15:0  0         Omitted start records and trailers, saturating
+   0x11C    ``STAT_PULSE``      31:0  0         31:16 last ``pt_pulse_id``, 15:0 pulse ID of the last frame
+   0x120    ``STAT_ANNOUNCED``  15:0  0         ``pt_valid`` announcements, wrapping
+   =======  ==================  ====  ========  ==================================================
 
 Unused bits read 0. Status registers show the status bank of the most recent
 exchange, which describes the last frame that ended before that exchange's
@@ -542,14 +542,14 @@ name.
 
 .. table:: Macro instances
 
-   ===================================================  ==============
-   Instance                                             Group
-   ===================================================  ==============
-   ``u_threshold/u_lb1_0/u_mem`` to ``u_lb1_3/u_mem``   Line buffer 1
-   ``u_threshold/u_lb2_0/u_mem`` to ``u_lb2_3/u_mem``   Line buffer 2
-   ``u_packer/u_rb_0/u_mem`` to ``u_rb_3/u_mem``        Run buffer
-   ``u_index_builder/u_idx_0/u_mem``, ``u_idx_1/u_mem`` Index tables
-   ===================================================  ==============
+   ====================================================  ==============
+   Instance                                              Group
+   ====================================================  ==============
+   ``u_threshold/u_lb1_0/u_mem`` to ``u_lb1_3/u_mem``    Line buffer 1
+   ``u_threshold/u_lb2_0/u_mem`` to ``u_lb2_3/u_mem``    Line buffer 2
+   ``u_packer/u_rb_0/u_mem`` to ``u_rb_3/u_mem``         Run buffer
+   ``u_index_builder/u_idx_0/u_mem``, ``u_idx_1/u_mem``  Index tables
+   ====================================================  ==============
 
 Macro k of a 128-bit group holds bits 32k+31 to 32k, that is pixels or words
 2k and 2k+1.
@@ -633,18 +633,18 @@ that the dealer accepts every record.
 
 .. table:: Dropped records per frame against ring words and queue items
 
-   ========================================  ======  ====  =====  =====  =====
-   Pattern                                   Volume  64/8  128/4  128/8  256/8
-   ========================================  ======  ====  =====  =====  =====
-   Clusters at the link budget (3 seeds)     15,917  0     37     0      0
-   Scattered hits at the link budget         15,412  0     327    0      0
-   Solid blobs under the link budget         15,345  11    25     0      0
-   Long runs of 96 pixels                    1,055   9     6      0      0
-   Runs every four columns, 10 rows          3,026   220   264    220    220
-   Runs every four columns, all rows         46,466  4,795 4,799  4,795  4,795
-   Fully kept rows, 10 rows                  2,630   22    0      0      0
-   Fully kept rows, all rows                 39,554  384   228    228    225
-   ========================================  ======  ====  =====  =====  =====
+   ========================================  ======  =====  =====  =====  =====
+   Pattern                                   Volume  64/8   128/4  128/8  256/8
+   ========================================  ======  =====  =====  =====  =====
+   Clusters at the link budget (3 seeds)     15,917  0      37     0      0
+   Scattered hits at the link budget         15,412  0      327    0      0
+   Solid blobs under the link budget         15,345  11     25     0      0
+   Long runs of 96 pixels                    1,055   9      6      0      0
+   Runs every four columns, 10 rows          3,026   220    264    220    220
+   Runs every four columns, all rows         46,466  4,795  4,799  4,795  4,795
+   Fully kept rows, 10 rows                  2,630   22     0      0      0
+   Fully kept rows, all rows                 39,554  384    228    228    225
+   ========================================  ======  =====  =====  =====  =====
 
 Volume is in words, trailer included, and each row with several seeds gives
 the worst seed.
