@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -86,3 +86,27 @@ sim-probe:
 	@grep -v '^- ' $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -q "BENCH PASS"
 	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1
 	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -qv " 0 partial at an idle lane's frame end"
+
+# ----------------------------------------------------------------------------
+# Gate-level runs
+# ----------------------------------------------------------------------------
+
+# Every bench run on a finished netlist, with the kit's cell and memory
+# models and no timing. The scan chains stay in shift-off mode, as the
+# bench holds scan_en low.
+SIM_NETLIST ?= build/zsc/base/metal/zsc.v
+
+sim-gates: $(SIM_NETLIST) tb/zsc_tb.sv $(SIM_LIST)
+	@mkdir -p $(SIM_BUILD)/gates
+	@failed=0; start=$$SECONDS; \
+	for run in $(SIM_RUNS); do \
+	  name=$${run%%:*}; seed=$${run##*:}; log=$(SIM_BUILD)/gates/$$name.log; \
+	  poppy sim $(POPPY_FLAGS:$(SIM_BUILD)/poppy/cache=$(SIM_BUILD)/gates/cache) -nospecify --seed $$seed \
+	    -f $(SIM_LIST) $(SIM_NETLIST) +test=$$name +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -v '^- ' $$log | tail -1); \
+	  printf '%-14s %s (exit %s)\n' $$name "$$result" $$status; \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	echo "gate-level runs of $(SIM_NETLIST) took $$((SECONDS - start)) s"; \
+	exit $$failed

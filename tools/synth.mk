@@ -24,3 +24,36 @@ $(SYNTH_DIR)/zsc.v: $(SYNTH_DIR)/inputs.md5
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "^Note: \[FLOW-040\]" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Netlist of release 1.1
+# ----------------------------------------------------------------------------
+
+# From release 1.2 on, layouts are metal-only changes of release 1.1's, so
+# the flow starts from that release's netlist. It is synthesized again from
+# the sources, script and constraints of the release commit, taken from the
+# repository's history, and must match the release's recorded sum.
+RELEASE_COMMIT  := bab8335163e47faf0897ec379421c048165500ec
+RELEASE_DIR     := build/zsc/release_1.1
+RELEASE_NETLIST := $(RELEASE_DIR)/zsc.v
+RELEASE_SUMS    := runs/release_1.1/SHA256SUMS
+
+.PHONY: release-netlist
+release-netlist: $(RELEASE_NETLIST)
+
+$(RELEASE_DIR)/inputs.md5: synth-force
+	@mkdir -p $(@D)
+	@{ echo $(RELEASE_COMMIT); gatesyn --version | head -n 1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RELEASE_NETLIST): $(RELEASE_DIR)/inputs.md5 $(RELEASE_SUMS)
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "release commit $(RELEASE_COMMIT) missing: a clone with its history is needed" >&2; exit 1; }
+	rm -rf $(RELEASE_DIR)/source $(RELEASE_DIR)/synth $@
+	mkdir -p $(RELEASE_DIR)/source
+	git archive $(RELEASE_COMMIT) design.json rtl tools/synth.tcl constraints | tar -x -C $(RELEASE_DIR)/source
+	cd $(RELEASE_DIR)/source && gatesyn tools/synth.tcl ../synth \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    > ../synth.log 2>&1 || { tail -n 30 ../synth.log; exit 1; }
+	grep " $@$$" $(RELEASE_SUMS) | sed 's| $@$$| $(RELEASE_DIR)/synth/zsc.v|' | sha256sum -c -
+	cp $(RELEASE_DIR)/synth/zsc.v $@
