@@ -73,7 +73,13 @@ ci:
 # Checks of the finished layout
 # ----------------------------------------------------------------------------
 
-.PHONY: check-clocks power-sources
+.PHONY: check-clocks power-sources check-release-1.1
+
+# Release 1.1's netlist and final layouts, from which every later metal-only
+# change starts, against the sums recorded at that release
+check-release-1.1:
+	sha256sum -c $(RELEASE_SUMS)
+
 
 check-clocks: $(LAYOUT_FINAL)/zsc.odb
 	@mkdir -p $(LAYOUT_BUILD)/checks $(LAYOUT_BUILD)/reports
