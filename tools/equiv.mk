@@ -99,3 +99,38 @@ equiv-revisions: $(EQ_REV_GOLDEN) $(EQ_REV_NETLIST)
 	    > $(EQ_REV_DIR)/job.yaml
 	cd "$$(readlink -f $(EQ_REV_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" run.log; exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Metal-only change against the changed RTL's netlist
+# ----------------------------------------------------------------------------
+
+EQ_METAL_GOLDEN  ?= $(SYNTH_DIR)/zsc.v
+EQ_METAL_NETLIST ?= build/zsc/$(VARIANT)/metal/zsc.v
+EQ_METAL_DIR     ?= build/zsc/$(VARIANT)/equiv_metal
+EQ_METAL_WALL_S  ?= 1800
+
+.PHONY: equiv-metal
+
+# The synthesized netlist has no chains, so the patched layout is compared
+# in functional mode, with scan_en held low and scan_out taken off both.
+equiv-metal: $(EQ_METAL_GOLDEN) $(EQ_METAL_NETLIST)
+	rm -rf $(EQ_METAL_DIR)/in
+	mkdir -p $(EQ_METAL_DIR)/in
+	python3 tools/drop_ports.py zsc $(EQ_METAL_GOLDEN) $(EQ_METAL_DIR)/in/synth.v scan_out
+	python3 tools/drop_ports.py zsc $(EQ_METAL_NETLIST) $(EQ_METAL_DIR)/in/metal.v scan_out
+	printf '%s\n' \
+	    "input_paths: ['in/synth.v', 'in/metal.v']" \
+	    "verilog_design1_top: 'zsc'" \
+	    "verilog_design2_top: 'zsc'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	    "mode: strict" \
+	    "clock: ['clk_pix', 'clk_ahb']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "threads: 4" \
+	    "budget_wall_s: $(EQ_METAL_WALL_S)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" \
+	    > $(EQ_METAL_DIR)/job.yaml
+	cd "$$(readlink -f $(EQ_METAL_DIR))" && { eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; exit $$status; }

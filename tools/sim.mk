@@ -12,7 +12,7 @@ SIM_SOURCES  := $(SIM_RTL) tb/zsc_tb.sv
 
 # test name and seed of every run, as the sign-off bench entry lists them
 SIM_RUNS := directed:1 framing:2 lanes_random:3 ahb:4 stalls:5 budget:6 limit:7 \
-            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11 frame_end:12
+            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11 frame_end:12 clamp:13
 
 sim_name = $(word 1,$(subst :, ,$1))
 sim_seed = $(word 2,$(subst :, ,$1))
@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -110,3 +110,97 @@ sim-gates: $(SIM_NETLIST) tb/zsc_tb.sv $(SIM_LIST)
 	done; \
 	echo "gate-level runs of $(SIM_NETLIST) took $$((SECONDS - start)) s"; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------------
+
+# Each fault testbench runs on the RTL in RTL_DIR. A testbench passes with
+# exit 0 and a PASS line, and fails with exit 1 and a FAIL line. Any other
+# ending, such as a build error, a crash or a timeout, counts as unexpected.
+# The testbenches named in misses.txt must fail and all others must pass.
+RTL_DIR        ?= rtl
+REVIEW_DIR     := tests/cases/review
+REVIEW_BUILD   ?= build/sim_review
+REVIEW_TIMEOUT ?= 300
+REVIEW_TESTS   := $(sort $(wildcard $(REVIEW_DIR)/fault_*.sv))
+REVIEW_MISSES  := $(REVIEW_DIR)/misses.txt
+REVIEW_INPUTS  := $(REVIEW_TESTS) $(REVIEW_DIR)/review_harness.svh $(SIM_LIST)
+REVIEW_RELEASE := $(RELEASE_DIR)/source/rtl
+
+REVIEW_FLAGS := --top tb --threads 1 --build-threads $(SIM_THREADS) --cache $(REVIEW_BUILD)/cache
+
+# One testbench, named by the shell variable test, on the RTL in folder $1
+# with its log in folder $2. It sets result to PASS, FAIL or ERROR and
+# detail to the first FAIL line or the reason.
+review_run = \
+  name=$$(basename $$test .sv); log=$2/$$name.log; rm -f $$log; \
+  timeout $(REVIEW_TIMEOUT) poppy sim $(REVIEW_FLAGS) --seed 1 -f $(REVIEW_BUILD)/models.f \
+    +incdir+$(REVIEW_DIR) $(wildcard $1/*.sv) $$test > $$log 2>&1; \
+  status=$$?; \
+  if [ ! -s $$log ]; then \
+    result=ERROR; detail="no log (exit $$status)"; \
+  elif [ $$status -eq 124 ]; then \
+    result=ERROR; detail="timed out after $(REVIEW_TIMEOUT) s, see $$log"; \
+  elif [ $$status -eq 1 ] && grep -q '^FAIL' $$log; then \
+    result=FAIL; detail=$$(grep -m 1 '^FAIL' $$log); \
+  elif [ $$status -eq 0 ] && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
+    result=PASS; detail=""; \
+  else \
+    first=$$(grep -m 1 -i 'error' $$log); \
+    result=ERROR; detail="no verdict (exit $$status)$${first:+, $$first}, see $$log"; \
+  fi
+
+# One result line: name and result, then the fields that are not empty
+review_line = \
+  { printf '%-36s %-5s' $1; \
+    for field in "$2" "$3" "$4"; do [ -n "$$field" ] && printf '  %s' "$$field"; done; \
+    echo; } | sed 's/ *$$//'
+
+# Kit models from the bench's file list, and the inputs present
+review_models = \
+  mkdir -p $1 && sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(REVIEW_BUILD)/models.f && \
+  { [ -n "$(REVIEW_TESTS)" ] || { echo "no fault testbenches in $(REVIEW_DIR)"; exit 1; }; } && \
+  { [ -n "$(wildcard $2/*.sv)" ] || { echo "no RTL sources in $2"; exit 1; }; }
+
+review-cases: $(REVIEW_INPUTS) $(REVIEW_MISSES)
+	@$(call review_models,$(REVIEW_BUILD)/cases,$(RTL_DIR))
+	@listed=$$(grep -v '^#' $(REVIEW_MISSES) | awk 'NF { print $$1 }'); \
+	passed=0; misses=0; unexpected=0; \
+	for name in $$listed; do \
+	  [ -f $(REVIEW_DIR)/$$name.sv ] && continue; \
+	  printf '%-36s listed in misses.txt without a testbench\n' $$name; \
+	  unexpected=$$((unexpected + 1)); \
+	done; \
+	for test in $(REVIEW_TESTS); do \
+	  $(call review_run,$(RTL_DIR),$(REVIEW_BUILD)/cases); \
+	  miss=""; \
+	  echo "$$listed" | grep -qx $$name && miss="listed miss"; \
+	  case "$$result,$$miss" in \
+	    PASS,)              passed=$$((passed + 1)); note="" ;; \
+	    FAIL,"listed miss") misses=$$((misses + 1)); note="" ;; \
+	    PASS,"listed miss") unexpected=$$((unexpected + 1)); note="UNEXPECTED: passes but is listed as a miss" ;; \
+	    FAIL,)              unexpected=$$((unexpected + 1)); note="UNEXPECTED: fails and is not listed" ;; \
+	    *)                  unexpected=$$((unexpected + 1)); note="UNEXPECTED: $$detail"; detail="" ;; \
+	  esac; \
+	  $(call review_line,$$name $$result,$$miss,$$note,$$detail); \
+	done; \
+	echo "review cases: $$passed passed, $$misses listed misses, $$unexpected unexpected"; \
+	[ $$unexpected -eq 0 ]
+
+# Release 1.1 predates the clamp fix, so every fault testbench must fail
+# there with a FAIL line.
+review-cases-1.1: $(REVIEW_INPUTS) $(RELEASE_NETLIST)
+	@$(call review_models,$(REVIEW_BUILD)/release_1.1,$(REVIEW_RELEASE))
+	@failed=0; unexpected=0; \
+	for test in $(REVIEW_TESTS); do \
+	  $(call review_run,$(REVIEW_RELEASE),$(REVIEW_BUILD)/release_1.1); \
+	  case $$result in \
+	    FAIL) failed=$$((failed + 1)); note="" ;; \
+	    PASS) unexpected=$$((unexpected + 1)); note="UNEXPECTED: passes on release 1.1" ;; \
+	    *)    unexpected=$$((unexpected + 1)); note="UNEXPECTED: $$detail"; detail="" ;; \
+	  esac; \
+	  $(call review_line,$$name $$result,,$$note,$$detail); \
+	done; \
+	echo "review cases on release 1.1: $$failed failed, $$unexpected unexpected"; \
+	[ $$unexpected -eq 0 ]
