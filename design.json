@@ -64,7 +64,8 @@
       "+test=fabric_reset +seed=9",
       "+test=occupancy +seed=10",
       "+test=workload +seed=11",
-      "+test=frame_end +seed=12"
+      "+test=frame_end +seed=12",
+      "+test=clamp +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

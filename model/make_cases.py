@@ -957,8 +957,60 @@ def frame_end():
     return case
 
 
+def clamp_phase(case, settings, frames, expected):
+    """Loop frames after a reset, with the settings written during it.
+
+    No register changes while the loop runs, so the frame that steps and the
+    frame that takes the result run with the same configuration.
+    """
+    for addr, value in settings:
+        case.write(addr, value)
+    case.release()
+    case.idle(64)
+    first = len(case.model.frames)
+    for source in frames:
+        case.frame(source, pulse(case))
+        case.volume()
+    case.drain()
+    case.short_frame(frames[0], pulse(case))
+    case.drain()
+    case.status()
+    thresholds = [f.threshold & 0xFFFF for f in case.model.frames[first:]]
+    assert thresholds == expected, [f"{value:04x}" for value in thresholds]
+
+
+def clamp():
+    case = Case("clamp", 13)
+    case.reset()
+
+    # Every pixel at -0x8000 except the blobs, so a threshold at the lower
+    # bound keeps nothing of the blank source.
+    blank = case.source(base=-0x8000, mask=0)
+    busy = case.source(base=-0x8000, mask=0)
+    for _ in range(8):
+        busy.blob(int(case.rng.integers(0, ROWS - 4)), int(case.rng.integers(0, COLS - 20)), 4, 20, 0x7FFF)
+    assert budget_volume(busy)[1] > 1000
+
+    # crossed limits
+    clamp_phase(case, [(LINK_BUDGET, 1000), (LOW_WATER, 1000), (CTRL, 1), (THR_GLOBAL, 0x0200),
+                       (THR_STEP, 0x00C0), (THR_MIN, 0x0300), (THR_MAX, 0x0250)],
+                [blank, busy], [0x0200, 0x0250, 0x0250])
+
+    # crossed at the register bounds
+    case.pixel_reset()
+    clamp_phase(case, [(THR_GLOBAL, 0x0100), (THR_STEP, 0x0100), (THR_MIN, 0x7FFF), (THR_MAX, 0x8000)],
+                [busy, blank, busy], [0x0100, 0x8000, 0x8000, 0x8000])
+
+    # uncrossed at the register bounds, with steps past both
+    case.pixel_reset()
+    clamp_phase(case, [(THR_GLOBAL, 0x7FF0), (THR_STEP, 0xFFFF), (THR_MIN, 0x8000), (THR_MAX, 0x7FFF)],
+                [busy, blank, blank, busy], [0x7FF0, 0x7FFF, 0x8000, 0x8000, 0x7FFF])
+    case.close()
+    return case
+
+
 RUNS = [directed, framing, lanes_random, ahb, stalls, budget, limit, pixel_reset, fabric_reset,
-        occupancy, workload, frame_end]
+        occupancy, workload, frame_end, clamp]
 
 
 def main():

@@ -135,6 +135,14 @@ module zsc_occupancy (
   logic        running;
   logic [15:0] candidate;
 
+  // With the limits crossed, a result raised to THR_MIN is then lowered to
+  // THR_MAX, so THR_MAX is taken for a result below THR_MIN as well.
+  logic        limits_crossed;
+  logic        take_max;
+
+  assign limits_crossed = $signed(thr_min) > $signed(thr_max);
+  assign take_max       = above_max || (below_min && limits_crossed);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running   <= 1'b0;
@@ -145,7 +153,7 @@ module zsc_occupancy (
       thr_frame <= (cfg_loop_en && running) ? candidate : cfg_thr_global;
       candidate <= (cfg_loop_en && running) ? candidate : cfg_thr_global;
     end else if (clamp_valid) begin
-      candidate <= above_max ? thr_max : (below_min ? thr_min : clamp_sum);
+      candidate <= take_max ? thr_max : (below_min ? thr_min : clamp_sum);
     end
   end
 
