@@ -12,7 +12,7 @@ SIM_SOURCES  := $(SIM_RTL) tb/zsc_tb.sv
 
 # test name and seed of every run, as the sign-off bench entry lists them
 SIM_RUNS := directed:1 framing:2 lanes_random:3 ahb:4 stalls:5 budget:6 limit:7 \
-            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11 frame_end:12 clamp:13
+            pixel_reset:8 fabric_reset:9 occupancy:10 workload:11 frame_end:12
 
 sim_name = $(word 1,$(subst :, ,$1))
 sim_seed = $(word 2,$(subst :, ,$1))

@@ -58,6 +58,7 @@ PINS_FAULTS := px_data[37],ln_data[17],ln_data[18],trim_in[95]
 
 # Pin maps of release 1.0, against which each revision's pins are held
 PINS_RELEASE := runs/release_1.0
+PINS_STAGE   ?= final
 
 .PHONY: check-pins check-pins-faults check-pins-release
 
@@ -78,7 +79,7 @@ check-pins-release:
 	@mkdir -p $(PINS_CHECKS)
 	status=0; \
 	for variant in base strip; do \
-	    python3 scripts/pin_map.py build/zsc/$$variant/final/zsc.def \
+	    python3 scripts/pin_map.py build/zsc/$$variant/$(PINS_STAGE)/zsc.def \
 	        -o $(PINS_CHECKS)/zsc_pins_$$variant.csv > /dev/null || status=1; \
 	    if cmp -s $(PINS_CHECKS)/zsc_pins_$$variant.csv $(PINS_RELEASE)/zsc_pins_$$variant.csv; then \
 	        echo "$$variant: every pin as in release 1.0"; \
