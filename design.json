@@ -64,8 +64,7 @@
       "+test=fabric_reset +seed=9",
       "+test=occupancy +seed=10",
       "+test=workload +seed=11",
-      "+test=frame_end +seed=12",
-      "+test=clamp +seed=13"
+      "+test=frame_end +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

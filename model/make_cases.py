@@ -853,6 +853,9 @@ def occupancy():
     for source in [high, middle]:
         case.frame(source, pulse(case))
         case.volume()
+
+    case.pixel_reset()
+    clamp_phases(case)
     case.close()
     return case
 
@@ -979,9 +982,8 @@ def clamp_phase(case, settings, frames, expected):
     assert thresholds == expected, [f"{value:04x}" for value in thresholds]
 
 
-def clamp():
-    case = Case("clamp", 13)
-    case.reset()
+def clamp_phases(case):
+    """Crossed limits and limits at the register bounds, from a pixel-domain reset."""
 
     # Every pixel at -0x8000 except the blobs, so a threshold at the lower
     # bound keeps nothing of the blank source.
@@ -1005,12 +1007,10 @@ def clamp():
     case.pixel_reset()
     clamp_phase(case, [(THR_GLOBAL, 0x7FF0), (THR_STEP, 0xFFFF), (THR_MIN, 0x8000), (THR_MAX, 0x7FFF)],
                 [busy, blank, blank, busy], [0x7FF0, 0x7FFF, 0x8000, 0x8000, 0x7FFF])
-    case.close()
-    return case
 
 
 RUNS = [directed, framing, lanes_random, ahb, stalls, budget, limit, pixel_reset, fabric_reset,
-        occupancy, workload, frame_end, clamp]
+        occupancy, workload, frame_end]
 
 
 def main():
