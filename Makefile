@@ -30,7 +30,9 @@ include model/murphi/model.mk
 help:
 	@echo "make synth | place | stitch | groute | cts | route | eco | finish   (VARIANT=base or strip)"
 	@echo "make equiv | equiv-revisions | check-pins | check-pins-release | xcheck | check-clocks"
-	@echo "make check-floorplan | check-spares | metal-eco PATCH=FILE"
+	@echo "make check-floorplan | check-spares | spares-left | metal-eco PATCH=FILE"
+	@echo "make release-netlist | check-release-1.1 | metal-patch | metal | check-metal-patch | equiv-metal"
+	@echo "make review-cases | review-cases-1.1 | sim-gates"
 	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
 	@echo "make ci        checks of every landing"
 	@echo "make signoff   both revisions from a clean checkout, each signed off"
@@ -75,15 +77,19 @@ ci:
 
 .PHONY: check-clocks power-sources check-release-1.1
 
+# Layout that the checks of a finished layout read: the flow's own, or the
+# metal-only change of release 1.2 in build/zsc/VARIANT/metal
+CHECK_FINAL ?= $(LAYOUT_FINAL)
+
 # Release 1.1's netlist and final layouts, from which every later metal-only
 # change starts, against the sums recorded at that release
 check-release-1.1:
 	sha256sum -c $(RELEASE_SUMS)
 
 
-check-clocks: $(LAYOUT_FINAL)/zsc.odb
+check-clocks: $(CHECK_FINAL)/zsc.odb
 	@mkdir -p $(LAYOUT_BUILD)/checks $(LAYOUT_BUILD)/reports
-	BUILD_DIR=$(LAYOUT_BUILD) DEF_FILE=$(LAYOUT_FINAL)/zsc.def SDC_FILE=constraints/zsc_func.sdc \
+	BUILD_DIR=$(LAYOUT_BUILD) DEF_FILE=$(CHECK_FINAL)/zsc.def SDC_FILE=constraints/zsc_func.sdc \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_BUILD)/checks/check_clocks.log scripts/check_clocks.tcl \
 	    > $(LAYOUT_BUILD)/reports/clocks.txt \
@@ -95,7 +101,39 @@ check-clocks: $(LAYOUT_FINAL)/zsc.odb
 # hole
 SPARE_MAP := $(LAYOUT_BUILD)/reports/spare_map.csv
 
-.PHONY: check-spares spare-mix
+.PHONY: check-spares spares-left spare-mix metal-patch metal check-metal-patch
+
+# ----------------------------------------------------------------------------
+# Metal-only change of release 1.2
+# ----------------------------------------------------------------------------
+
+# The change's logic is mapped onto each revision's free spares nearest the
+# cells that it connects, in the revision's release 1.1 layout. The patches
+# are committed, so that a release rebuilds them as they were signed off.
+METAL_CHANGE := flow/metal_clamp.eco
+METAL_PATCH  := flow/metal_clamp_$(VARIANT).patch
+
+metal-patch: $(LAYOUT_FINAL)/zsc.odb
+	python3 scripts/metal_patch.py $(METAL_CHANGE) $(LAYOUT_FINAL)/zsc.def -o $(METAL_PATCH)
+
+metal: $(LAYOUT_FINAL)/zsc.odb
+	$(MAKE) metal-eco PATCH=$(METAL_PATCH)
+
+# The committed patches against a fresh mapping of the change
+check-metal-patch:
+	@mkdir -p $(LAYOUT_BUILD)/checks
+	status=0; \
+	for variant in base strip; do \
+	    python3 scripts/metal_patch.py $(METAL_CHANGE) build/zsc/$$variant/final/zsc.def \
+	        -o $(LAYOUT_BUILD)/checks/metal_clamp_$$variant.patch > /dev/null || status=1; \
+	    if cmp -s $(LAYOUT_BUILD)/checks/metal_clamp_$$variant.patch flow/metal_clamp_$$variant.patch; then \
+	        echo "$$variant: patch as committed"; \
+	    else \
+	        echo "$$variant: patch differs from flow/metal_clamp_$$variant.patch"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 
 # Gates that feed the packer's, run builder's and register bank's registers,
 # from which the spare cells are chosen
@@ -118,6 +156,14 @@ check-spares: $(LAYOUT_FINAL)/zsc.odb
 	@echo "spare check rejects a layout with a cluster removed"
 	rm -f $(LAYOUT_BUILD)/checks/spares_hole.def
 
+# Spares that a metal-only change left free, and how far each register now
+# lies from the nearest free one of each type. The reach is a figure of the
+# field as placed, which check-spares judges, so here it is reported only.
+spares-left: $(CHECK_FINAL)/zsc.odb
+	@mkdir -p $(LAYOUT_BUILD)/reports
+	set -o pipefail; python3 scripts/spares.py map $(CHECK_FINAL)/zsc.def --report-only \
+	    -o $(LAYOUT_BUILD)/reports/spares_left.csv | tee $(LAYOUT_BUILD)/reports/spares_left.txt
+
 # Regenerates the committed feed points from the finished layout
 POWER_SOURCES := signoff/power_sources$(if $(filter strip,$(VARIANT)),_strip).toml
 
@@ -130,26 +176,37 @@ power-sources: $(LAYOUT_FINAL)/zsc.odb
 
 .PHONY: signoff signoff-revision signoff-own
 
-# Every stage of the base revision from the sources, its sign-off and own
-# checks, then the strip revision from the base's final layout, its
-# sign-off and own checks, and the checks between the two revisions. Each
-# step runs even when an earlier one fails, and the target fails if any
-# did. SIGNOFF_ARGS passes options such as --record or --release.
-SIGNOFF_ARGS ?=
+# Release 1.2 is a metal-only change of release 1.1. Both revisions' 1.1
+# layouts are built from the release netlist and held against their sums,
+# each is patched, then signed off with its own checks, and the checks
+# between the two revisions follow. Each step runs even when an earlier one
+# fails, and the target fails if any did. SIGNOFF_ARGS passes options such
+# as --record or --release.
+SIGNOFF_ARGS   ?=
+RELEASE_CONFIG := $(if $(filter strip,$(VARIANT)),signoff/zsc_strip_metal.toml,signoff/zsc_metal.toml)
+RELEASE_FINAL  := build/zsc/$(VARIANT)/metal
+RELEASE_PINS   := PINS_BASE_DEF=build/zsc/base/metal/zsc.def PINS_STRIP_DEF=build/zsc/strip/metal/zsc.def \
+                  PINS_STAGE=metal
 
 signoff:
 	status=0; \
 	$(MAKE) synth finish VARIANT=base || status=1; \
-	$(MAKE) signoff-revision VARIANT=base || status=1; \
 	$(MAKE) finish VARIANT=strip || status=1; \
+	$(MAKE) check-release-1.1 check-metal-patch || status=1; \
+	$(MAKE) metal VARIANT=base || status=1; \
+	$(MAKE) signoff-revision VARIANT=base || status=1; \
+	$(MAKE) metal VARIANT=strip || status=1; \
 	$(MAKE) signoff-revision VARIANT=strip || status=1; \
-	$(MAKE) equiv-revisions check-pins check-pins-faults check-pins-release || status=1; \
+	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/metal/zsc.v \
+	    EQ_REV_NETLIST=build/zsc/strip/metal/zsc.v || status=1; \
+	$(MAKE) check-pins check-pins-faults check-pins-release $(RELEASE_PINS) || status=1; \
 	$(MAKE) check-metal-eco VARIANT=base || status=1; \
+	$(MAKE) review-cases review-cases-1.1 || status=1; \
 	exit $$status
 
 signoff-revision:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
+	$(SIGNOFF) run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
 	$(MAKE) signoff-own VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
@@ -158,11 +215,14 @@ signoff-revision:
 # share those chains.
 signoff-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/zsc.v || status=1; \
 	$(MAKE) scan-sim-broken SCAN_NETLIST=build/zsc/stitch/zsc.v || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
-	$(MAKE) check-clocks || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(RELEASE_FINAL)/zsc.v || status=1; \
+	$(MAKE) check-clocks CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-spares || status=1; \
+	$(MAKE) spares-left CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
+	$(MAKE) equiv-metal || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_$(VARIANT) || status=1; \
 	$(MAKE) sim-packer || status=1; \
 	exit $$status

@@ -29,7 +29,11 @@ step() {
 step function make check-function
 
 # Synthesis, then the flow through placement and scan stitching with its own
-# checks
+# checks. The flow runs on the current RTL's netlist here, where a release
+# build starts from release 1.1's, so that a landing needs no history and
+# the stitched netlist can be held against the RTL.
+export LAYOUT_NETLIST=build/zsc/synth/zsc.v
+
 step synthesis make synth
 step placement make stitch
 step flow-checks make check-place
@@ -49,6 +53,9 @@ step scan make scan-check
 # No control output unknown after reset, on RTL and netlist, and a lost
 # reset it must find
 step xcheck make xcheck
+
+# Fault testbenches of the RTL review, against the listed misses
+step review make review-cases
 
 echo
 if [ "$failed" -gt 0 ]; then

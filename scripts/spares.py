@@ -103,6 +103,7 @@ class Layout:
                 width, height = height, width
             x, y = self.um(place.group(2)), self.um(place.group(3))
             self.cells.append((name, master, x, y, width, height))
+        self.used = self.used_spares(text)
         self.blockages = [tuple(self.um(v) for v in match.groups()) for match in re.finditer(
             r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
         self.rows = []
@@ -113,13 +114,29 @@ class Layout:
     def um(self, value):
         return float(value) / self.units
 
+    @staticmethod
+    def used_spares(text):
+        """Spare cells with a pin on a net of the design, not of their own cluster."""
+        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+        if not section:
+            sys.exit("no NETS section")
+        used = set()
+        for record in re.finditer(r"^\s*-\s+(\S+)(.*?)(?:\+|;)", section.group(1), re.S | re.M):
+            net = record.group(1).replace("\\", "")
+            if net.startswith(PREFIX):
+                continue
+            for inst in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", record.group(2)):
+                if inst.startswith(PREFIX):
+                    used.add(inst)
+        return used
+
     def registers(self):
         return [(name, x + w / 2, y + h / 2) for name, master, x, y, w, h in self.cells
                 if REGISTER.match(master) and not name.startswith(PREFIX)]
 
-    def spares(self):
+    def spares(self, free_only=True):
         return [(name, master, x + w / 2, y + h / 2) for name, master, x, y, w, h in self.cells
-                if name.startswith(PREFIX)]
+                if name.startswith(PREFIX) and not (free_only and name in self.used)]
 
     def macro_boxes(self):
         return [(x - HALO_UM, y - HALO_UM, x + w + HALO_UM, y + h + HALO_UM)
@@ -370,18 +387,19 @@ def coverage(layout, mix):
     return results
 
 
-def spare_map(layout_path, mix_path, output, area_base):
+def spare_map(layout_path, mix_path, output, area_base, report_only=False):
     sizes = kit_sizes()
     layout = Layout(layout_path, sizes)
     mix = read_mix(mix_path)
-    spares = layout.spares()
+    spares = layout.spares(free_only=False)
 
     with open(output, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["cluster", "cell", "type", "x_um", "y_um"])
+        writer.writerow(["cluster", "cell", "type", "x_um", "y_um", "state"])
         for name, master, x, y in sorted(spares):
             cluster = name[len(PREFIX):].split("_")[0]
-            writer.writerow([cluster, name, master, "%.2f" % x, "%.2f" % y])
+            state = "used" if name in layout.used else "free"
+            writer.writerow([cluster, name, master, "%.2f" % x, "%.2f" % y, state])
 
     clusters = {name[len(PREFIX):].split("_")[0] for name, _, _, _ in spares}
     spare_area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _ in spares)
@@ -390,7 +408,10 @@ def spare_map(layout_path, mix_path, output, area_base):
     print("%d spare cells in %d clusters, %.0f um2, %.2f%% of %.0f um2 of standard cells"
           " (fill and decap aside)" % (len(spares), len(clusters), spare_area,
                                        100.0 * spare_area / logic_area, logic_area))
-    print("farthest register from the nearest spare of each type, in um, against its reach")
+    used = collections.Counter(re.sub(r"^%sc\d+_" % PREFIX, "", name) for name in layout.used)
+    print("%d spare cells used: %s" % (sum(used.values()), ", ".join(
+        "%s %d" % (kind, count) for kind, count in sorted(used.items())) or "none"))
+    print("farthest register from the nearest free spare of each type, in um, against its reach")
     print("%-7s %-18s %6s %16s %16s  %s" % ("type", "cell", "count", "hot units", "other units", "farthest register"))
     failed = False
     for row in coverage(layout, mix):
@@ -408,9 +429,15 @@ def spare_map(layout_path, mix_path, output, area_base):
                 failed = True
             if worst_excess is None or distance - reach > worst_excess:
                 worst_excess, worst_name = distance - reach, register
-        verdict = "  FAIL" if worst_excess > 0 else ""
+        verdict = ("  beyond reach" if report_only else "  FAIL") if worst_excess > 0 else ""
         print("%-7s %-18s %6d %16s %16s  %s%s" % (row["name"], row["master"], row["count"],
                                                   cells[0], cells[1], worst_name, verdict))
+    if report_only:
+        beyond = sum(1 for row in coverage(layout, mix) if not row["count"] or any(
+            distance > reach_of(register, row["kind"]) for distance, register in row["groups"].values()))
+        print("spare field left: %d of %d types beyond their reach somewhere, reported only" % (
+            beyond, len(mix)))
+        return 0
     print("spare coverage %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
@@ -474,6 +501,8 @@ def main():
     command.add_argument("def_file")
     command.add_argument("--cells", default="flow/spare_cells.txt")
     command.add_argument("-o", "--output", required=True)
+    command.add_argument("--report-only", action="store_true",
+                         help="report the reach of the free spares without judging it")
     command = commands.add_parser("plant")
     command.add_argument("def_file")
     command.add_argument("--cells", default="flow/spare_cells.txt")
@@ -485,7 +514,7 @@ def main():
     elif args.command == "sites":
         sites(args.def_file, args.output, args.clusters, args.dense_clusters)
     elif args.command == "map":
-        return spare_map(args.def_file, args.cells, args.output, r"^sg13g2_(fill|decap)")
+        return spare_map(args.def_file, args.cells, args.output, r"^sg13g2_(fill|decap)", args.report_only)
     else:
         plant(args.def_file, args.cells, args.output)
     return 0
