@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-gates
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -204,3 +204,25 @@ review-cases-1.1: $(REVIEW_INPUTS) $(RELEASE_NETLIST)
 	done; \
 	echo "review cases on release 1.1: $$failed failed, $$unexpected unexpected"; \
 	[ $$unexpected -eq 0 ]
+
+# The fault testbenches that must pass, on a finished netlist at gate level
+review-gates: $(REVIEW_INPUTS) $(REVIEW_MISSES) $(SIM_NETLIST)
+	@mkdir -p $(REVIEW_BUILD)/gates
+	@sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(REVIEW_BUILD)/models.f
+	@listed=$$(grep -v '^#' $(REVIEW_MISSES) | awk 'NF { print $$1 }'); \
+	passed=0; failed=0; \
+	for test in $(REVIEW_TESTS); do \
+	  name=$$(basename $$test .sv); \
+	  echo "$$listed" | grep -qx $$name && continue; \
+	  log=$(REVIEW_BUILD)/gates/$$name.log; \
+	  timeout $(REVIEW_TIMEOUT) poppy sim $(REVIEW_FLAGS:$(REVIEW_BUILD)/cache=$(REVIEW_BUILD)/gates/cache) \
+	    -nospecify --seed 1 -f $(REVIEW_BUILD)/models.f +incdir+$(REVIEW_DIR) $(SIM_NETLIST) $$test > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf '%-36s PASS\n' $$name; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-36s FAIL (exit %s)  %s\n' $$name $$status "$$(grep -m 1 -i 'fail\|error' $$log)"; \
+	  fi; \
+	done; \
+	echo "review cases on $(SIM_NETLIST): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
