@@ -224,5 +224,6 @@ signoff-own:
 	$(MAKE) spares-left CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
 	$(MAKE) equiv-metal || status=1; \
 	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_$(VARIANT) || status=1; \
 	$(MAKE) sim-packer || status=1; \
 	exit $$status
