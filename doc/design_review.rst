@@ -23,7 +23,15 @@ later reading. F1 to F5 come from a review of the floorplan change of run
 utilization, the strip revision's outline), by a reviewer who had only the
 requirements and the specification. SP1 to SP10 come from a review of the
 spare field of release 1.1 (specification, sections 10.7 and 11.7) under
-the same terms.
+the same terms. V1 to V5 come from a review of release 1.1's RTL against
+the interface document and the plan, made with only the requirements, the
+plan, the interface document and the RTL. It worked resets in mid-traffic,
+register accesses that meet, the threshold at its bounds, lane stalls
+across trailers and frame boundaries, frames that end mid-row, pulse ID
+wrap and the index table swap, and reported only faults that it showed by
+a failing directed testbench. Each testbench is kept in
+``tests/cases/review`` and fails on release 1.1's RTL (``make
+review-cases-1.1``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -368,8 +376,68 @@ the same terms.
      - Low
      - A fix is a metal-only ECO on each revision, and both changed netlists
        are proved equal to the changed RTL and to each other (section 10.7).
-     - Written rule; no fix has been made yet.
+     - Written rule; release 1.2's fix is made on both revisions and both
+       are proved equal to the changed RTL and to each other (run 011).
      - closed
+   * - V1
+     - ``THR_MIN`` raised to 0x0300 during frame 0 with the loop on and
+       every pixel 0: frame 1 takes 0x01F0, because the loop steps with the
+       settings latched at frame 0's start, not those in force for frame 1
+       (interface, section 6.5).
+     - Medium
+     - None in release 1.2. The step must be formed at the next frame's
+       start from the settings then in force, which removes about 150
+       flip-flops and puts a compare, an add and a clamp into one cycle,
+       a respin.
+     - ``fault_1_loop_stale_limits``, a listed miss.
+     - open
+   * - V2
+     - ``THR_MIN`` 0x0300 above ``THR_MAX`` 0x0250, a frame below
+       ``LOW_WATER``: the next threshold is 0x0300 where the interface
+       (section 6.5) gives 0x0250.
+     - Low
+     - The candidate takes ``THR_MAX`` for a result below ``THR_MIN`` when
+       the limits cross (specification, section 5.6). Made in metal on
+       both revisions in release 1.2 (specification, section 10.8).
+     - ``fault_2_clamp_crossed_limits``; the occupancy run's clamp phases,
+       which fail on release 1.1's RTL with 51 errors.
+     - closed (release 1.2)
+   * - V3
+     - An announcement with the next frame's ``px_sof`` is counted in the
+       finished frame's status, and the first exchange after a frame shows
+       the new counters with the old ``STAT_FRAMES``, because the bank is
+       loaded at the input end and again at frame done.
+     - Low
+     - None in release 1.2. The counters must be captured at the input end
+       and the exchange made once, at frame done, which adds 96
+       flip-flops, a respin.
+     - ``fault_3_status_bank_timing``, a listed miss.
+     - open
+   * - V4
+     - Two frames aborted in row 0 right after a complete frame fill the
+       run builder's two-entry queue of frame start data, and the next
+       complete frame is omitted on every lane, its run records uncounted.
+     - High
+     - None in release 1.2. A third entry covers the case shown, and the
+       whole burst that the threshold stage can release needs six entries
+       and a queue of 16 records, about 270 flip-flops, a respin.
+     - ``fault_4_aborts_lose_next_frame``, a listed miss.
+     - open
+   * - V5
+     - A fifth frame aborted in row 0 within the 24 cycles of a flush pass
+       finds the threshold stage's four-entry queue full and is lost,
+       uncounted.
+     - Low
+     - None in release 1.2. Either the interface states the limit of four,
+       or the queue takes 24 entries, about 640 flip-flops, a respin.
+     - ``fault_5_abort_burst_frames_lost``, a listed miss.
+     - open
+
+Of the five, only V2 fits the spare field: its fix is 51 gates and no
+flip-flop in the clusters beside the occupancy loop. V1, V3, V4 and V5 need
+tens to hundreds of flip-flops in one unit, more than the two spare
+flip-flops of each dense cluster near it, and are left for a respin. The
+interface document lists them as known faults (section 9.2).
 
 2 Mutants
 =========

@@ -285,8 +285,11 @@ chains and their BIST inputs are tied off. In ``func`` the chip must hold
 The views of each revision are written by ``make views`` with ``VARIANT``
 set to ``base`` or ``strip``. They are taken from the finished layout in
 ``build/zsc/<variant>/final``, which ``make finish`` builds and the views
-step only reads, and they are placed in ``build/zsc/<variant>/views``. None
-of them is committed. The files are listed below.
+step only reads, and they are placed in ``build/zsc/<variant>/views``. For
+release 1.2 the finished layout is the metal-only change in
+``build/zsc/<variant>/metal`` (section 10.3), so the views are written with
+``LAYOUT_FINAL=build/zsc/<variant>/metal`` added. None of them is
+committed. The files are listed below.
 
 .. table:: Files written by make views
 
@@ -404,6 +407,7 @@ nearest spare.
    ``type``     Library cell
    ``x_um``     Centre of the cell in um, from the lower left corner of the die
    ``y_um``     Centre of the cell in um
+   ``state``    ``used`` for a spare with a pin on a net of the design, else ``free``
    ===========  ================================================================
 
 Every spare input is tied low by a tie cell of its cluster, and every output
@@ -441,8 +445,56 @@ drivers or none, leaves an input open, or changes a cell that is no spare
 on a net that no spare joins. It also writes nothing if an antenna
 violation remains, since a diode would be a new cell, or if any cell's
 master, place or orientation differs from the start. The changed layout is
-signed off with ``signoff/zsc_metal.toml``, which holds the base layers,
-ports, pins, pin order and outline to the start. The stage and its
-configuration have not yet been used for a change: the stage was run with
-an empty patch, which left the layout unchanged, and with the refused
-patches in ``tests/cases``.
+signed off with ``signoff/zsc_metal.toml`` or ``signoff/zsc_strip_metal.toml``,
+which hold the base layers, ports, pins, pin order and outline to the start.
+``make check-metal-eco`` runs the stage with an empty patch, which must
+leave the layout unchanged, and with the two patches in ``tests/cases`` that
+it must refuse.
+
+A change is written once as spare gates in a change file
+(``flow/metal_clamp.eco`` for release 1.2). ``make metal-patch`` maps each
+gate onto the free spare of its type nearest the cells that it connects, in
+the revision's release 1.1 layout, and writes that revision's patch. It
+also takes every used spare's inputs off their tie cells, and takes a tie
+cell that then drives nothing off its net, so that it is free for a later
+change. ``make metal`` applies the committed patch of the revision.
+
+10.3 Change of release 1.2
+--------------------------
+
+Release 1.2 corrects the clamp of the occupancy loop: with ``THR_MIN``
+above ``THR_MAX``, a stepped threshold below ``THR_MIN`` now takes
+``THR_MAX``, as the interface document states (section 6.5). Release 1.1
+took ``THR_MIN``. Every cell of release 1.1 keeps its master and place in
+both revisions, and only the metal and via layers differ. The change adds a
+compare of ``THR_MIN`` above ``THR_MAX`` from spare gates beside the
+occupancy loop's registers, and moves the functional loads of the
+``above_max`` register onto a new select. The spares used are listed below.
+
+.. table:: Spares used by release 1.2, each revision
+
+   ========  ======  ========  =====================================================
+   Type      Cells   Of which  Use
+   ========  ======  ========  =====================================================
+   xor2      8                 Difference of the even bits
+   mux2      8                 Compare of the even bits
+   inv2      4                 Inverted operand bits and the select
+   inv4      3                 Inverted operand bits and the select
+   inv4x     3       dense     Inverted operand bits
+   nand2     5                 Odd bits
+   nand2x    3       dense     Odd bits
+   oai21     5                 Odd bits
+   oai21x    3       dense     Odd bits
+   aoi21     3                 Odd bits, the select
+   aoi22     3                 Odd bits
+   aoi22x    3       dense     Odd bits
+   ========  ======  ========  =====================================================
+
+The 51 spares lie in 8 clusters of each revision (c045 to c049 and c056 to
+c058 in the base, c042, c043, c054, c055, c057, c059, c064 and c067 in the
+strip), and 3 tie cells of each revision were freed. No spare flip-flop is
+used. The field left is given in the run record of release 1.2 (run 011):
+around the occupancy loop the nearest free XOR and multiplexer now lie up
+to about 190 um from a register, beyond the 100 um reach of the field as
+placed, and every other part of the block keeps the reach.
+

@@ -665,3 +665,59 @@ reset never stalls the other domain.
    * - ``rst_ahb_n`` during pixel traffic
      - Frames and lanes go on with the configuration in use. The exchange
        of a frame that ends during the reset is served after it.
+
+9 Release notes
+===============
+
+9.1 Changes
+-----------
+
+Release 1.2 corrects the clamp of section 6.5 when ``THR_MIN`` is above
+``THR_MAX``. A stepped threshold below ``THR_MIN`` now takes ``THR_MAX``.
+Release 1.1 and earlier took ``THR_MIN`` for it. No other behaviour, port,
+register or timing figure of this document changes, and release 1.2 takes
+the same pin positions as release 1.0.
+
+9.2 Known faults
+----------------
+
+The faults below depart from this document in release 1.2. Each is shown by
+a directed testbench in ``tests/cases/review`` and will be corrected in a
+full respin. Faults 1, 4 and 5 do not occur while the loop settings are
+written only during a pixel-domain reset and every frame is complete.
+
+.. list-table:: Known faults of release 1.2
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Fault
+     - Behaviour
+     - Avoided by
+   * - 1
+     - The occupancy loop steps and clamps frame F's threshold with the
+       ``THR_STEP``, ``THR_MIN``, ``THR_MAX``, ``LINK_BUDGET`` and
+       ``LOW_WATER`` in force for frame F-1, not those in force for F
+       (section 6.5). A write takes effect on the loop one frame late.
+     - Writing the loop settings during a pixel-domain reset, or allowing
+       them one more frame.
+   * - 3
+     - The status bank is loaded at a frame's input end and again when the
+       frame is done. The first exchange can show the counters of the next
+       frame's first cycles, such as an announcement with its ``px_sof``,
+       together with the previous ``STAT_FRAMES`` (sections 6.4 and 8.3).
+     - Reading ``STAT_FRAMES`` and the volume after the second exchange,
+       about 20 cycles of ``clk_pix`` after the frame's last word. Events of
+       the next frame's first cycles stay counted with the finished frame.
+   * - 4
+     - Two frames aborted in row 0 right after a complete frame fill the run
+       builder's queue of frame start data, and the next complete frame is
+       omitted on every lane. Its five records are counted in
+       ``STAT_OMITTED``, but its run records in no counter (sections 5.3,
+       5.4 and 8.3).
+     - Keeping ``px_sof`` words of aborted frames apart by a row or more.
+   * - 5
+     - A fifth frame aborted in row 0 within the 24 cycles that follow a
+       complete frame's last word is lost. It gets no frame start records
+       or trailer and is not counted in ``STAT_FRAMES`` or ``STAT_OMITTED``
+       (sections 4.2, 5.4 and 6.3).
+     - As for fault 4.

@@ -421,7 +421,9 @@ At each frame boundary the loop compares the finished frame's volume V with
 ``LINK_BUDGET`` and ``LOW_WATER``. If V is greater than ``LINK_BUDGET`` the
 threshold rises by ``THR_STEP``, if V is less than ``LOW_WATER`` it falls by
 ``THR_STEP``, and the result is clamped to ``THR_MIN`` and ``THR_MAX``. The
-result is the next frame's threshold. After an aborted frame the threshold
+clamp raises a result below ``THR_MIN`` to ``THR_MIN`` and then lowers a
+result above ``THR_MAX`` to ``THR_MAX``, so ``THR_MAX`` is taken whenever the
+two limits cross. The result is the next frame's threshold. After an aborted frame the threshold
 is kept. With the loop disabled, every frame's threshold is ``THR_GLOBAL``.
 The first frame after a pixel-domain reset, and the first frame after the
 loop is enabled, start from ``THR_GLOBAL``.
@@ -883,6 +885,38 @@ spares, as a metal-only ECO stage (``make metal-eco``) under a sign-off
 configuration of its own with a ``[frozen]`` table that keeps the base
 layers. Both revisions' changed netlists are proved equal to the changed
 RTL and to each other, as the two revisions are now.
+
+10.8 Metal-only change of release 1.2
+-------------------------------------
+
+Release 1.2 corrects the clamp with crossed limits (section 5.6) on the
+layouts of release 1.1. In the RTL the candidate takes ``THR_MAX`` when the
+stepped result lies above ``THR_MAX``, or below ``THR_MIN`` while
+``THR_MIN`` is above ``THR_MAX``. The equivalence check of release 1.1's
+netlist against the changed RTL's netlist differs at the next state of the
+16 candidate registers and nowhere else, so the fix is that select alone.
+
+In spare gates, the compare of the two limits ripples from bit 0. An even
+bit takes an XOR of the two bits and a multiplexer that passes ``THR_MIN``'s
+bit where they differ and the lower bits' result where they agree. An odd
+bit takes the majority of ``THR_MIN``'s bit, the inverted ``THR_MAX`` bit
+and the lower bits' result, as a NAND, an OAI21 and an AOI21 or AOI22 used
+as a NAND, with an inverter, so that a cluster holds two bits and a dense
+cluster three. The sign bit takes the majority the other way round. Bits 6
+of ``THR_MIN`` and 14 of ``THR_MAX`` reset to 1, and their registers hold
+them inverted, so bit 6 takes one more inverter and bit 14 an XOR with the
+inverted bit and swapped multiplexer inputs. An AOI21 and an inverter form
+the new select from ``below_min``, the compare and ``above_max``, and take
+the functional loads of ``above_max``. Its scan output stays on its chain.
+The fix takes 51 gates and no flip-flop.
+
+The compare is a path of 16 stages from the limit registers to the
+candidate registers, about 7.5 ns at the slow corner against the 8.33 ns
+period. The limits change only at a frame start, many cycles before the
+loop steps, but the path is timed as a single cycle with no exception, and
+it met setup with 0.23 ns to spare in the base revision, the block's worst
+path (run 011). A compare that looks ahead over groups of bits would be
+shorter but take more gates than the clusters beside the loop hold.
 
 11 Sizes and margins
 ====================
