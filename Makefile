@@ -32,6 +32,7 @@ help:
 	@echo "make equiv | equiv-revisions | check-pins | check-pins-release | xcheck | check-clocks"
 	@echo "make check-floorplan | check-spares | spares-left | metal-eco PATCH=FILE"
 	@echo "make release-netlist | check-release-1.1 | metal-patch | metal | check-metal-patch | equiv-metal"
+	@echo "make metal-picture"
 	@echo "make review-cases | review-cases-1.1 | sim-gates"
 	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
 	@echo "make ci        checks of every landing"
@@ -101,7 +102,7 @@ check-clocks: $(CHECK_FINAL)/zsc.odb
 # hole
 SPARE_MAP := $(LAYOUT_BUILD)/reports/spare_map.csv
 
-.PHONY: check-spares spares-left spare-mix metal-patch metal check-metal-patch
+.PHONY: check-spares spares-left spare-mix metal-patch metal check-metal-patch metal-picture
 
 # ----------------------------------------------------------------------------
 # Metal-only change of release 1.2
@@ -118,6 +119,12 @@ metal-patch: $(LAYOUT_FINAL)/zsc.odb
 
 metal: $(LAYOUT_FINAL)/zsc.odb
 	$(MAKE) metal-eco PATCH=$(METAL_PATCH)
+
+# Picture of the nets that the revision's patch changed
+metal-picture:
+	@mkdir -p $(LAYOUT_BUILD)/reports
+	python3 scripts/metal_picture.py $(METAL_DIR)/zsc.def $(METAL_PATCH) \
+	    -o $(LAYOUT_BUILD)/reports/zsc_metal.png
 
 # The committed patches against a fresh mapping of the change
 check-metal-patch:
