@@ -39,7 +39,7 @@ views: views-inputs
 	cp $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_FINAL)/zsc.def $(LAYOUT_FINAL)/zsc.v $(LAYOUT_VIEWS)/
 	cp $(VIEW_MODES) $(LAYOUT_VIEWS)/
 	python3 scripts/pin_map.py $(LAYOUT_FINAL)/zsc.def -o $(LAYOUT_VIEWS)/zsc_pins.csv
-	python3 scripts/spares.py map $(LAYOUT_FINAL)/zsc.def -o $(LAYOUT_VIEWS)/zsc_spares.csv
+	python3 scripts/spares.py map $(LAYOUT_FINAL)/zsc.def --report-only -o $(LAYOUT_VIEWS)/zsc_spares.csv
 	@cd $(LAYOUT_VIEWS) && ls -l $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
