@@ -437,6 +437,19 @@ def spare_map(layout_path, mix_path, output, area_base, report_only=False):
             distance > reach_of(register, row["kind"]) for distance, register in row["groups"].values()))
         print("spare field left: %d of %d types beyond their reach somewhere, reported only" % (
             beyond, len(mix)))
+        registers = layout.registers()
+        spares = layout.spares()
+        outside = set()
+        for name, master, kind in mix:
+            points = [(x, y) for spare, cell, x, y in spares if spare.endswith("_" + name) and cell == master]
+            grid = Grid(points, GATE_REACH_UM)
+            for register, rx, ry in registers:
+                distance = nearest(grid, points, rx, ry) if points else None
+                if distance is None or distance > reach_of(register, kind):
+                    outside.add(register)
+        units = collections.Counter(unit(register) for register in outside)
+        print("registers beyond the reach of some type: %d of %d (%s)" % (
+            len(outside), len(registers), ", ".join("%s %d" % item for item in units.most_common()) or "none"))
         return 0
     print("spare coverage %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
