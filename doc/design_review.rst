@@ -433,8 +433,8 @@ review-cases-1.1``).
      - ``fault_5_abort_burst_frames_lost``, a listed miss.
      - open
 
-Of the five, only V2 fits the spare field: its fix is 51 gates and no
-flip-flop in the clusters beside the occupancy loop. V1, V3, V4 and V5 need
+Of the five, only V2 fits the spare field: its fix is 64 gates and no
+flip-flop in 11 clusters beside the occupancy loop. V1, V3, V4 and V5 need
 tens to hundreds of flip-flops in one unit, more than the two spare
 flip-flops of each dense cluster near it, and are left for a respin. The
 interface document lists them as known faults (section 9.2).

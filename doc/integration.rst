@@ -469,32 +469,36 @@ took ``THR_MIN``. Every cell of release 1.1 keeps its master and place in
 both revisions, and only the metal and via layers differ. The change adds a
 compare of ``THR_MIN`` above ``THR_MAX`` from spare gates beside the
 occupancy loop's registers, and moves the functional loads of the
-``above_max`` register onto a new select. The spares used are listed below.
+``above_max`` register onto a new select (specification, section 10.8).
+The spares used in each revision are listed below.
 
-.. table:: Spares used by release 1.2, each revision
+.. table:: Spares used by release 1.2
 
-   ========  ======  ========  =====================================================
-   Type      Cells   Of which  Use
-   ========  ======  ========  =====================================================
-   xor2      8                 Difference of the even bits
-   mux2      8                 Compare of the even bits
-   inv2      4                 Inverted operand bits and the select
-   inv4      3                 Inverted operand bits and the select
-   inv4x     3       dense     Inverted operand bits
-   nand2     5                 Odd bits
-   nand2x    3       dense     Odd bits
-   oai21     5                 Odd bits
-   oai21x    3       dense     Odd bits
-   aoi21     3                 Odd bits, the select
-   aoi22     3                 Odd bits
-   aoi22x    3       dense     Odd bits
-   ========  ======  ========  =====================================================
+   ========  ====  =====  ==============================================
+   Type      Base  Strip  Use
+   ========  ====  =====  ==============================================
+   xor2      7     7      Difference of the even bits
+   mux2      11    11     Compare of the even bits, choice of the upper
+                          byte's result
+   nor2      1     1      Bit 8 for a lower byte not above
+   inv2      5     5      Inverted operand bits and the select
+   inv4      3     3      Inverted operand bits and the select
+   inv4x     3     3      Inverted operand bits
+   nand2     5     6      Odd bits, bit 8 for a lower byte above
+   nand2x    4     3      Odd bits, bit 8 for a lower byte above
+   oai21     8     9      Odd bits
+   oai21x    4     3      Odd bits
+   aoi21     4     5      Odd bits, the select
+   aoi22     7     5      Odd bits
+   aoi22x    2     3      Odd bits
+   Total     64    64
+   ========  ====  =====  ==============================================
 
-The 51 spares lie in 8 clusters of each revision (c045 to c049 and c056 to
-c058 in the base, c042, c043, c054, c055, c057, c059, c064 and c067 in the
-strip), and 3 tie cells of each revision were freed. No spare flip-flop is
-used. The field left is given in the run record of release 1.2 (run 011):
-around the occupancy loop the nearest free XOR and multiplexer now lie up
-to about 190 um from a register, beyond the 100 um reach of the field as
-placed, and every other part of the block keeps the reach.
-
+The spares lie in 11 clusters of each revision (c045 to c049, c056 to c059,
+c066 and c067 in the base, c042, c043, c054, c055, c057, c059, c060, c064,
+c067, c068 and c083 in the strip). Tie cells left without a load were
+taken off their nets, 2 in the base and 3 in the strip. No spare flip-flop
+is used. Around the occupancy loop, the register bank and the
+configuration crossing, the nearest free spare of some types now lies
+beyond the reach of the field as placed (``make spares-left``, whose
+figures run 011 gives), and every other part of the block keeps the reach.

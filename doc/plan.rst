@@ -905,18 +905,24 @@ as a NAND, with an inverter, so that a cluster holds two bits and a dense
 cluster three. The sign bit takes the majority the other way round. Bits 6
 of ``THR_MIN`` and 14 of ``THR_MAX`` reset to 1, and their registers hold
 them inverted, so bit 6 takes one more inverter and bit 14 an XOR with the
-inverted bit and swapped multiplexer inputs. An AOI21 and an inverter form
-the new select from ``below_min``, the compare and ``above_max``, and take
-the functional loads of ``above_max``. Its scan output stays on its chain.
-The fix takes 51 gates and no flip-flop.
+inverted bit and swapped multiplexer inputs.
 
-The compare is a path of 16 stages from the limit registers to the
-candidate registers, about 7.5 ns at the slow corner against the 8.33 ns
-period. The limits change only at a frame start, many cycles before the
-loop steps, but the path is timed as a single cycle with no exception, and
-it met setup with 0.23 ns to spare in the base revision, the block's worst
-path (run 011). A compare that looks ahead over groups of bits would be
-shorter but take more gates than the clusters beside the loop hold.
+The upper byte is rippled twice in parallel, once as if the lower byte of
+``THR_MIN`` were at or below that of ``THR_MAX`` and once as if it were
+above, and the lower byte's result picks one of the two with a
+multiplexer. Each bit's difference, inverter and first NAND serve both
+ripples, and bit 8 starts them with a NOR and a NAND. An AOI21 and an
+inverter form the new select from ``below_min``, the compare and
+``above_max``, and take the functional loads of ``above_max``. Its scan
+output stays on its chain. The fix takes 64 gates and no flip-flop.
+
+A single ripple over all 16 bits took 51 gates and was tried first. Its
+path from the limit registers to the candidate registers took about 7.5 ns
+at the slow corner in the base revision and missed setup by 0.54 ns in the
+strip revision, whose spares lie farther from the loop (run 011). The
+limits change only at a frame start, many cycles before the loop steps,
+but the path is timed as a single cycle with no exception, so the upper
+byte's two ripples shorten it by eight stages for 13 more gates.
 
 11 Sizes and margins
 ====================
