@@ -14,6 +14,21 @@ zsc-base,setup_slack_ns,0.678097
 zsc-base,synth_cells,44878
 zsc-base,timed_endpoints,52208
 zsc-base,wire_length_um,4.63846e+06
+zsc-base-metal,bench_cycles,37967
+zsc-base-metal,bench_frame_rate_khz,26.05
+zsc-base-metal,cell_area_um2,1.24536e+06
+zsc-base-metal,core_area_um2,3.90519e+06
+zsc-base-metal,die_area_um2,4.00075e+06
+zsc-base-metal,excepted_endpoints,2576
+zsc-base-metal,exceptions,6
+zsc-base-metal,hold_slack_ns,0.100735
+zsc-base-metal,max_delays_ns,8.33
+zsc-base-metal,period_ns,8.33
+zsc-base-metal,power_mw,107.772
+zsc-base-metal,setup_slack_ns,0.677867
+zsc-base-metal,synth_cells,45008
+zsc-base-metal,timed_endpoints,52208
+zsc-base-metal,wire_length_um,4.64661e+06
 zsc_strip,bench_cycles,37967
 zsc_strip,bench_frame_rate_khz,26.05
 zsc_strip,cell_area_um2,1.25043e+06
@@ -29,3 +44,18 @@ zsc_strip,setup_slack_ns,0.683022
 zsc_strip,synth_cells,44878
 zsc_strip,timed_endpoints,52208
 zsc_strip,wire_length_um,4.75052e+06
+zsc_strip-metal,bench_cycles,37967
+zsc_strip-metal,bench_frame_rate_khz,26.05
+zsc_strip-metal,cell_area_um2,1.25043e+06
+zsc_strip-metal,core_area_um2,3.64026e+06
+zsc_strip-metal,die_area_um2,3.73118e+06
+zsc_strip-metal,excepted_endpoints,2576
+zsc_strip-metal,exceptions,6
+zsc_strip-metal,hold_slack_ns,0.09177
+zsc_strip-metal,max_delays_ns,8.33
+zsc_strip-metal,period_ns,8.33
+zsc_strip-metal,power_mw,107.94
+zsc_strip-metal,setup_slack_ns,0.63095
+zsc_strip-metal,synth_cells,45008
+zsc_strip-metal,timed_endpoints,52208
+zsc_strip-metal,wire_length_um,4.75786e+06
