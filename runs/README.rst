@@ -28,11 +28,13 @@ ideal clocks until the clock tree exists.
    009  Release 1.0 again, strip       sign-off      +0.622     0.000      +0.092  1         0     1,203,098 (routed)
    010  Release 1.1 spares, base       sign-off      +0.678     0.000      +0.101  0         0     1,245,355 (routed)
    010  Release 1.1 spares, strip      sign-off      +0.683     0.000      +0.092  1         0     1,250,432 (routed)
+   011  Release 1.2 metal fix, base    sign-off      +0.678     0.000      +0.101  0         0     1,245,355 (routed)
+   011  Release 1.2 metal fix, strip   sign-off      +0.631     0.000      +0.092  1         0     1,250,432 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
 worst slack of -0.332 ns in its record and the global route figure here.
-Runs 003, 004 and 007 to 010 give the slow-corner setup and the fast-corner
+Runs 003, 004 and 007 to 011 give the slow-corner setup and the fast-corner
 hold of the routed layout, run 003 in the flow's extraction and the others
 in sign-off's, and run 006 the flow's figures after the second ECO round;
 their overflow is that of global route before detailed routing, which left
@@ -41,7 +43,12 @@ no router violation.
 
 The pictures in this folder show release 1.1 (run 010): the placed layout,
 the congestion map of its global route stage and the routed layout of each
-revision, and each revision's spare cells. Those of earlier runs stand in
+revision, and each revision's spare cells. Release 1.2 keeps those cells
+and routes, and ``zsc_metal.png`` and ``zsc_strip_metal.png``, written by
+``make metal-picture``, show the nets that its patches changed (run 011).
+``release_1.1`` holds the sums of release 1.1's netlist and final DEFs,
+from run 010's clean build, against which ``make check-release-1.1`` holds
+a rebuild. Those of earlier runs stand in
 the history at the commits of their records. ``release_1.0`` holds the
 pin maps of both revisions of release 1.0, written by
 ``scripts/pin_map.py`` from the final layouts of run 009, against which
