@@ -169,7 +169,6 @@ module zsc #(
   zsc_occupancy u_occupancy (
     .clk              (clk_pix),
     .rst_n            (rst_pix_n),
-    .scan_en          (scan_en),
     .cfg_loop_en      (pix_loop_en),
     .cfg_thr_global   (pix_thr_global),
     .cfg_thr_step     (pix_thr_step),
