@@ -97,6 +97,7 @@ module zsc #(
   logic [15:0]  thr_frame;
   logic         frame_done;
   logic         frame_done_abort;
+  logic         frame_lost;
   logic [15:0]  stat_frames;
   logic [16:0]  stat_volume;
   logic [15:0]  stat_threshold;
@@ -156,6 +157,7 @@ module zsc #(
     .jd_abort           (jd_abort),
     .frame_done         (frame_done),
     .frame_done_abort   (frame_done_abort),
+    .frame_lost         (frame_lost),
     .stat_frames        (stat_frames),
     .stat_volume        (stat_volume),
     .stat_threshold     (stat_threshold),
@@ -197,7 +199,7 @@ module zsc #(
   logic [15:0]  fs_threshold;
   logic         fs_pop;
   logic [2:0]   rb_dropped;
-  logic [2:0]   rb_omitted;
+  logic [3:0]   rb_omitted;
 
   logic         ix_start;
   logic [15:0]  ix_frame;
@@ -245,6 +247,7 @@ module zsc #(
     .fs_pulse_id   (fs_pulse_id),
     .fs_threshold  (fs_threshold),
     .fs_pop        (fs_pop),
+    .frame_lost    (frame_lost),
     .rb_dropped    (rb_dropped),
     .rb_omitted    (rb_omitted)
   );

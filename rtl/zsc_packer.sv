@@ -27,7 +27,7 @@ module zsc_packer #(
 
   // run builder events
   input  logic [2:0]   rb_dropped,
-  input  logic [2:0]   rb_omitted,
+  input  logic [3:0]   rb_omitted,
 
   // dealer results to the index builder
   output logic         ix_start,
@@ -1136,7 +1136,7 @@ module zsc_packer #(
       omitted_now <= 4'd0;
     end else begin
       dropped_now <= 4'(rb_dropped) + 4'(deal_go && deal_kind == KIND_RUN && !deal_accept);
-      omitted_now <= 4'(rb_omitted) + 4'(start_omitted) + 4'(deal_go && deal_kind == KIND_TRAILER && !deal_accept);
+      omitted_now <= rb_omitted + 4'(start_omitted) + 4'(deal_go && deal_kind == KIND_TRAILER && !deal_accept);
     end
   end
 

@@ -44,8 +44,9 @@ module zsc_run_builder #(
   input  logic         fs_pop,
 
   // events
+  input  logic         frame_lost,
   output logic [2:0]   rb_dropped,
-  output logic [2:0]   rb_omitted
+  output logic [3:0]   rb_omitted
 );
 
   localparam int RW   = $clog2(RING_WORDS);
@@ -566,12 +567,12 @@ module zsc_run_builder #(
       row_drop   <= 1'b0;
       frame_skip <= 1'b0;
       rb_dropped <= 3'd0;
-      rb_omitted <= 3'd0;
+      rb_omitted <= 4'd0;
     end else begin
       ring_read  <= ring_read + (RW+1)'(ring_consume);
       ring_free  <= ring_free - ring_advance + (RW+1)'(ring_consume);
       rb_dropped <= drop_count;
-      rb_omitted <= omit_frame ? 3'd5 : 3'd0;
+      rb_omitted <= (omit_frame ? 4'd5 : 4'd0) + (frame_lost ? 4'd5 : 4'd0);
       if (a_valid) begin
         ring_write <= next_write;
         rec_open   <= end_open && !a_eof;

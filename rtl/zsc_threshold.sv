@@ -38,6 +38,7 @@ module zsc_threshold (
 
   output logic         frame_done,
   output logic         frame_done_abort,
+  output logic         frame_lost,
   output logic [15:0]  stat_frames,
   output logic [16:0]  stat_volume,
   output logic [15:0]  stat_threshold,
@@ -120,12 +121,15 @@ module zsc_threshold (
   // ==========================================================================
 
   // A frame aborted in row 0 during a flush pass must wait for the flush to
-  // end. Four entries cover four such frames, and a fifth is not reported.
+  // end. Four entries hold four such frames. A frame that finds them full is
+  // lost, and is counted as a frame and as five omitted records.
   logic [15:0] queue_frame    [QUEUE_DEPTH];
   logic [15:0] queue_pulse_id [QUEUE_DEPTH];
   logic        queue_write;
+  logic        queue_lost;
 
   assign queue_write = queue_push && ((queue_count != 3'(QUEUE_DEPTH)) || queue_pop);
+  assign queue_lost  = queue_push && !queue_write;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic        entry_clk;
@@ -155,10 +159,10 @@ module zsc_threshold (
       queue_count <= 3'd0;
     end else begin
       if (queue_write) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
       end
       if (queue_write && !queue_pop) begin
         queue_count <= queue_count + 3'd1;
@@ -1091,9 +1095,19 @@ module zsc_threshold (
     if (!rst_n) begin
       frame_done       <= 1'b0;
       frame_done_abort <= 1'b0;
+      frame_lost       <= 1'b0;
     end else begin
       frame_done       <= v4_done;
       frame_done_abort <= v4_abort;
+      frame_lost       <= queue_lost;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_frames <= 16'd0;
+    end else begin
+      stat_frames <= stat_frames + 16'(v4_done) + 16'(queue_lost);
     end
   end
 
@@ -1108,12 +1122,10 @@ module zsc_threshold (
 
   always_ff @(posedge stat_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stat_frames    <= 16'd0;
       stat_volume    <= 17'd0;
       stat_threshold <= 16'd0;
       stat_pulse_id  <= 16'd0;
     end else begin
-      stat_frames    <= stat_frames + 16'd1;
       stat_volume    <= volume + TRAILER_WORDS;
       stat_threshold <= v4_thr;
       stat_pulse_id  <= v4_pulse_id;
