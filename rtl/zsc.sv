@@ -392,6 +392,7 @@ module zsc #(
     .status_load       (status_load),
     .frame_input_end   (frame_input_end),
     .frame_done        (frame_done),
+    .frame_lost        (frame_lost),
     .stat_frames       (stat_frames),
     .stat_volume       (stat_volume),
     .stat_threshold    (stat_threshold),

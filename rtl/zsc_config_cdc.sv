@@ -22,6 +22,7 @@ module zsc_config_cdc (
 
   input  logic         frame_input_end,
   input  logic         frame_done,
+  input  logic         frame_lost,
   input  logic [15:0]  stat_frames,
   input  logic [16:0]  stat_volume,
   input  logic [15:0]  stat_threshold,
@@ -165,12 +166,67 @@ module zsc_config_cdc (
     end
   end
 
+  // Frames whose input has ended and that are not yet done. A frame's
+  // status is taken only once none is left, so that the counters captured
+  // at the last input end belong to the frame that STAT_FRAMES counts.
+  logic [2:0] in_flight;
+  logic       status_due;
+  logic       status_take;
+
+  assign status_take = issue && status_due && (in_flight == 3'd0);
+
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      in_flight  <= 3'd0;
+      status_due <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 3'(frame_input_end) - 3'(frame_done) - 3'(frame_lost);
+      if (frame_done) begin
+        status_due <= 1'b1;
+      end else if (status_take) begin
+        status_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pix) begin
+    if (rst_pix_n) begin
+      assert (!(in_flight == 3'd7 && frame_input_end))
+        else $error("zsc_config_cdc: frame count in flight overflows");
+    end
+  end
+
+  // Input-end counters
+  logic        capture_clk;
+  logic [15:0] capture_framing;
+  logic [15:0] capture_announced;
+  logic [15:0] capture_last_id;
+
+  zsc_clock_gate u_gate_capture (
+    .clk         (clk_pix),
+    .enable      (frame_input_end),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      capture_framing   <= 16'd0;
+      capture_announced <= 16'd0;
+      capture_last_id   <= 16'd0;
+    end else begin
+      capture_framing   <= stat_framing;
+      capture_announced <= stat_announced;
+      capture_last_id   <= stat_pulse[31:16];
+    end
+  end
+
   // Status bank
   logic status_clk;
 
   zsc_clock_gate u_gate_status (
     .clk         (clk_pix),
-    .enable      (issue),
+    .enable      (status_take),
     .test_enable (scan_en),
     .gclk        (status_clk)
   );
@@ -192,10 +248,10 @@ module zsc_config_cdc (
       bank_threshold <= stat_threshold;
       bank_dropped   <= stat_dropped;
       bank_abandoned <= stat_abandoned;
-      bank_framing   <= stat_framing;
+      bank_framing   <= capture_framing;
       bank_omitted   <= stat_omitted;
-      bank_pulse     <= stat_pulse;
-      bank_announced <= stat_announced;
+      bank_pulse     <= {capture_last_id, stat_pulse[15:0]};
+      bank_announced <= capture_announced;
     end
   end
 
