@@ -5,7 +5,8 @@
 
 module zsc_run_builder #(
   parameter int RING_WORDS  = 128,
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 8,
+  parameter int INFO_DEPTH  = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,6 +52,7 @@ module zsc_run_builder #(
 
   localparam int RW   = $clog2(RING_WORDS);
   localparam int QW   = $clog2(QUEUE_DEPTH);
+  localparam int IW   = $clog2(INFO_DEPTH);
 
   // A split at pixel 1 followed by three more runs gives five segments.
   localparam int SEGMENTS    = 5;
@@ -699,12 +701,15 @@ module zsc_run_builder #(
   // Frame start data
   // ==========================================================================
 
-  logic [31:0] info [2];
-  logic        info_write;
-  logic        info_read;
-  logic [1:0]  info_count;
+  logic [31:0]   info [INFO_DEPTH];
+  logic [IW-1:0] info_write;
+  logic [IW-1:0] info_read;
+  logic [IW:0]   info_count;
 
-  assign info_full = info_count == 2'd2;
+  logic [IW:0]   info_next;
+
+  // The full flag is a register, to keep the count off the admission path.
+  assign info_next = info_count + (IW+1)'(start_push) - (IW+1)'(fs_pop);
 
   always_ff @(posedge clk) begin
     if (start_push) info[info_write] <= {a_pulse_id, a_threshold};
@@ -712,13 +717,15 @@ module zsc_run_builder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      info_write <= 1'b0;
-      info_read  <= 1'b0;
-      info_count <= 2'd0;
+      info_write <= '0;
+      info_read  <= '0;
+      info_count <= '0;
+      info_full  <= 1'b0;
     end else begin
-      info_write <= info_write ^ start_push;
-      info_read  <= info_read ^ fs_pop;
-      info_count <= info_count + 2'(start_push) - 2'(fs_pop);
+      if (start_push) info_write <= (info_write == IW'(INFO_DEPTH - 1)) ? '0 : info_write + 1'b1;
+      if (fs_pop) info_read <= (info_read == IW'(INFO_DEPTH - 1)) ? '0 : info_read + 1'b1;
+      info_count <= info_next;
+      info_full  <= info_next == (IW+1)'(INFO_DEPTH);
     end
   end
 

@@ -45,7 +45,7 @@ module zsc_threshold (
   output logic [15:0]  stat_pulse_id
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam logic [16:0] TRAILER_WORDS = 17'd386;
 
   // ==========================================================================
@@ -121,8 +121,9 @@ module zsc_threshold (
   // ==========================================================================
 
   // A frame aborted in row 0 during a flush pass must wait for the flush to
-  // end. Four entries hold four such frames. A frame that finds them full is
-  // lost, and is counted as a frame and as five omitted records.
+  // end. Three entries hold three such frames, the burst that the run
+  // builder's queues take ahead of the next frame's start. A frame that finds
+  // them full is lost, and is counted as a frame and as five omitted records.
   logic [15:0] queue_frame    [QUEUE_DEPTH];
   logic [15:0] queue_pulse_id [QUEUE_DEPTH];
   logic        queue_write;
