@@ -6,7 +6,7 @@
 LAYOUT_TOOL    ?= laypnr
 LAYOUT_THREADS ?= 4
 LAYOUT_BUILD   ?= $(if $(filter strip,$(VARIANT)),build/zsc/strip,build/zsc)
-LAYOUT_NETLIST ?= $(RELEASE_NETLIST)
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/zsc.v
 LAYOUT_SDC     ?= constraints/zsc_flow.sdc
 PICTURE_TOOL   ?= openroad
 FLOW_HOME      ?= /opt/orfs/flow

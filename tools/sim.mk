@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-gates
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-gates
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -127,6 +127,8 @@ REVIEW_TESTS   := $(sort $(wildcard $(REVIEW_DIR)/fault_*.sv))
 REVIEW_MISSES  := $(REVIEW_DIR)/misses.txt
 REVIEW_INPUTS  := $(REVIEW_TESTS) $(REVIEW_DIR)/review_harness.svh $(SIM_LIST)
 REVIEW_RELEASE := $(RELEASE_DIR)/source/rtl
+REVIEW_RTL12   := $(REVIEW_BUILD)/release_1.2/rtl
+REVIEW_FIXED12 := fault_2_clamp_crossed_limits
 
 REVIEW_FLAGS := --top tb --threads 1 --build-threads $(SIM_THREADS) --cache $(REVIEW_BUILD)/cache
 
@@ -203,6 +205,39 @@ review-cases-1.1: $(REVIEW_INPUTS) $(RELEASE_NETLIST)
 	  $(call review_line,$$name $$result,,$$note,$$detail); \
 	done; \
 	echo "review cases on release 1.1: $$failed failed, $$unexpected unexpected"; \
+	[ $$unexpected -eq 0 ]
+
+# Release 1.2 fixes the clamp with crossed limits in metal only, so the
+# testbenches in REVIEW_FIXED12 must pass on its RTL, taken from the release
+# commit, and every other must fail there with a FAIL line.
+$(REVIEW_RTL12):
+	rm -rf $@ $@.new
+	mkdir -p $@.new
+	set -o pipefail; git archive $(RELEASE12_COMMIT):rtl | tar -x -C $@.new
+	mv $@.new $@
+
+review-cases-1.2: $(REVIEW_INPUTS) $(REVIEW_RTL12)
+	@$(call review_models,$(REVIEW_BUILD)/release_1.2,$(REVIEW_RTL12))
+	@passed=0; failed=0; unexpected=0; \
+	for name in $(REVIEW_FIXED12); do \
+	  [ -f $(REVIEW_DIR)/$$name.sv ] && continue; \
+	  printf '%-36s fixed in release 1.2 without a testbench\n' $$name; \
+	  unexpected=$$((unexpected + 1)); \
+	done; \
+	for test in $(REVIEW_TESTS); do \
+	  $(call review_run,$(REVIEW_RTL12),$(REVIEW_BUILD)/release_1.2); \
+	  fixed=""; \
+	  case " $(REVIEW_FIXED12) " in *" $$name "*) fixed="fixed in 1.2" ;; esac; \
+	  case "$$result,$$fixed" in \
+	    PASS,"fixed in 1.2") passed=$$((passed + 1)); note="" ;; \
+	    FAIL,)               failed=$$((failed + 1)); note="" ;; \
+	    PASS,)               unexpected=$$((unexpected + 1)); note="UNEXPECTED: passes on release 1.2" ;; \
+	    FAIL,"fixed in 1.2") unexpected=$$((unexpected + 1)); note="UNEXPECTED: fails on release 1.2" ;; \
+	    *)                   unexpected=$$((unexpected + 1)); note="UNEXPECTED: $$detail"; detail="" ;; \
+	  esac; \
+	  $(call review_line,$$name $$result,$$fixed,$$note,$$detail); \
+	done; \
+	echo "review cases on release 1.2: $$passed passed, $$failed failed, $$unexpected unexpected"; \
 	[ $$unexpected -eq 0 ]
 
 # The fault testbenches that must pass, on a finished netlist at gate level

@@ -57,3 +57,31 @@ $(RELEASE_NETLIST): $(RELEASE_DIR)/inputs.md5 $(RELEASE_SUMS)
 	    > ../synth.log 2>&1 || { tail -n 30 ../synth.log; exit 1; }
 	grep " $@$$" $(RELEASE_SUMS) | sed 's| $@$$| $(RELEASE_DIR)/synth/zsc.v|' | sha256sum -c -
 	cp $(RELEASE_DIR)/synth/zsc.v $@
+
+# ----------------------------------------------------------------------------
+# Layouts of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is release 1.1's netlist laid out and patched by the flow of
+# its own commit. The whole tree of that commit is taken from the
+# repository's history into a folder with its own build/, where both
+# revisions are finished and patched by its own Makefile, and the patched
+# DEFs must match the sums of the release's clean build (run 011). The tree
+# has no .git, so its steps read this repository's through GIT_DIR, which
+# its release netlist needs.
+RELEASE12_COMMIT := 6cc21e8099757e88289f26f729789c8c209386cb
+RELEASE12_DIR    := build/release_1.2
+RELEASE12_SOURCE := $(RELEASE12_DIR)/source
+RELEASE12_SUMS   := runs/release_1.2/SHA256SUMS
+
+.PHONY: release-1.2
+release-1.2: $(RELEASE12_SUMS)
+	@git cat-file -e $(RELEASE12_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "release commit $(RELEASE12_COMMIT) missing: a clone with its history is needed" >&2; exit 1; }
+	rm -rf $(RELEASE12_SOURCE)
+	mkdir -p $(RELEASE12_SOURCE)/build
+	set -o pipefail; git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_SOURCE)
+	cd $(RELEASE12_SOURCE) && export GIT_DIR=$(abspath .git) \
+	    && $(MAKE) finish VARIANT=base && $(MAKE) metal VARIANT=base \
+	    && $(MAKE) finish VARIANT=strip && $(MAKE) metal VARIANT=strip
+	cd $(RELEASE12_SOURCE) && sha256sum -c $(abspath $(RELEASE12_SUMS))
