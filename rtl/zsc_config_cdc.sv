@@ -56,26 +56,32 @@ module zsc_config_cdc (
   // Fabric side
   // ==========================================================================
 
-  logic request;
-  logic request_sync;
-  logic acknowledge;
-  logic serve;
+  // The request is a 2-bit code that steps one bit at a time through 01,
+  // 11 and 10, and the acknowledge answers by copying it. Both reset to 00,
+  // which is never a request, so a fabric reset cannot answer a request
+  // that it did not serve.
+  logic [1:0] request;
+  logic [1:0] request_sync;
+  logic [1:0] acknowledge;
+  logic       serve;
 
-  zsc_sync u_sync_request (
-    .clk   (clk_ahb),
-    .rst_n (rst_ahb_n),
-    .d     (request),
-    .q     (request_sync)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_request
+    zsc_sync u_sync_request (
+      .clk   (clk_ahb),
+      .rst_n (rst_ahb_n),
+      .d     (request[b]),
+      .q     (request_sync[b])
+    );
+  end
 
-  assign serve       = (request_sync != acknowledge);
+  assign serve       = (request_sync != 2'b00) && (request_sync != acknowledge);
   assign status_load = serve;
 
   always_ff @(posedge clk_ahb or negedge rst_ahb_n) begin
     if (!rst_ahb_n) begin
-      acknowledge <= 1'b0;
+      acknowledge <= 2'b00;
     end else if (serve) begin
-      acknowledge <= !acknowledge;
+      acknowledge <= request_sync;
     end
   end
 
@@ -114,7 +120,8 @@ module zsc_config_cdc (
   // Pixel side
   // ==========================================================================
 
-  logic       acknowledge_sync;
+  logic [1:0] acknowledge_sync;
+  logic [1:0] next_request;
   logic [1:0] settle;
   logic       settled;
   logic       pending;
@@ -122,18 +129,29 @@ module zsc_config_cdc (
   logic       issue;
   logic       complete;
 
-  zsc_sync u_sync_acknowledge (
-    .clk   (clk_pix),
-    .rst_n (rst_pix_n),
-    .d     (acknowledge),
-    .q     (acknowledge_sync)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_acknowledge
+    zsc_sync u_sync_acknowledge (
+      .clk   (clk_pix),
+      .rst_n (rst_pix_n),
+      .d     (acknowledge[b]),
+      .q     (acknowledge_sync[b])
+    );
+  end
 
   // The synchronized acknowledge shows its reset value for two cycles after
   // a pixel reset. The first request waits until it is valid.
   assign settled  = (settle == 2'd3);
   assign issue    = pending && !waiting && settled;
   assign complete = waiting && (acknowledge_sync == request);
+
+  // next code, one bit from the last request and unlike the acknowledge
+  always_comb begin
+    if (request == 2'b01 || request == 2'b10) begin
+      next_request = 2'b11;
+    end else begin
+      next_request = (acknowledge_sync == 2'b01) ? 2'b10 : 2'b01;
+    end
+  end
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
@@ -143,17 +161,16 @@ module zsc_config_cdc (
     end
   end
 
-  // A request sets the request line to the inverse of the acknowledge seen.
-  // An exchange served after a reset of the other side is then not taken
-  // for the answer.
+  // An acknowledge that was not waited for, such as the answer to an
+  // exchange served after a reset of either side, is ignored.
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      request <= 1'b0;
+      request <= 2'b00;
       waiting <= 1'b0;
       pending <= 1'b1;
     end else begin
       if (issue) begin
-        request <= !acknowledge_sync;
+        request <= next_request;
         waiting <= 1'b1;
       end else if (complete) begin
         waiting <= 1'b0;
@@ -193,6 +210,8 @@ module zsc_config_cdc (
     if (rst_pix_n) begin
       assert (!(in_flight == 3'd7 && frame_input_end))
         else $error("zsc_config_cdc: frame count in flight overflows");
+      assert (!(issue && next_request == acknowledge_sync))
+        else $error("zsc_config_cdc: request code equals the acknowledge");
     end
   end
 
