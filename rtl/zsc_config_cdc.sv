@@ -185,19 +185,21 @@ module zsc_config_cdc (
 
   // Frames whose input has ended and that are not yet done. A frame's
   // status is taken only once none is left, so that the counters captured
-  // at the last input end belong to the frame that STAT_FRAMES counts.
-  logic [2:0] in_flight;
+  // at the last input end belong to the frame that STAT_FRAMES counts. The
+  // count holds 63, well above the frames that a burst of aborts can keep
+  // in flight.
+  logic [5:0] in_flight;
   logic       status_due;
   logic       status_take;
 
-  assign status_take = issue && status_due && (in_flight == 3'd0);
+  assign status_take = issue && status_due && (in_flight == 6'd0);
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
-      in_flight  <= 3'd0;
+      in_flight  <= 6'd0;
       status_due <= 1'b0;
     end else begin
-      in_flight <= in_flight + 3'(frame_input_end) - 3'(frame_done) - 3'(frame_lost);
+      in_flight <= in_flight + 6'(frame_input_end) - 6'(frame_done) - 6'(frame_lost);
       if (frame_done) begin
         status_due <= 1'b1;
       end else if (status_take) begin
@@ -208,7 +210,7 @@ module zsc_config_cdc (
 
   always_ff @(posedge clk_pix) begin
     if (rst_pix_n) begin
-      assert (!(in_flight == 3'd7 && frame_input_end))
+      assert (!(in_flight == 6'd63 && frame_input_end))
         else $error("zsc_config_cdc: frame count in flight overflows");
       assert (!(issue && next_request == acknowledge_sync))
         else $error("zsc_config_cdc: request code equals the acknowledge");
