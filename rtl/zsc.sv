@@ -220,6 +220,8 @@ module zsc #(
 
   logic [15:0]  cnt_dropped;
   logic [15:0]  cnt_omitted;
+  logic         frame_dealt;
+  logic         frame_skipped;
   logic [15:0]  cnt_abandoned;
 
   zsc_run_builder u_run_builder (
@@ -249,7 +251,8 @@ module zsc #(
     .fs_pop        (fs_pop),
     .frame_lost    (frame_lost),
     .rb_dropped    (rb_dropped),
-    .rb_omitted    (rb_omitted)
+    .rb_omitted    (rb_omitted),
+    .frame_skipped (frame_skipped)
   );
 
   zsc_packer #(
@@ -289,7 +292,8 @@ module zsc #(
     .ln_valid        (ln_valid),
     .ln_ready        (ln_ready),
     .cnt_dropped     (cnt_dropped),
-    .cnt_omitted     (cnt_omitted)
+    .cnt_omitted     (cnt_omitted),
+    .frame_dealt     (frame_dealt)
   );
 
   zsc_index_builder u_index_builder (
@@ -391,7 +395,8 @@ module zsc #(
     .cfg_region_offset (cfg_region_offset),
     .status_load       (status_load),
     .frame_input_end   (frame_input_end),
-    .frame_done        (frame_done),
+    .frame_dealt       (frame_dealt),
+    .frame_skipped     (frame_skipped),
     .frame_lost        (frame_lost),
     .stat_frames       (stat_frames),
     .stat_volume       (stat_volume),

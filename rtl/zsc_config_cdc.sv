@@ -21,7 +21,8 @@ module zsc_config_cdc (
   output logic         status_load,
 
   input  logic         frame_input_end,
-  input  logic         frame_done,
+  input  logic         frame_dealt,
+  input  logic         frame_skipped,
   input  logic         frame_lost,
   input  logic [15:0]  stat_frames,
   input  logic [16:0]  stat_volume,
@@ -175,7 +176,7 @@ module zsc_config_cdc (
       end else if (complete) begin
         waiting <= 1'b0;
       end
-      if (frame_input_end || frame_done) begin
+      if (frame_input_end || frame_left) begin
         pending <= 1'b1;
       end else if (issue) begin
         pending <= 1'b0;
@@ -183,15 +184,21 @@ module zsc_config_cdc (
     end
   end
 
-  // Frames whose input has ended and that are not yet done. A frame's
-  // status is taken only once none is left, so that the counters captured
-  // at the last input end belong to the frame that STAT_FRAMES counts. The
-  // count holds 63, well above the frames that a burst of aborts can keep
-  // in flight.
+  // Frames whose input has ended and whose trailer has not yet been dealt.
+  // A frame leaves when its trailer is dealt or omitted, when the run
+  // builder skips it whole, or when it is lost before judging, so that its
+  // drops and omissions are counted by then. The status is taken only once
+  // no frame is left, so that the counters captured at the last input end
+  // belong to the frame that STAT_FRAMES counts. The count holds 63, well
+  // above the frames that a burst of aborts can keep in flight.
   logic [5:0] in_flight;
+  logic [1:0] leaving;
+  logic       frame_left;
   logic       status_due;
   logic       status_take;
 
+  assign leaving     = 2'(frame_dealt) + 2'(frame_skipped) + 2'(frame_lost);
+  assign frame_left  = leaving != 2'd0;
   assign status_take = issue && status_due && (in_flight == 6'd0);
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
@@ -199,8 +206,8 @@ module zsc_config_cdc (
       in_flight  <= 6'd0;
       status_due <= 1'b0;
     end else begin
-      in_flight <= in_flight + 6'(frame_input_end) - 6'(frame_done) - 6'(frame_lost);
-      if (frame_done) begin
+      in_flight <= in_flight + 6'(frame_input_end) - 6'(leaving);
+      if (frame_left) begin
         status_due <= 1'b1;
       end else if (status_take) begin
         status_due <= 1'b0;

@@ -55,7 +55,8 @@ module zsc_packer #(
   input  logic [3:0]   ln_ready,
 
   output logic [15:0]  cnt_dropped,
-  output logic [15:0]  cnt_omitted
+  output logic [15:0]  cnt_omitted,
+  output logic         frame_dealt
 );
 
   localparam logic [1:0] KIND_RUN     = 2'd0;
@@ -1130,11 +1131,14 @@ module zsc_packer #(
   logic [3:0] dropped_now;
   logic [3:0] omitted_now;
 
+  // A frame's counts are final once its trailer is dealt or omitted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_now <= 4'd0;
       omitted_now <= 4'd0;
+      frame_dealt <= 1'b0;
     end else begin
+      frame_dealt <= deal_go && deal_kind == KIND_TRAILER;
       dropped_now <= 4'(rb_dropped) + 4'(deal_go && deal_kind == KIND_RUN && !deal_accept);
       omitted_now <= rb_omitted + 4'(start_omitted) + 4'(deal_go && deal_kind == KIND_TRAILER && !deal_accept);
     end

@@ -47,7 +47,8 @@ module zsc_run_builder #(
   // events
   input  logic         frame_lost,
   output logic [2:0]   rb_dropped,
-  output logic [3:0]   rb_omitted
+  output logic [3:0]   rb_omitted,
+  output logic         frame_skipped
 );
 
   localparam int RW   = $clog2(RING_WORDS);
@@ -560,21 +561,23 @@ module zsc_run_builder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_write <= '0;
-      ring_read  <= '0;
-      ring_free  <= (RW+1)'(RING_WORDS);
-      rec_open   <= 1'b0;
-      rec_kept   <= 1'b0;
-      rec_start  <= '0;
-      row_drop   <= 1'b0;
-      frame_skip <= 1'b0;
-      rb_dropped <= 3'd0;
-      rb_omitted <= 4'd0;
+      ring_write    <= '0;
+      ring_read     <= '0;
+      ring_free     <= (RW+1)'(RING_WORDS);
+      rec_open      <= 1'b0;
+      rec_kept      <= 1'b0;
+      rec_start     <= '0;
+      row_drop      <= 1'b0;
+      frame_skip    <= 1'b0;
+      rb_dropped    <= 3'd0;
+      rb_omitted    <= 4'd0;
+      frame_skipped <= 1'b0;
     end else begin
-      ring_read  <= ring_read + (RW+1)'(ring_consume);
-      ring_free  <= ring_free - ring_advance + (RW+1)'(ring_consume);
-      rb_dropped <= drop_count;
-      rb_omitted <= (omit_frame ? 4'd5 : 4'd0) + (frame_lost ? 4'd5 : 4'd0);
+      ring_read     <= ring_read + (RW+1)'(ring_consume);
+      ring_free     <= ring_free - ring_advance + (RW+1)'(ring_consume);
+      rb_dropped    <= drop_count;
+      rb_omitted    <= (omit_frame ? 4'd5 : 4'd0) + (frame_lost ? 4'd5 : 4'd0);
+      frame_skipped <= a_valid && a_eof && (omit_frame || (frame_skip && !a_sof));
       if (a_valid) begin
         ring_write <= next_write;
         rec_open   <= end_open && !a_eof;
