@@ -31,7 +31,15 @@ across trailers and frame boundaries, frames that end mid-row, pulse ID
 wrap and the index table swap, and reported only faults that it showed by
 a failing directed testbench. Each testbench is kept in
 ``tests/cases/review`` and fails on release 1.1's RTL (``make
-review-cases-1.1``).
+review-cases-1.1``). W1 to W4 come from a review of the units that release
+2.0 changed (occupancy loop, configuration crossing, threshold stage queue,
+run builder frame start queue and omission count) against the interface
+document, under the same terms. It worked each change with a frame before
+and after it, aborts in rows 0, 1 and 191 among complete frames, loop
+settings at the frame boundary, status reads across an exchange and each
+reset alone in the middle of a burst. W1 to W3 were shown by failing
+testbenches, kept as ``fault_6`` to ``fault_8``. W4 was an observation of
+the same review.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -385,12 +393,11 @@ review-cases-1.1``).
        settings latched at frame 0's start, not those in force for frame 1
        (interface, section 6.5).
      - Medium
-     - None in release 1.2. The step must be formed at the next frame's
-       start from the settings then in force, which removes about 150
-       flip-flops and puts a compare, an add and a clamp into one cycle,
-       a respin.
-     - ``fault_1_loop_stale_limits``, a listed miss.
-     - open
+     - The step, compares and clamp are formed in the cycle of the new
+       frame's start from the settings loaded for it, timed as one cycle
+       (specification, sections 5.6 and 11.3). Release 2.0.
+     - ``fault_1_loop_stale_limits``; the ``occupancy`` bench run.
+     - closed (release 2.0)
    * - V2
      - ``THR_MIN`` 0x0300 above ``THR_MAX`` 0x0250, a frame below
        ``LOW_WATER``: the next threshold is 0x0300 where the interface
@@ -408,36 +415,83 @@ review-cases-1.1``).
        the new counters with the old ``STAT_FRAMES``, because the bank is
        loaded at the input end and again at frame done.
      - Low
-     - None in release 1.2. The counters must be captured at the input end
-       and the exchange made once, at frame done, which adds 96
-       flip-flops, a respin.
-     - ``fault_3_status_bank_timing``, a listed miss.
-     - open
+     - The framing count, announcement count and last ID are captured at
+       the input end, and the bank is loaded once, after frame done, when
+       no later frame's input has ended (specification, section 5.8),
+       with 48 capture flip-flops and a count of frames in flight.
+       Release 2.0.
+     - ``fault_3_status_bank_timing``.
+     - closed (release 2.0)
    * - V4
      - Two frames aborted in row 0 right after a complete frame fill the
        run builder's two-entry queue of frame start data, and the next
        complete frame is omitted on every lane, its run records uncounted.
      - High
-     - None in release 1.2. A third entry covers the case shown, and the
-       whole burst that the threshold stage can release needs six entries
-       and a queue of 16 records, about 270 flip-flops, a respin.
-     - ``fault_4_aborts_lose_next_frame``, a listed miss.
-     - open
+     - The threshold stage holds three frames aborted in row 0 during a
+       flush, and the frame start queue takes those three and the next
+       frame, four entries (specification, section 9.1). Release 2.0.
+     - ``fault_4_aborts_lose_next_frame``; ``fault_4_burst_of_three_aborts``
+       at the bound.
+     - closed (release 2.0)
    * - V5
      - A fifth frame aborted in row 0 within the 24 cycles of a flush pass
        finds the threshold stage's four-entry queue full and is lost,
        uncounted.
      - Low
-     - None in release 1.2. Either the interface states the limit of four,
-       or the queue takes 24 entries, about 640 flip-flops, a respin.
-     - ``fault_5_abort_burst_frames_lost``, a listed miss.
-     - open
+     - A frame that finds the threshold stage's queue full is counted once
+       in ``STAT_FRAMES`` and as five omitted records (interface, sections
+       4.2 and 5.4). Release 2.0.
+     - ``fault_5_abort_burst_frames_lost``.
+     - closed (release 2.0)
+   * - W1
+     - ``rst_ahb_n`` while a status request at 0 waits: the reset clears the
+       acknowledge to 0, which the pixel side takes as the answer. The next
+       frame keeps the old ``THR_GLOBAL`` and ``STAT_FRAMES`` stays 0
+       (interface, section 8.2).
+     - Medium
+     - The request is a 2-bit code stepping through 01, 11 and 10, copied
+       back as the acknowledge, and 00 is never a request (specification,
+       section 5.8).
+     - ``fault_6_ahb_reset_pending_request``, the reset stepped over 24
+       offsets.
+     - closed (release 2.0)
+   * - W2
+     - A burst of 40 frames aborted in row 0, two ``px_sof`` words in every
+       three cycles: the 3-bit count of frames in flight wraps, and the
+       status is taken mid-burst, ``STAT_FRAMES`` 7 (section 6.4).
+     - Low
+     - The count has 6 bits, bounded below 25 by the pipeline
+       (specification, section 5.8).
+     - ``fault_7_burst_status_in_flight``.
+     - closed (release 2.0)
+   * - W3
+     - Rows 188 to 191 fully hit: a record of row 191 is dropped after the
+       status bank was taken, so ``STAT_DROPPED`` reads 3 of 4 and the drop
+       is reported with the next frame, or never (section 6.4).
+     - Low
+     - A frame leaves the pipeline when its trailer is dealt or omitted, or
+       when it is skipped or lost, and only then is its status taken
+       (specification, section 5.8).
+     - ``fault_8_late_drops_status``.
+     - closed (release 2.0)
+   * - W4
+     - The same frame drops 4 of its 30 records with five fully kept rows
+       at its end, where the record-rate model gives no drop for ten fully
+       kept rows (specification, section 9).
+     - Low
+     - None. Fully kept rows exceed the eight ring words per cycle of the
+       traffic envelope, every drop is counted, and the run builder is
+       unchanged in release 2.0. The difference from the model at a
+       frame's end was not analysed. Section 9 now states the case.
+     - ``fault_8_late_drops_status``, which counts the drops.
+     - open, outside the envelope
 
-Of the five, only V2 fits the spare field: its fix is 64 gates and no
-flip-flop in 11 clusters beside the occupancy loop. V1, V3, V4 and V5 need
-tens to hundreds of flip-flops in one unit, more than the two spare
-flip-flops of each dense cluster near it, and are left for a respin. The
-interface document lists them as known faults (section 9.2).
+Of V1 to V5, only V2 fitted the spare field, and it was made in metal in
+release 1.2. V1, V3, V4 and V5 needed tens to hundreds of flip-flops in one
+unit and were corrected in the RTL of release 2.0, with a new synthesis and
+layout. Each fault testbench passes on release 2.0's RTL and still fails on
+the RTL of releases 1.1 and 1.2 (``make review-cases-1.1`` and ``make
+review-cases-1.2``).
 
 2 Mutants
 =========

@@ -111,7 +111,8 @@ listed below.
    ``trim_out``                       0                                As normal
    AHB port                           As normal                        No register written
    Registers, holding bank            Kept                             Reset values
-   Status registers                   Kept until the next exchange     Reset values
+   Status registers                   Kept until the next exchange     0, then the last status from the
+                                                                       exchange served after the reset
    =================================  ===============================  ===============================
 
 The lane receivers of the link block are reset by ``rst_pix_n`` as well,
@@ -171,6 +172,12 @@ records that the whole row would have given. Row c-1 and all later rows
 get the invalid code in the trailer, so with c at 0 all entries are the
 invalid code. The aborted frame keeps its frame number, its frame start
 records and its trailer, and it ends with the aborting word. A frame cut by a pixel-domain reset has no trailer.
+
+A frame aborted in row 0 within the 24 cycles that follow a complete
+frame's last word waits until that frame's row 191 has been judged. Three
+such frames are held. A further one is lost: it gets no frame start
+records and no trailer, and it counts one in ``STAT_FRAMES`` and five in
+``STAT_OMITTED``.
 
 4.3 Pulse timing
 ----------------
@@ -322,10 +329,17 @@ A frame start record or a trailer uses the reserve, and it is omitted whole
 when its region lacks room (4 words for a frame start record, 2 for a
 trailer). A trailer is also omitted when its lane already holds two
 trailers not yet sent, or when all lanes are resynchronizing. Each omitted
-record counts one in ``STAT_OMITTED``. A lane whose frame start record was omitted is
-resynchronizing. Its records dealt earlier are still sent, and it then gets
-no run record or trailer until a later frame start record is accepted on
-it.
+record counts one in ``STAT_OMITTED``. A lane whose frame start record or
+trailer was omitted is resynchronizing. Its records dealt earlier are still
+sent, and it then gets no run record or trailer until a later frame start
+record is accepted on it. After an omitted trailer this is not seen at the
+ports, because the lane's next record is a frame start record.
+
+A frame is omitted whole when the run builder has no room for its start.
+Its four frame start records and its trailer count five in
+``STAT_OMITTED``, and its run records are neither sent nor counted. Inside
+the traffic envelope, and after any burst of frames aborted in row 0, no
+frame that reaches row 1 is omitted in this way.
 
 A lane reads the trailer's entries from the frame's index table when it
 reaches the trailer. Frames use the two tables alternately, so frame F+2
@@ -427,28 +441,46 @@ below.
    ====  =========  ====================================================================
    Step  Domain     Action
    ====  =========  ====================================================================
-   1     clk_pix    At the end of a frame's input the status bank is loaded and the
-                    request toggles. A request is also made on leaving reset.
+   1     clk_pix    At the end of a frame's input, when a frame is done and on leaving
+                    reset, the request toggles. At a request that follows frame done,
+                    the status bank is loaded first (see below).
    2     clk_ahb    The configuration registers are copied into the holding bank, the
                     status bank into the status registers, and the acknowledge toggles.
    3     clk_pix    The holding bank is loaded, and the snapshot is complete.
    4     clk_pix    The snapshot is in force from the next frame whose row 0 has not yet
-                    been judged.
+                    started to be judged (see below).
    ====  =========  ====================================================================
 
 The copy in step 2 takes the register values from before its clock
-edge. A frame uses one configuration throughout, and a frame whose row 0 is
-judged before the snapshot completes keeps the previous one.
+edge. A frame uses one configuration throughout. Its row 0 starts to be
+judged two ``clk_pix`` edges after the edge that accepts word 0 of its row
+1, so a snapshot that completes at the first of those two edges or earlier
+is in force for the frame, and a later one is not. A frame aborted in row 0
+takes the snapshot in force when it leaves the threshold stage's queue.
 
-The status bank describes the frame whose input ended last: its frame
-count, volume, threshold and pulse ID. It also holds the event counters and
-the pulse timing state as they stood when the bank was loaded, including
-the cycle of the frame's last or aborting word. Events that occur after a
-frame's input ends, such as drops in the packer while the frame drains, are
-reported by a later exchange. A pixel-domain reset clears the status bank,
-so the exchange at reset exit sets all status registers to 0. Status
-registers change only when an exchange is served, so with no frames they
-do not change.
+The status bank is loaded once for each frame, at the first request after
+the frame is done, and only when no later frame's input has ended by then.
+It describes that frame: its frame count, volume, threshold and pulse ID.
+``STAT_FRAMING``, ``STAT_ANNOUNCED`` and the last announced ID in
+``STAT_PULSE`` are the values captured in the cycle of the frame's last or
+aborting word, so events of the next frame's first cycles, such as an
+announcement with its ``px_sof``, are reported with the next frame.
+``STAT_DROPPED``, ``STAT_OMITTED`` and ``STAT_ABANDONED`` are taken when
+the bank is loaded, once the frame's trailer has been dealt or omitted, so
+they include every record of the frame that was dropped or omitted.
+Abandoned trailers are counted later, when the lane reads them. When a later frame's input ends before a frame is done, as in a
+burst of aborted frames, the earlier frame gets no bank of its own, and
+the later frame's bank reports both. A pixel-domain reset clears the status
+bank, so the exchange at reset exit sets all status registers to 0. Status
+registers change only when the bank has been loaded and an exchange is
+served, so with no frames they do not change. A fabric-domain reset sets
+them to 0, and the exchange that the fabric side serves within 4
+``clk_ahb`` cycles after the reset ends reloads the last status, once the
+pixel domain has made an exchange since its own reset.
+
+All status registers change together, at the edge of the status copy.
+Software that reads several of them reads ``STAT_FRAMES`` first and last,
+and reads the set again if the two values differ.
 
 6.5 Threshold of a frame
 ------------------------
@@ -473,7 +505,9 @@ force for F by the rules below, taken from the top.
    Otherwise                                               Threshold of F-1, clamped
    ======================================================  ===============================================
 
-The step is computed without overflow. The clamp raises a result below
+A frame lost before judging (section 4.2) counts as aborted, so the frame
+after it keeps the threshold of the last frame that was judged. The step is
+computed without overflow. The clamp raises a result below
 ``THR_MIN`` to ``THR_MIN`` and then lowers a result above ``THR_MAX`` to
 ``THR_MAX``, so ``THR_MAX`` wins if the two limits cross. ``THR_GLOBAL`` and
 a threshold kept after an abort are not clamped.
@@ -533,17 +567,19 @@ write or a reset of either side.
    * - Case
      - Outcome
    * - A frame ends while a request is still pending
-     - No new request is made. When the pending exchange is served, it
-       carries the status bank as it stands at the copy.
+     - The new request is merged with any other that falls due, and is
+       made once the pending exchange has completed. The pending exchange
+       carries the status bank as it stands at its copy.
    * - ``rst_ahb_n`` while a request is pending
      - The request completes after the reset ends. Its snapshot holds the
        reset values, unless registers are written after the reset and
        before a copy, in which case it may hold the written values. Frames
        before it completes keep the configuration in use.
    * - ``rst_ahb_n`` with no request pending
-     - The fabric side may serve one exchange that was not requested. It
-       only reloads the holding bank and the status registers, and the
-       pixel side ignores the acknowledge.
+     - Once the pixel domain has made an exchange since its reset, the
+       fabric side serves the last request once more after the reset ends.
+       This only reloads the holding bank and the status registers, and
+       the pixel side ignores the acknowledge.
    * - ``rst_pix_n`` while a request is pending
      - The pending request lapses. The fabric side may still serve it,
        which only reloads the holding bank and the status registers.
@@ -672,52 +708,46 @@ reset never stalls the other domain.
 9.1 Changes
 -----------
 
-Release 1.2 corrects the clamp of section 6.5 when ``THR_MIN`` is above
-``THR_MAX``. A stepped threshold below ``THR_MIN`` now takes ``THR_MAX``.
-Release 1.1 and earlier took ``THR_MIN`` for it. No other behaviour, port,
-register or timing figure of this document changes, and release 1.2 takes
-the same pin positions as release 1.0.
+Release 2.0 corrects the four faults that release 1.2 listed, with a new
+synthesis and layout of both revisions. Its pins are those of release 1.0.
+The changes are listed below.
+
+.. list-table:: Changes in release 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Release 2.0
+   * - Threshold of a frame (section 6.5)
+     - Stepped and clamped with the settings in force for the frame. A
+       write takes effect on the next frame whose row 0 is judged after the
+       snapshot completes, as for every other setting. Releases 1.2 and
+       earlier used the settings of the frame before.
+   * - Status bank (section 6.4)
+     - Loaded once for each frame, after its trailer has been dealt, with
+       the event counters of its last or aborting word and every drop and
+       omission of the frame. Releases 1.2 and earlier also loaded it at the
+       input end, counted events of the next frame's first cycles with the
+       finished frame, and could report a drop of its last rows with the
+       next frame.
+   * - ``rst_ahb_n`` while an exchange waits (section 8.2)
+     - The exchange is served after the reset, and one already served is
+       served once more. Releases 1.2 and earlier could complete an
+       exchange that was never served, so that the next frame kept the old
+       configuration and the status was lost.
+   * - Frames aborted in row 0 after a complete frame (sections 4.2 and
+       5.4)
+     - Three are held and sent, and a further one is counted as lost. The
+       next frame is never omitted for them. Releases 1.2 and earlier held
+       four, lost a fifth uncounted, and could omit the next complete frame
+       after two.
+
+Release 1.2 corrected the clamp of section 6.5 when ``THR_MIN`` is above
+``THR_MAX``, so that a stepped threshold below ``THR_MIN`` takes
+``THR_MAX``.
 
 9.2 Known faults
 ----------------
 
-The faults below depart from this document in release 1.2. Each is shown by
-a directed testbench in ``tests/cases/review`` and will be corrected in a
-full respin. Faults 1, 4 and 5 do not occur while the loop settings are
-written only during a pixel-domain reset and every frame is complete.
-
-.. list-table:: Known faults of release 1.2
-   :header-rows: 1
-   :widths: 8 46 46
-
-   * - Fault
-     - Behaviour
-     - Avoided by
-   * - 1
-     - The occupancy loop steps and clamps frame F's threshold with the
-       ``THR_STEP``, ``THR_MIN``, ``THR_MAX``, ``LINK_BUDGET`` and
-       ``LOW_WATER`` in force for frame F-1, not those in force for F
-       (section 6.5). A write takes effect on the loop one frame late.
-     - Writing the loop settings during a pixel-domain reset, or allowing
-       them one more frame.
-   * - 3
-     - The status bank is loaded at a frame's input end and again when the
-       frame is done. The first exchange can show the counters of the next
-       frame's first cycles, such as an announcement with its ``px_sof``,
-       together with the previous ``STAT_FRAMES`` (sections 6.4 and 8.3).
-     - Reading ``STAT_FRAMES`` and the volume after the second exchange,
-       about 20 cycles of ``clk_pix`` after the frame's last word. Events of
-       the next frame's first cycles stay counted with the finished frame.
-   * - 4
-     - Two frames aborted in row 0 right after a complete frame fill the run
-       builder's queue of frame start data, and the next complete frame is
-       omitted on every lane. Its five records are counted in
-       ``STAT_OMITTED``, but its run records in no counter (sections 5.3,
-       5.4 and 8.3).
-     - Keeping ``px_sof`` words of aborted frames apart by a row or more.
-   * - 5
-     - A fifth frame aborted in row 0 within the 24 cycles that follow a
-       complete frame's last word is lost. It gets no frame start records
-       or trailer and is not counted in ``STAT_FRAMES`` or ``STAT_OMITTED``
-       (sections 4.2, 5.4 and 6.3).
-     - As for fault 4.
+Release 2.0 has no known fault. The testbenches of the faults that release
+1.2 listed are kept in ``tests/cases/review`` and pass.

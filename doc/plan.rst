@@ -317,6 +317,15 @@ its judgment at the abort without an index entry, so it may have delivered a
 leading part of its records in column order, and a record of it that had not
 closed is discarded. Rows k-1 to 191 get the invalid code in the trailer.
 
+A frame aborted in row 0 has nothing to judge, but it still passes the judge
+slot once, to carry its frame start and its end to the run builder. During a
+flush pass the slot is taken, so such frames wait in a queue of three
+entries (frame number and pulse ID) and leave it one per cycle once the
+flush ends. Each px_sof can abort one frame, so up to 24 of them can fall
+into a flush. A frame that finds the queue full is lost. It is counted once
+in the frame count and as five omitted records, the four frame start records
+and the trailer that it would have had. The depth is set by section 9.1.
+
 The stage counts the frame's volume V, the words of all run records that its
 keep masks produce (2 words of header and the values, with runs split at 32)
 plus 386 for the trailer. V is final in time for the occupancy loop to set
@@ -337,6 +346,13 @@ A record that finds no room in the word ring or the record queue is dropped
 whole, counted in the dropped-record counter, and marked in its row's index
 entry. The ring and queue sizes and the envelope in which no record is
 dropped are derived in section 9.
+
+A frame's pulse ID and threshold wait in a frame start queue of four entries
+until the copy engine writes its frame start records. A frame whose start
+finds that queue full, or fewer than three free slots in the record queue,
+is omitted whole, counted as five omitted records, and its run records are
+skipped uncounted. Section 9.1 shows that this cannot happen after a burst
+of frames aborted in row 0.
 
 5.4 Index builder and index tables
 ----------------------------------
@@ -417,14 +433,17 @@ start records.
 5.6 Occupancy loop
 ------------------
 
-At each frame boundary the loop compares the finished frame's volume V with
-``LINK_BUDGET`` and ``LOW_WATER``. If V is greater than ``LINK_BUDGET`` the
+In the cycle in which a frame's row 0 starts to be judged, the loop compares
+the previous frame's volume V with ``LINK_BUDGET`` and ``LOW_WATER``, both
+taken from the configuration in force for the new frame. If V is greater than ``LINK_BUDGET`` the
 threshold rises by ``THR_STEP``, if V is less than ``LOW_WATER`` it falls by
 ``THR_STEP``, and the result is clamped to ``THR_MIN`` and ``THR_MAX``. The
 clamp raises a result below ``THR_MIN`` to ``THR_MIN`` and then lowers a
 result above ``THR_MAX`` to ``THR_MAX``, so ``THR_MAX`` is taken whenever the
-two limits cross. The result is the next frame's threshold. After an aborted frame the threshold
-is kept. With the loop disabled, every frame's threshold is ``THR_GLOBAL``.
+two limits cross. ``THR_STEP``, ``THR_MIN`` and ``THR_MAX`` are those of
+the new frame too. The result is the new frame's threshold, formed in that
+one cycle from registers, without a multicycle path (section 11.3). After
+an aborted frame the threshold is kept. With the loop disabled, every frame's threshold is ``THR_GLOBAL``.
 The first frame after a pixel-domain reset, and the first frame after the
 loop is enabled, start from ``THR_GLOBAL``.
 
@@ -443,34 +462,51 @@ The register map is in section 6.
 -------------------------------------
 
 The pixel domain requests an exchange at the end of each frame's input, for
-the next frame's configuration, once more when the frame's volume is final
-or its abort has passed the threshold stage, for the frame's status, and
-once when it leaves reset. It makes a request by setting
-its request flag to the inverse of the synchronized acknowledge, and then
-waits. The request at reset exit is made three cycles after the reset ends,
-once the acknowledge synchronizer holds the real acknowledge, so that a short
-pixel reset can never look like an exchange already served. A request that
-falls due while the pixel domain is waiting is merged into one request made
-once the exchange in progress has completed. The fabric
-domain serves a request whenever the synchronized request differs from its
+the next frame's configuration, once more when the frame has left the
+pipeline (its trailer dealt or omitted, or the frame skipped or lost), for
+the frame's status, and once when it leaves reset. The request at reset
+exit is made three cycles after the reset ends, once the acknowledge
+synchronizer holds the real acknowledge, so that a short pixel reset can
+never look like an exchange already served. A request that falls due while
+the pixel domain is waiting is merged into one request made once the
+exchange in progress has completed.
+
+The request is a 2-bit code that steps one bit at a time through 01, 11 and
+10 and never equals the synchronized acknowledge. The fabric domain serves
+a request whenever the synchronized code is not 00 and differs from its
 acknowledge: it copies the configuration registers into the holding bank,
-copies the pixel domain's status bank into the status registers, and
-toggles its acknowledge. The pixel domain loads the holding bank once the
+copies the pixel domain's status bank into the status registers, and takes
+the code as its acknowledge. Both codes reset to 00, which is never a
+request, so a fabric reset cannot answer a waiting request. Each bit
+crosses through a two-flop synchronizer, and the single-bit step keeps each
+crossing a toggle. The pixel domain loads the holding bank once the
 synchronized acknowledge equals its request, and only while it is waiting
 for its own request. It applies the new configuration from the next frame
 boundary on, so a frame never mixes two configurations. A snapshot that has
-not completed when the next frame's row 0 is judged leaves the previous
-configuration in force for that frame.
+not completed when the next frame's row 0 starts to be judged leaves the
+previous configuration in force for that frame.
 
-The status bank is loaded only together with a request, with the last
-fully judged frame's figures and the event counters as they stand, and is
-cleared by the pixel-domain reset. A reset of one side can make the other side serve one
-exchange that was not requested. The fabric side then only reloads its
-holding bank and status registers, and the pixel side ignores an acknowledge
-that it did not wait for. Such an exchange can sample the status bank while
-a pixel reset clears it, so the status registers are settled only once the
-exchange requested at reset exit has completed, within 20 fabric cycles of
-the end of the pixel reset.
+The status bank is loaded once for each frame, together with the first
+request after the frame has left the pipeline, and only while no frame
+whose input has ended is still in it. It takes the frame count, volume,
+threshold and pulse ID of that frame, the framing count, announcement count
+and last announced ID captured at its input end, and the packer's counters
+as they stand, which by then include the frame's dropped and omitted
+records. It is cleared by the pixel-domain reset. A 6-bit count of frames
+in the pipeline decides when the bank is loaded, so that a burst of aborted
+frames is reported once, after its last frame. A frame is held by at most
+the threshold stage's queue (3 frames), the judging and volume stages (one
+frame a cycle over about 12 stages) and the record and dealt queues (about
+6 frames), so the count stays below 25. The testbenches' bursts of up to 40
+aborted frames kept at most 10 in the pipeline.
+
+After a fabric reset the fabric side serves the last request once more,
+and a pixel reset can make it serve one exchange that was not requested.
+Such an exchange only reloads the holding bank and the status registers,
+and the pixel side ignores an acknowledge that it did not wait for. It can
+sample the status bank while a pixel reset clears it, so the status
+registers are settled only once the exchange requested at reset exit has
+completed, within 20 fabric cycles of the end of the pixel reset.
 
 5.9 Trim bus
 ------------
@@ -615,7 +651,8 @@ reset to 0.
 9 Sizes of the run builder
 ==========================
 
-The word ring holds 128 words and the record queue holds 8 items. Both are
+The word ring holds 128 words, the record queue holds 8 items and the frame
+start queue holds 4 entries. Both are
 set by the record-rate model (``model/record_rate.py``), which follows the
 run builder and the dealer at their built rates. A judged word enters every
 cycle, and a record takes two header words and its values in the ring. The
@@ -666,7 +703,49 @@ with any ring and queue size:
   such rows follow each other.
 
 Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
-bit of its row's index entry (the ``limit`` run).
+bit of its row's index entry (the ``limit`` run). At a frame's end the
+testbench differs from the model: five fully kept rows there drop 4 of
+their 30 records (``fault_8_late_drops_status``), where the model gives no
+drop for ten such rows. The cause was not analysed.
+
+9.1 Bursts of aborted frames
+----------------------------
+
+A frame aborted in row 0 costs the judge slot one cycle, but the copy engine
+four cycles for its frame start records and one for its trailer, and two
+record queue items. Outside a flush pass such frames reach the run builder
+one per cycle at most, and the next frame that reaches row 1 follows the
+last of them by at least 24 cycles, the length of its own row 0. During
+those cycles the copy engine frees about five frames' worth of queue
+entries, so the queues are empty again before that frame's start.
+
+The largest burst comes from a flush pass. Frames aborted in row 0 in the
+24 cycles after a complete frame's last word wait in the threshold stage's
+queue and are released back to back when the flush ends, in the cycles just
+before the next frame's start, while the copy engine is still sending the
+complete frame's last records and trailer. The burst is therefore the
+threshold queue's depth, and the frame start queue must hold that burst
+and the frame after it.
+
+Simulation of this case (``fault_4_burst_of_three_aborts`` and bursts of 0
+to 60 aborts with hits in rows 189 to 191) gave the sizes below, where a
+failure is the next frame omitted.
+
+.. table:: Burst that each size takes, without omitting the next frame
+
+   ===================  ==================  ===============  ================
+   Threshold queue      Frame start queue   Record queue     Result
+   ===================  ==================  ===============  ================
+   4 (release 1.2)      2                   8                fails at 2
+   4                    4                   8                fails at 4
+   4                    5                   16               holds 4
+   3                    4                   8                holds 3
+   ===================  ==================  ===============  ================
+
+A record queue of 16 items adds about 24,000 um2 of cells, which would move
+the outline (section 11.1), so the threshold queue holds three frames, the
+frame start queue four, and the record queue stays at 8. A fourth aborted
+frame in one flush is counted as lost.
 
 10 Floorplan and clocking
 =========================
@@ -979,6 +1058,12 @@ because the next record's choice depends on the result. After 0.25 ns of
 uncertainty and 5% derate the loop has about 7.6 ns. The argmin is one-hot
 from the six pairwise compares, and both backlog sums are formed in
 parallel, so the loop holds no other logic.
+
+The occupancy loop's step (section 5.6) is the other path that a rule
+keeps in one cycle. From the registered volume and configuration it takes
+a 17-bit compare, an 18-bit add or subtract, two 18-bit compares and a
+select into the threshold register. It is timed as a single cycle, with no
+exception.
 
 11.4 Lane path
 --------------
