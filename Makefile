@@ -31,8 +31,7 @@ help:
 	@echo "make synth | place | stitch | groute | cts | route | eco | finish   (VARIANT=base or strip)"
 	@echo "make equiv | equiv-revisions | check-pins | check-pins-release | xcheck | check-clocks"
 	@echo "make check-floorplan | check-spares | spares-left | metal-eco PATCH=FILE"
-	@echo "make release-netlist | check-release-1.1 | metal-patch | metal | check-metal-patch | equiv-metal"
-	@echo "make metal-picture | release-1.2"
+	@echo "make release-netlist | release-1.2 | check-release-1.1"
 	@echo "make review-cases | review-cases-1.1 | review-cases-1.2 | sim-gates"
 	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
 	@echo "make ci        checks of every landing"
@@ -78,15 +77,13 @@ ci:
 
 .PHONY: check-clocks power-sources check-release-1.1
 
-# Layout that the checks of a finished layout read: the flow's own, or the
-# metal-only change of release 1.2 in build/zsc/VARIANT/metal
+# Layout that the checks of a finished layout read
 CHECK_FINAL ?= $(LAYOUT_FINAL)
 
-# Release 1.1's netlist and final layouts, from which every later metal-only
-# change starts, against the sums recorded at that release
+# Release 1.1's netlist and final layouts, as rebuilt by make release-1.2
+# from release 1.2's commit, against the sums recorded at release 1.1
 check-release-1.1:
-	sha256sum -c $(RELEASE_SUMS)
-
+	cd $(RELEASE12_SOURCE) && sha256sum -c $(abspath $(RELEASE_SUMS))
 
 check-clocks: $(CHECK_FINAL)/zsc.odb
 	@mkdir -p $(LAYOUT_BUILD)/checks $(LAYOUT_BUILD)/reports
@@ -102,45 +99,7 @@ check-clocks: $(CHECK_FINAL)/zsc.odb
 # hole
 SPARE_MAP := $(LAYOUT_BUILD)/reports/spare_map.csv
 
-.PHONY: check-spares spares-left spare-mix metal-patch metal check-metal-patch metal-picture
-
-# ----------------------------------------------------------------------------
-# Metal-only change of release 1.2
-# ----------------------------------------------------------------------------
-
-# The change's logic is mapped onto each revision's free spares nearest the
-# cells that it connects, in the revision's release 1.1 layout. The patches
-# are committed, so that a release rebuilds them as they were signed off.
-METAL_CHANGE := flow/metal_clamp.eco
-METAL_PATCH  := flow/metal_clamp_$(VARIANT).patch
-
-metal-patch: $(LAYOUT_FINAL)/zsc.odb
-	python3 scripts/metal_patch.py $(METAL_CHANGE) $(LAYOUT_FINAL)/zsc.def -o $(METAL_PATCH)
-
-metal: $(LAYOUT_FINAL)/zsc.odb
-	$(MAKE) metal-eco PATCH=$(METAL_PATCH)
-
-# Picture of the nets that the revision's patch changed
-metal-picture:
-	@mkdir -p $(LAYOUT_BUILD)/reports
-	python3 scripts/metal_picture.py $(METAL_DIR)/zsc.def $(METAL_PATCH) \
-	    -o $(LAYOUT_BUILD)/reports/zsc_metal.png
-
-# The committed patches against a fresh mapping of the change
-check-metal-patch:
-	@mkdir -p $(LAYOUT_BUILD)/checks
-	status=0; \
-	for variant in base strip; do \
-	    python3 scripts/metal_patch.py $(METAL_CHANGE) build/zsc/$$variant/final/zsc.def \
-	        -o $(LAYOUT_BUILD)/checks/metal_clamp_$$variant.patch > /dev/null || status=1; \
-	    if cmp -s $(LAYOUT_BUILD)/checks/metal_clamp_$$variant.patch flow/metal_clamp_$$variant.patch; then \
-	        echo "$$variant: patch as committed"; \
-	    else \
-	        echo "$$variant: patch differs from flow/metal_clamp_$$variant.patch"; status=1; \
-	    fi; \
-	done; \
-	exit $$status
-
+.PHONY: check-spares spares-left spare-mix
 
 # Gates that feed the packer's, run builder's and register bank's registers,
 # from which the spare cells are chosen
@@ -183,37 +142,26 @@ power-sources: $(LAYOUT_FINAL)/zsc.odb
 
 .PHONY: signoff signoff-revision signoff-own
 
-# Release 1.2 is a metal-only change of release 1.1. Both revisions' 1.1
-# layouts are built from the release netlist and held against their sums,
-# each is patched, then signed off with its own checks, and the checks
-# between the two revisions follow. Each step runs even when an earlier one
-# fails, and the target fails if any did. SIGNOFF_ARGS passes options such
-# as --record or --release.
-SIGNOFF_ARGS   ?=
-RELEASE_CONFIG := $(if $(filter strip,$(VARIANT)),signoff/zsc_strip_metal.toml,signoff/zsc_metal.toml)
-RELEASE_FINAL  := build/zsc/$(VARIANT)/metal
-RELEASE_PINS   := PINS_BASE_DEF=build/zsc/base/metal/zsc.def PINS_STRIP_DEF=build/zsc/strip/metal/zsc.def \
-                  PINS_STAGE=metal
+# Both revisions are built from the current RTL and signed off, each with
+# its own checks, and the checks between the two revisions follow. Each
+# step runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_ARGS passes options such as --record or --release.
+SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
 	$(MAKE) synth finish VARIANT=base || status=1; \
-	$(MAKE) finish VARIANT=strip || status=1; \
-	$(MAKE) check-release-1.1 check-metal-patch || status=1; \
-	$(MAKE) metal VARIANT=base || status=1; \
 	$(MAKE) signoff-revision VARIANT=base || status=1; \
-	$(MAKE) metal VARIANT=strip || status=1; \
+	$(MAKE) finish VARIANT=strip || status=1; \
 	$(MAKE) signoff-revision VARIANT=strip || status=1; \
-	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/metal/zsc.v \
-	    EQ_REV_NETLIST=build/zsc/strip/metal/zsc.v || status=1; \
-	$(MAKE) check-pins check-pins-faults check-pins-release $(RELEASE_PINS) || status=1; \
+	$(MAKE) equiv-revisions check-pins check-pins-faults check-pins-release || status=1; \
 	$(MAKE) check-metal-eco VARIANT=base || status=1; \
-	$(MAKE) review-cases review-cases-1.1 || status=1; \
+	$(MAKE) review-cases review-cases-1.1 review-cases-1.2 || status=1; \
 	exit $$status
 
 signoff-revision:
 	status=0; \
-	$(SIGNOFF) run $(RELEASE_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
 	$(MAKE) signoff-own VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
@@ -222,15 +170,13 @@ signoff-revision:
 # share those chains.
 signoff-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/zsc.v || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
 	$(MAKE) scan-sim-broken SCAN_NETLIST=build/zsc/stitch/zsc.v || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST=$(RELEASE_FINAL)/zsc.v || status=1; \
-	$(MAKE) check-clocks CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(LAYOUT_FINAL)/zsc.v || status=1; \
+	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-spares || status=1; \
-	$(MAKE) spares-left CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
-	$(MAKE) equiv-metal || status=1; \
-	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_$(VARIANT) || status=1; \
-	$(MAKE) review-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_$(VARIANT) || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(LAYOUT_FINAL)/zsc.v SIM_BUILD=build/sim_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(LAYOUT_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_$(VARIANT) || status=1; \
 	$(MAKE) sim-packer || status=1; \
 	exit $$status

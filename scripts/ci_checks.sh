@@ -29,11 +29,7 @@ step() {
 step function make check-function
 
 # Synthesis, then the flow through placement and scan stitching with its own
-# checks. The flow runs on the current RTL's netlist here, where a release
-# build starts from release 1.1's, so that a landing needs no history and
-# the stitched netlist can be held against the RTL.
-export LAYOUT_NETLIST=build/zsc/synth/zsc.v
-
+# checks
 step synthesis make synth
 step placement make stitch
 step flow-checks make check-place
