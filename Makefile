@@ -31,6 +31,7 @@ help:
 	@echo "make synth | place | stitch | groute | cts | route | eco | finish   (VARIANT=base or strip)"
 	@echo "make equiv | equiv-revisions | check-pins | check-pins-release | xcheck | check-clocks"
 	@echo "make check-floorplan | check-spares | spares-left | metal-eco PATCH=FILE"
+	@echo "make metal-patch CHANGE=FILE PATCH=FILE | metal-picture PATCH=FILE"
 	@echo "make release-netlist | release-1.2 | check-release-1.1"
 	@echo "make review-cases | review-cases-1.1 | review-cases-1.2 | sim-gates"
 	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
@@ -100,6 +101,27 @@ check-clocks: $(CHECK_FINAL)/zsc.odb
 SPARE_MAP := $(LAYOUT_BUILD)/reports/spare_map.csv
 
 .PHONY: check-spares spares-left spare-mix
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# A change is written as spare gates in a change file (CHANGE). Its logic is
+# mapped onto the revision's free spares nearest the cells that it connects,
+# and the patch (PATCH) is committed with the change, so that a release
+# rebuilds it as it was signed off. make metal-eco PATCH=FILE applies it.
+.PHONY: metal-patch metal-picture
+
+metal-patch: $(LAYOUT_FINAL)/zsc.odb
+	@test -n "$(CHANGE)" -a -n "$(PATCH)" || { echo "CHANGE and PATCH are required" >&2; exit 1; }
+	python3 scripts/metal_patch.py $(CHANGE) $(LAYOUT_FINAL)/zsc.def -o $(PATCH)
+
+# Picture of the nets that a patch changed
+metal-picture:
+	@test -n "$(PATCH)" || { echo "PATCH is required" >&2; exit 1; }
+	@mkdir -p $(LAYOUT_BUILD)/reports
+	python3 scripts/metal_picture.py $(METAL_DIR)/zsc.def $(PATCH) \
+	    -o $(LAYOUT_BUILD)/reports/zsc_metal.png
 
 # Gates that feed the packer's, run builder's and register bank's registers,
 # from which the spare cells are chosen
