@@ -319,6 +319,12 @@ def sites(layout_path, output, count=None, dense_count=None):
         chosen, waiting = cover(candidates, gate_reach, [True] * len(candidates), chosen)
     if waiting:
         sys.exit("%d registers have no cluster site within reach" % len(waiting))
+    # The strip revision must site exactly the base revision's clusters. Where
+    # sites with room need more, the cover takes any site, which needs fewer.
+    if count is not None and len(chosen) > count:
+        chosen, waiting = cover(candidates, gate_reach, [True] * len(candidates), [])
+        if waiting:
+            sys.exit("%d registers have no cluster site within reach" % len(waiting))
     if count is not None:
         if len(chosen) > count:
             sys.exit("the cover needs %d clusters, %d exist" % (len(chosen), count))
