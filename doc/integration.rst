@@ -285,10 +285,9 @@ chains and their BIST inputs are tied off. In ``func`` the chip must hold
 The views of each revision are written by ``make views`` with ``VARIANT``
 set to ``base`` or ``strip``. They are taken from the finished layout in
 ``build/zsc/<variant>/final``, which ``make finish`` builds and the views
-step only reads, and they are placed in ``build/zsc/<variant>/views``. For
-release 1.2 the finished layout is the metal-only change in
-``build/zsc/<variant>/metal`` (section 10.3), so the views are written with
-``LAYOUT_FINAL=build/zsc/<variant>/metal`` added. None of them is
+step only reads, and they are placed in ``build/zsc/<variant>/views``.
+After a metal-only change the views are written from the changed layout
+with ``LAYOUT_FINAL=build/zsc/<variant>/metal`` added. None of them is
 committed. The files are listed below.
 
 .. table:: Files written by make views
@@ -451,18 +450,25 @@ which hold the base layers, ports, pins, pin order and outline to the start.
 leave the layout unchanged, and with the two patches in ``tests/cases`` that
 it must refuse.
 
-A change is written once as spare gates in a change file
-(``flow/metal_clamp.eco`` for release 1.2). ``make metal-patch`` maps each
-gate onto the free spare of its type nearest the cells that it connects, in
-the revision's release 1.1 layout, and writes that revision's patch. It
-also takes every used spare's inputs off their tie cells, and takes a tie
-cell that then drives nothing off its net, so that it is free for a later
-change. ``make metal`` applies the committed patch of the revision.
+A change is written once as spare gates in a change file.
+``make metal-patch CHANGE=FILE PATCH=FILE`` maps each gate onto the free
+spare of its type nearest the cells that it connects, in the revision's
+finished layout, and writes that revision's patch, which is committed with
+the change. It also takes every used spare's inputs off their tie cells,
+and takes a tie cell that then drives nothing off its net, so that it is
+free for a later change. ``make metal-picture PATCH=FILE`` draws the nets
+that a patch changed.
 
 10.3 Change of release 1.2
 --------------------------
 
-Release 1.2 corrects the clamp of the occupancy loop: with ``THR_MIN``
+Release 2.0 carries this change in its RTL, and its spare field is laid
+out again with every spare free. The change of release 1.2 is kept in
+``flow/metal_clamp.eco`` and its patches in ``flow/metal_clamp_base.patch``
+and ``flow/metal_clamp_strip.patch``, and ``make release-1.2`` rebuilds
+both patched layouts from the release commit.
+
+Release 1.2 corrected the clamp of the occupancy loop: with ``THR_MIN``
 above ``THR_MAX``, a stepped threshold below ``THR_MIN`` now takes
 ``THR_MAX``, as the interface document states (section 6.5). Release 1.1
 took ``THR_MIN``. Every cell of release 1.1 keeps its master and place in
