@@ -94,7 +94,7 @@ sim-probe:
 # Every bench run on a finished netlist, with the kit's cell and memory
 # models and no timing. The scan chains stay in shift-off mode, as the
 # bench holds scan_en low.
-SIM_NETLIST ?= build/zsc/base/metal/zsc.v
+SIM_NETLIST ?= build/zsc/base/final/zsc.v
 
 sim-gates: $(SIM_NETLIST) tb/zsc_tb.sv $(SIM_LIST)
 	@mkdir -p $(SIM_BUILD)/gates
