@@ -71,6 +71,25 @@ layout_env.eco_signoff    := ECO_ROUND=2 SIGNOFF_SPEF_DIR=$(ECO_SPEF_DIR)
 
 LAYOUT_STAGES += eco_signoff
 
+# The third round repairs slew and load alone, on the sign-off command's
+# extraction of the second round's layout, where the wires of buffers that
+# the second round added are seen for the first time.
+ECO_FINAL_SPEF_DIR := $(LAYOUT_BUILD)/eco_final_parasitics/parasitics
+ECO_FINAL_SPEF     := $(ECO_FINAL_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_FINAL_SPEF_DIR)/fast_1p32V_m40C.spef
+
+layout_inputs.eco_final := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,eco_signoff) \
+                           $(ECO_FINAL_SPEF)
+layout_script.eco_final := flow/eco.tcl
+layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR)
+
+LAYOUT_STAGES += eco_final
+
+$(ECO_FINAL_SPEF) &: $(call layout_db,eco_signoff)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=$(LAYOUT_BUILD)/eco_signoff \
+	    --out $(LAYOUT_BUILD)/eco_final_parasitics > $(LAYOUT_BUILD)/eco_signoff/parasitics.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_BUILD)/eco_signoff/parasitics.log; exit 1; }
+	@touch $(ECO_FINAL_SPEF)
+
 $(ECO_SPEF) &: $(call layout_db,eco)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=$(LAYOUT_BUILD)/eco \
 	    --out $(LAYOUT_BUILD)/eco_parasitics > $(LAYOUT_BUILD)/eco/parasitics.log 2>&1 \
@@ -113,7 +132,7 @@ $(LAYOUT_SDC):
 LAYOUT_FINAL ?= build/zsc/$(VARIANT)/final
 GDS_TOOL     ?= klayout
 
-layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_signoff)
+layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_final)
 
 $(LAYOUT_BUILD)/finish/inputs.sha256: $(layout_inputs.finish) layout-force
 	@mkdir -p $(@D)
