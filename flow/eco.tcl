@@ -8,10 +8,13 @@ source [file join [file dirname [info script]] settings.tcl]
 # The first round repairs the routed layout on the flow's own extraction.
 # The second repairs the first round's layout on sign-off's extraction of
 # it, one file a corner, whose slow corner reads about 12% more wire
-# capacitance than the flow's.
+# capacitance than the flow's. The third repairs only slew and load, on
+# sign-off's extraction of the second round's layout: a hold buffer that
+# the second round adds has no parasitics in that round, and one of them
+# drove a macro pin 460 um away too slowly (run 012).
 set round $::env(ECO_ROUND)
-set stage [dict get {1 eco 2 eco_signoff} $round]
-set start [dict get {1 route 2 eco} $round]
+set stage [dict get {1 eco 2 eco_signoff 3 eco_final} $round]
+set start [dict get {1 route 2 eco 3 eco_signoff} $round]
 
 load_stage_corners $start
 set ::clock_tree_built 1
@@ -39,8 +42,8 @@ report_corner_timing $report "before round $round"
 # on reset removal paths that sign-off passed, and their delay broke
 # recovery. Each round always runs, and changes nothing where every net
 # and path already keeps its margin.
-set setup_margin      [dict get {1 0.05 2 0.02} $round]
-set round_hold_margin [dict get {1 0.10 2 0.03} $round]
+set setup_margin      [dict get {1 0.05 2 0.02 3 none} $round]
+set round_hold_margin [dict get {1 0.10 2 0.03 3 none} $round]
 
 set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $report [format "%-22s %d" "slew and load misses" $slew_violations]
@@ -75,8 +78,10 @@ remove_fill
 global_route -start_incremental
 hold_spare_flops
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $round_hold_margin
+if {$round < 3} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $round_hold_margin
+}
 release_spare_flops
 puts $report [format "%-22s %d" "macro input buffers" [drive_macro_inputs]]
 detailed_placement

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set final_dir $::env(FINAL_DIR)
 
-load_stage eco_signoff
+load_stage eco_final
 
 check_placement
 global_connect
