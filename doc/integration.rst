@@ -94,18 +94,18 @@ them. Their periods are listed below.
 The port budgets are counted from the mean insertion delay of each clock
 inside the block. The chip's clock tree must therefore be balanced to that
 delay, which ``scripts/check_clocks.tcl`` reports for the routed block
-together with the skew. The figures of both revisions of release 1.1,
+together with the skew. The figures of both revisions of release 2.0,
 from the sign-off command's clock check at the slow corner, are listed
 below.
 
 .. table:: Clock arrival at the registers
 
    ===============================================  ==============  ==============
-   Figure                                           Base, run 010   Strip, run 010
+   Figure                                           Base, run 012   Strip, run 012
    ===============================================  ==============  ==============
-   Insertion delay                                  2.28 ns         2.16 ns
-   Skew                                             0.26 ns         0.30 ns
-   Registers on port paths, from the mean arrival   0.13 ns         0.12 ns
+   Insertion delay                                  2.08 ns         1.93 ns
+   Skew                                             0.35 ns         0.42 ns
+   Registers on port paths, from the mean arrival   0.13 ns         0.17 ns
    ===============================================  ==============  ==============
 
 3.2 Resets
@@ -228,8 +228,8 @@ packer band, and no macro moves. The two outlines are listed below.
    ========  =====================  ==========  ========================
    Revision  Die                    Die area    Utilization at start
    ========  =====================  ==========  ========================
-   Base      2,963.52 x 1,350 um    4.001 mm2   47.0%
-   Strip     2,763.84 x 1,350 um    3.731 mm2   53.7%
+   Base      2,963.52 x 1,350 um    4.001 mm2   47.1%
+   Strip     2,763.84 x 1,350 um    3.731 mm2   53.8%
    ========  =====================  ==========  ========================
 
 Both cores start 10.08 um from the west edge and 11.34 um from the south

@@ -415,7 +415,7 @@ read 0, and signed fields are not sign-extended into them.
    0x018    ``LINK_BUDGET``     RW      15:0  0x3E80      Volume above which the threshold rises, unsigned
    0x01C    ``LOW_WATER``       RW      15:0  0x1F40      Volume below which the threshold falls, unsigned
    0x040    ``REGION_OFFSET``   RW      15:0  0           Offset of region k at 0x040 + 4k (k = 0 to 23), signed
-   0x100    ``STAT_FRAMES``     RO      15:0  0           Frames completed or aborted, wrapping
+   0x100    ``STAT_FRAMES``     RO      15:0  0           Frames completed, aborted or lost, wrapping
    0x104    ``STAT_VOLUME``     RO      16:0  0           Volume V of the last frame
    0x108    ``STAT_THRESHOLD``  RO      15:0  0           Threshold of the last frame, signed
    0x10C    ``STAT_DROPPED``    RO      15:0  0           Dropped run records, saturating

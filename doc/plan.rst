@@ -1023,6 +1023,10 @@ columns, channels and bands stay as they are, so the width comes off the
 packer band, 36.48 um over the core's 1,326.78 um height, rounded to whole
 sites. The base revision's outline is listed below.
 
+Release 2.0's netlist starts placement with 0.996 mm2 of cells, 47.1% of
+the same free area (run 012), which still rounds to 47%, so the outline,
+floorplan, macro places and pins of both revisions are kept.
+
 .. table:: Outline of the base revision
 
    ======================  ==================
@@ -1192,27 +1196,28 @@ most registers not yet reached, for reaches 15 um shorter than those
 above, which is as far as a cluster's cells lie from its site. Sites where
 the rows are over 75% full within 20 um are taken only for registers that
 no other site reaches, and no two clusters overlap. A second cover picks
-the dense clusters among them. The base revision needs 175 clusters, 81 of
-them dense, whose sites lie 64 um from the nearest other site at the
-median and 230 um at most. The strip revision sites the same clusters
-again on its own placement. Both fields are listed below, with areas from
-the cells' outlines and shares of the final layout's standard cells, fill
-and decap aside.
+the dense clusters among them. Release 2.0's base revision needs 172
+clusters, 76 of them dense (175 and 81 in release 1.1). The strip revision
+sites the same clusters again on its own placement. Where sites with room
+would need more clusters than the base has, the strip's cover takes any
+site, which in release 2.0 needs 170 against 179. Both fields of release
+2.0 are listed below, with areas from the cells' outlines and shares of
+the final layout's standard cells, fill and decap aside (run 012).
 
 .. table:: Spare field
 
    ===============================  ================  ================
    Figure                           Base              Strip
    ===============================  ================  ================
-   Clusters, of them dense          175, 81           175, 81
-   Spare gates                      2,074             2,074
-   Spare flip-flops                 162               162
-   Tie cells                        768               768
-   Area                             40,980 um2        40,980 um2
-   Share of standard cells          3.29%             3.28%
-   Share of synthesized cells       4.1%              4.1%
-   Utilization at start, no spares  47.0%             53.7%
-   Utilization at start, spares     49.0%             55.9%
+   Clusters, of them dense          172, 76           172, 76
+   Spare gates                      2,024             2,024
+   Spare flip-flops                 152               152
+   Tie cells                        744               744
+   Area                             39,583 um2        39,583 um2
+   Share of standard cells          3.15%             3.16%
+   Share of synthesized cells       4.0%              4.0%
+   Utilization at start, no spares  47.1%             53.8%
+   Utilization at start, spares     49.0%             56.0%
    ===============================  ================  ================
 
 The field is larger than the 1 to 2% of standard-cell area first
