@@ -30,26 +30,40 @@ ideal clocks until the clock tree exists.
    010  Release 1.1 spares, strip      sign-off      +0.683     0.000      +0.092  1         0     1,250,432 (routed)
    011  Release 1.2 metal fix, base    sign-off      +0.678     0.000      +0.101  0         0     1,245,355 (routed)
    011  Release 1.2 metal fix, strip   sign-off      +0.631     0.000      +0.092  1         0     1,250,432 (routed)
+   012  Release 2.0, base              sign-off      +0.496     0.000      +0.099  3         0     1,254,801 (routed)
+   012  Release 2.0, strip             sign-off      +0.597     0.000      +0.076  1         0     1,251,450 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
 worst slack of -0.332 ns in its record and the global route figure here.
-Runs 003, 004 and 007 to 011 give the slow-corner setup and the fast-corner
+Runs 003, 004 and 007 to 012 give the slow-corner setup and the fast-corner
 hold of the routed layout, run 003 in the flow's extraction and the others
 in sign-off's, and run 006 the flow's figures after the second ECO round;
 their overflow is that of global route before detailed routing, which left
 no router violation.
 "none" means the figure was not measured at that stage.
 
-The pictures in this folder show release 1.1 (run 010): the placed layout,
-the congestion map of its global route stage and the routed layout of each
-revision, and each revision's spare cells. Release 1.2 keeps those cells
-and routes, and ``zsc_metal.png`` and ``zsc_strip_metal.png``, written by
-``make metal-picture``, show the nets that its patches changed (run 011).
-``release_1.1`` holds the sums of release 1.1's netlist and final DEFs,
-from run 010's clean build, against which ``make check-release-1.1`` holds
-a rebuild. Those of earlier runs stand in
-the history at the commits of their records. ``release_1.0`` holds the
-pin maps of both revisions of release 1.0, written by
-``scripts/pin_map.py`` from the final layouts of run 009, against which
-later releases are held.
+The pictures ``zsc_routed.png``, ``zsc_strip_routed.png``,
+``zsc_spares.png`` and ``zsc_strip_spares.png`` show release 2.0 (run
+012). ``zsc_placed.png`` and the congestion maps show release 1.1 (run
+010), and ``zsc_metal.png`` and ``zsc_strip_metal.png`` the nets that
+release 1.2's patches changed (run 011).
+
+The folders below hold sums and pin maps of released builds, against which
+later builds are held. Those of earlier runs stand in the history at the
+commits of their records.
+
+.. table:: Release folders
+
+   ===============  ==============================================================
+   Folder           Contents
+   ===============  ==============================================================
+   ``release_2.0``  Sums of release 2.0's netlist, final DEFs and hand-off views
+                    (run 012)
+   ``release_1.2``  Sums of release 1.2's patched DEFs (run 011), which ``make
+                    release-1.2`` holds a rebuild to
+   ``release_1.1``  Sums of release 1.1's netlist and final DEFs (run 010), which
+                    ``make check-release-1.1`` holds a rebuild to
+   ``release_1.0``  Pin maps of both revisions (run 009), written by
+                    ``scripts/pin_map.py``, against which later releases are held
+   ===============  ==============================================================
