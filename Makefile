@@ -6,7 +6,15 @@
 SHELL   := /bin/bash
 VARIANT ?= base
 SIGNOFF ?= signoff
-CONFIG  := $(if $(filter strip,$(VARIANT)),signoff/zsc_strip.toml,signoff/zsc.toml)
+
+# Both grades sign off the same layouts, which are built for the faster one.
+# GRADE picks the sign-off configuration, whose modes set their own period.
+GRADE   ?= 130
+GRADES  := 130 120
+CONFIG  := signoff/zsc$(if $(filter 130,$(GRADE)),_130)$(if $(filter strip,$(VARIANT)),_strip).toml
+SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_130,zsc)-$(VARIANT)
+
+export PIX_PERIOD := 7.69
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -44,8 +52,13 @@ help:
 
 .PHONY: ci check-function check-early check-floorplan
 
+# Sign-off reads the 130 MHz grade's design description from the checkout,
+# so it is committed, and written again whenever design.json changes.
+design_130.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --period 7.69 -o $@
+
 # Sign-off groups that need only the sources
-check-function:
+check-function: design_130.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps of the stitched layout

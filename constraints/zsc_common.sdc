@@ -14,7 +14,7 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # Liberty's fanout limit of 8 binds the clock nets as well. Slew is held to
-# 1 ns, well inside Liberty's 2.5 ns, to keep slow edges off the 8.33 ns paths.
+# 1 ns, well inside Liberty's 2.5 ns, to keep slow edges off the pixel paths.
 set_max_fanout     8   [current_design]
 set_max_transition 1.0 [current_design]
 
@@ -93,11 +93,12 @@ set_input_delay  {*}$outside -min 0.00 -add_delay [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # Paths into the fabric clock carry request toggles and the status bank, which
-# holds still while the fabric side samples it, so one pixel period bounds them.
-set_max_delay 8.33 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ahb]
+# holds still while the fabric side samples it, so one pixel period of the
+# grade bounds them.
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ahb]
 # Paths into the pixel clock carry acknowledge toggles and the holding bank,
 # bounded the same way.
-set_max_delay 8.33 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_pix]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_pix]
 # The clocks are unrelated, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ahb]
 # Likewise from the fabric clock to the pixel clock.

@@ -7,7 +7,9 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_pix -period 8.33 [get_ports clk_pix]
+source [file join [file dirname [info script]] zsc_grade.sdc]
+
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 
 # ----------------------------------------------------------------------------
@@ -23,6 +25,6 @@ source [file join [file dirname [info script]] zsc_common.sdc]
 # ----------------------------------------------------------------------------
 
 # scan_en settles well before the first shift or capture edge and the shift
-# clock runs at 20 ns, so its tree is not sized for the 8.33 ns setup check.
+# clock runs at 20 ns, so its tree is not sized for the pixel setup check.
 # Its hold check stays.
 set_false_path -setup -from [get_ports scan_en]

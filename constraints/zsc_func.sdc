@@ -7,7 +7,9 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_pix -period 8.33 [get_ports clk_pix]
+source [file join [file dirname [info script]] zsc_grade.sdc]
+
+create_clock -name clk_pix -period $pix_period [get_ports clk_pix]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,9 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The grade's period still bounds the clock crossings.
+source [file join [file dirname [info script]] zsc_grade.sdc]
+
 create_clock -name clk_pix -period 20.0 [get_ports clk_pix]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 

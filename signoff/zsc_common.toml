@@ -3,20 +3,7 @@
 # Sign-off settings shared by both revisions of zsc
 # ============================================================================
 
-design   = "design.json"
 patience = 3
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/zsc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/zsc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones

@@ -3,7 +3,7 @@
 # Sign-off configuration of a metal-only change to the base revision
 # ============================================================================
 
-include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml"]
+include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml", "signoff/grade_130.toml"]
 name    = "zsc-base-metal"
 
 [vars]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the zsc strip revision
 # ============================================================================
 
-include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml"]
+include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml", "signoff/grade_120.toml"]
 name    = "zsc_strip"
 
 # The flow's second ECO round has sign-off extract the first round's
