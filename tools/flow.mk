@@ -8,6 +8,7 @@ LAYOUT_THREADS ?= 4
 LAYOUT_BUILD   ?= $(if $(filter strip,$(VARIANT)),build/zsc/strip,build/zsc)
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/zsc.v
 LAYOUT_SDC     ?= constraints/zsc_flow.sdc
+LAYOUT_SDC_ALL := $(LAYOUT_SDC) constraints/zsc_common.sdc constraints/zsc_grade.sdc
 PICTURE_TOOL   ?= openroad
 FLOW_HOME      ?= /opt/orfs/flow
 
@@ -26,11 +27,11 @@ layout_inputs.floorplan := flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST
 layout_inputs.scan      := flow/scan.tcl flow/settings.tcl $(call layout_db,floorplan)
 layout_inputs.pins      := flow/pins.tcl flow/settings.tcl $(call layout_db,scan)
 layout_inputs.pdn       := flow/pdn.tcl flow/settings.tcl $(call layout_db,pins)
-layout_inputs.place     := flow/place.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,pdn)
+layout_inputs.place     := flow/place.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,pdn)
 layout_inputs.spares    := flow/spares.tcl flow/settings.tcl flow/spare_cells.txt scripts/spares.py \
                            scripts/check_floorplan.py $(call layout_db,place)
-layout_inputs.stitch    := flow/stitch.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,spares)
-layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,stitch)
+layout_inputs.stitch    := flow/stitch.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,spares)
+layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,stitch)
 
 LAYOUT_STAGES := floorplan scan pins pdn place spares stitch groute
 
@@ -40,7 +41,7 @@ LAYOUT_STAGES := floorplan scan pins pdn place spares stitch groute
 ifeq ($(VARIANT),strip)
 BASE_FINAL := build/zsc/base/final
 layout_inputs.pins      := flow/strip.tcl flow/settings.tcl $(BASE_FINAL)/zsc.odb
-layout_inputs.stitch    := flow/strip_place.tcl flow/settings.tcl $(LAYOUT_SDC) flow/spare_cells.txt \
+layout_inputs.stitch    := flow/strip_place.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) flow/spare_cells.txt \
                            scripts/spares.py scripts/check_floorplan.py $(call layout_db,pdn)
 layout_script.pins      := flow/strip.tcl
 layout_script.stitch    := flow/strip_place.tcl
@@ -52,10 +53,10 @@ $(BASE_FINAL)/zsc.odb:
 	@exit 1
 endif
 
-layout_inputs.cts       := flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,stitch)
-layout_inputs.route     := flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,cts) \
+layout_inputs.cts       := flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,stitch)
+layout_inputs.route     := flow/route.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,cts) \
                            $(call layout_db,groute)
-layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,route)
+layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,route)
 
 LAYOUT_STAGES += cts route eco
 
@@ -64,7 +65,7 @@ LAYOUT_STAGES += cts route eco
 ECO_SPEF_DIR := $(LAYOUT_BUILD)/eco_parasitics/parasitics
 ECO_SPEF     := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
-layout_inputs.eco_signoff := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,eco) $(ECO_SPEF)
+layout_inputs.eco_signoff := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco) $(ECO_SPEF)
 layout_script.eco_signoff := flow/eco.tcl
 layout_env.eco            := ECO_ROUND=1
 layout_env.eco_signoff    := ECO_ROUND=2 SIGNOFF_SPEF_DIR=$(ECO_SPEF_DIR)
@@ -77,7 +78,7 @@ LAYOUT_STAGES += eco_signoff
 ECO_FINAL_SPEF_DIR := $(LAYOUT_BUILD)/eco_final_parasitics/parasitics
 ECO_FINAL_SPEF     := $(ECO_FINAL_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_FINAL_SPEF_DIR)/fast_1p32V_m40C.spef
 
-layout_inputs.eco_final := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(call layout_db,eco_signoff) \
+layout_inputs.eco_final := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco_signoff) \
                            $(ECO_FINAL_SPEF)
 layout_script.eco_final := flow/eco.tcl
 layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR)
@@ -105,7 +106,7 @@ layout_script = $(or $(layout_script.$(1)),flow/$(1).tcl)
 define layout_stage
 $(LAYOUT_BUILD)/$(1)/inputs.sha256: $(layout_inputs.$(1)) layout-force
 	@mkdir -p $$(@D)
-	@sha256sum $(layout_inputs.$(1)) > $$@.new
+	@{ sha256sum $(layout_inputs.$(1)); echo "PIX_PERIOD $(PIX_PERIOD)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call layout_db,$(1)): $(LAYOUT_BUILD)/$(1)/inputs.sha256
@@ -136,7 +137,7 @@ layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_f
 
 $(LAYOUT_BUILD)/finish/inputs.sha256: $(layout_inputs.finish) layout-force
 	@mkdir -p $(@D)
-	@sha256sum $(layout_inputs.finish) > $@.new
+	@{ sha256sum $(layout_inputs.finish); echo "PIX_PERIOD $(PIX_PERIOD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT_FINAL)/zsc.odb: $(LAYOUT_BUILD)/finish/inputs.sha256

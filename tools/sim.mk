@@ -5,7 +5,7 @@
 
 SIM_BUILD    ?= build/sim
 SIM_THREADS  ?= 2
-SIM_PERIOD   ?= 8.33
+SIM_PERIOD   ?= $(PIX_PERIOD)
 SIM_RTL      ?= $(wildcard rtl/*.sv)
 SIM_LIST     := tb/zsc_tb.f
 SIM_SOURCES  := $(SIM_RTL) tb/zsc_tb.sv

@@ -7,7 +7,7 @@ SYNTH_DIR ?= build/zsc/synth
 
 SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
-SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl constraints/zsc_flow.sdc constraints/zsc_common.sdc
+SYNTH_INPUTS := $(SYNTH_RTL) tools/synth.tcl constraints/zsc_flow.sdc constraints/zsc_common.sdc constraints/zsc_grade.sdc
 
 .PHONY: synth synth-force
 synth: $(SYNTH_DIR)/zsc.v
@@ -17,7 +17,7 @@ synth: $(SYNTH_DIR)/zsc.v
 # its inputs, not their dates.
 $(SYNTH_DIR)/inputs.md5: synth-force
 	@mkdir -p $(@D)
-	@{ md5sum $(SYNTH_INPUTS); gatesyn --version | head -n 1; } > $@.new
+	@{ md5sum $(SYNTH_INPUTS); echo "PIX_PERIOD $(PIX_PERIOD)"; gatesyn --version | head -n 1; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/zsc.v: $(SYNTH_DIR)/inputs.md5
