@@ -475,16 +475,37 @@ the same review.
      - ``fault_8_late_drops_status``.
      - closed (release 2.0)
    * - W4
-     - The same frame drops 4 of its 30 records with five fully kept rows
-       at its end, where the record-rate model gives no drop for ten fully
-       kept rows (specification, section 9).
+     - Rows 188 to 191 fully hit, so rows 187 to 191 are kept whole, six
+       records of 32 values each: the frame drops 4 of its 30 records.
+       The record-rate model gave no drop for its fully kept rows
+       (specification, section 9).
      - Low
-     - None. Fully kept rows exceed the eight ring words per cycle of the
-       traffic envelope, every drop is counted, and the run builder is
-       unchanged in release 2.0. The difference from the model at a
-       frame's end was not analysed. Section 9 now states the case.
-     - ``fault_8_late_drops_status``, which counts the drops.
-     - open, outside the envelope
+     - No RTL change; the model was wrong. Its rows were 11 isolated
+       rows, 19 apart, where ``fault_8`` has five that follow each other.
+       On the same rows the model drops 4 of 30 too, and 10 of 60 for ten
+       rows in mid-frame. The frame end plays no part: fully kept rows
+       need 30 copy cycles in a row of 24. A per-cycle trace of both sides
+       showed that the model differed from the RTL anyway. Its dealer took
+       a queue item in the cycle of its push, where the RTL's registered
+       queue count allows it a cycle later, and it had no frame start or
+       trailer items. The first differing cycle of the frame was row 0's
+       second word, where only the RTL held a frame start item. In the kept
+       rows it was row 187's first word: 1 queue item in the RTL, 0 in the
+       model. Ring words then differed at row 187's eighth word (60 against
+       52), and the first drop fell at row 188's word 20 in the RTL and at
+       row 189's word 0 in the model. The
+       model now follows the RTL's registers and matches the RTL probe in
+       every cycle. Section 9 gives its new figures and the cause. The
+       corrected model, and the RTL, drop one record in 3 of 20
+       scattered-hit frames at the link budget, where the 8-item record
+       queue takes only five run records. Section 9 restates the envelope
+       and derives a queue of 16 items, which would move the outline, so
+       the queue stays at 8 items and the envelope is narrowed.
+     - ``fault_8_late_drops_status``, which counts the drops. The model's
+       ``--trace`` option, compared line by line with a probe of the run
+       builder on the fault_8 rows, rows 90 to 99, four scattered frames
+       and a band of 160 columns.
+     - closed, model corrected, envelope narrowed (section 9)
 
 Of V1 to V5, only V2 fitted the spare field, and it was made in metal in
 release 1.2. V1, V3, V4 and V5 needed tens to hundreds of flip-flops in one

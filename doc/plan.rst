@@ -652,19 +652,34 @@ reset to 0.
 ==========================
 
 The word ring holds 128 words, the record queue holds 8 items and the frame
-start queue holds 4 entries. Both are
-set by the record-rate model (``model/record_rate.py``), which follows the
-run builder and the dealer at their built rates. A judged word enters every
-cycle, and a record takes two header words and its values in the ring. The
-header is written when the record closes, so the ring must hold the whole
-open record (up to 34 words) while the closed records before it wait for the
-copy engine. The dealer takes one queue item per cycle, and the copy engine
-moves at most eight words of one record per cycle, so a record of n words
-leaves the ring after ceil(n / 8) cycles. The queue keeps 3 slots free of
-run records, so that an end-of-row mark, a frame start item and a trailer
-always find one. Within one judged word, records are admitted in column
-order, and the first record that finds no room is dropped together with
-every later record of that word.
+start queue holds 4 entries. The ring and the queue are set by the
+record-rate model (``model/record_rate.py``), which follows the run builder
+and the dealer at their built rates and registers. A judged word enters
+every cycle, and a record takes two header words and its values in the ring.
+The header is written when the record closes, so the ring must hold the
+whole open record (up to 34 words) while the closed records before it wait
+for the copy engine. The dealer takes one queue item per cycle. The queue's
+count is a register, so an item pushed in one cycle reaches the dealer in
+the next cycle at the earliest and counts against the queue until then, and
+a record's first words leave the ring four cycles after it closes. The
+dealer holds a run record, a frame start or a trailer while three dealt
+items wait. The copy engine moves at most eight words of one record per
+cycle, so a record of n words leaves the ring after ceil(n / 8) cycles, five
+for a record of 32 values, and it spends four cycles on a frame's start
+records and one on a trailer header. The frame start item enters the queue
+with row 0's first word and the trailer with row 191's last. The queue keeps
+3 slots free of run records, so that an end-of-row mark, a frame start item
+and a trailer always find one. Within one judged word, records are admitted
+in column order, and the first record that finds no room is dropped
+together with every later record of that word.
+
+With ``--trace`` the model prints for one frame, cycle by cycle, the ring
+words and queue items, the records admitted, queued and dropped and the
+words copied. The frame has hits in a range of rows or from a hit map. The
+format is that of a probe of the RTL that prints the same from the run
+builder and the dealer. The two agree in every cycle on ten fully kept rows
+in mid-frame, on five at a frame's end, on the scattered-hit frames of
+seeds 0, 1, 2 and 18 and on the band of 160 columns.
 
 The model gives the records dropped in one frame for the chosen sizes and
 their neighbors, as listed below. It assumes that the lanes keep up, so
@@ -675,38 +690,95 @@ that the dealer accepts every record.
    ========================================  ======  =====  =====  =====  =====
    Pattern                                   Volume  64/8   128/4  128/8  256/8
    ========================================  ======  =====  =====  =====  =====
-   Clusters at the link budget (3 seeds)     15,917  0      37     0      0
-   Scattered hits at the link budget         15,412  0      327    0      0
-   Solid blobs under the link budget         15,345  11     25     0      0
-   Long runs of 96 pixels                    1,055   9      6      0      0
-   Runs every four columns, 10 rows          3,026   220    264    220    220
-   Runs every four columns, all rows         46,466  4,795  4,799  4,795  4,795
-   Fully kept rows, 10 rows                  2,630   22     0      0      0
-   Fully kept rows, all rows                 39,554  384    228    228    225
+   Clusters at the link budget (3 seeds)     15,917  0      258    0      0
+   Scattered hits at the link budget         15,412  1      1,151  1      1
+   Solid blobs under the link budget         15,345  25     83     0      0
+   Long runs of 96 pixels                    1,055   9      9      0      0
+   Runs every four columns, 11 rows          3,026   234    397    234    234
+   Runs every four columns, all rows         46,466  4,799  7,008  4,799  4,799
+   Fully kept rows, 11 rows                  2,630   33     0      0      0
+   Band of 160 kept columns, rows 90 to 99   2,086   20     1      1      0
+   Fully kept rows 90 to 99                  2,426   30     10     10     6
+   Fully kept rows 187 to 191 (fault_8)      1,406   15     4      4      0
+   Fully kept rows, all rows                 39,554  576    229    229    225
    ========================================  ======  =====  =====  =====  =====
 
-Volume is in words, trailer included, and each row with several seeds gives
-the worst seed.
+Volume is in words, trailer included. A row with several seeds gives the
+largest figure of its three seeds in each column and the volume of its
+largest frame. The rows named "11 rows" are rows 0 to 190 in steps of 19,
+each with empty rows around it. Those named by their rows are kept from
+hits in all but their first and last row, as a testbench makes them, the
+band from hits in columns 1 to 158.
 
-No record is dropped while the judged stream, taken over any window of a few
-rows, leaves at most one record per cycle and at most eight ring words per
-cycle. Every clustered, scattered or solid hit pattern whose frame volume
-stays within ``LINK_BUDGET`` (16,000 words) meets this in the model and in
-the testbench (the ``budget`` run). Two patterns exceed it and drop records
+No record is dropped while two conditions hold. First, the judged stream,
+taken over any window of a few rows, needs at most one queue item and at
+most one copy-engine cycle per cycle, a record of n words taking
+ceil(n / 8) copy cycles. Second, no burst leaves more than five run records
+in the queue: in any k >= 2 consecutive cycles, the records and end-of-row
+marks pushed in the first k - 1 cycles, with the records that close in the
+last, number at most k + 3. The clustered and blob frames at the link
+budget meet both conditions in the model (20 seeds of each, ``--seeds
+20``), and so does the testbench's ``budget`` run. Scattered hits at the
+link budget break the second one in 3 of 20 frames (seeds 0, 1 and 18), and
+one record is dropped in each. In seed 0, for example, two records close in
+each of the three cycles from row 20's last word to row 21's second, with
+row 20's end-of-row mark. In the third cycle the queue holds four items, so
+only the first of its two records fits. In all three frames the RTL drops
+the same record in the same cycle. Other patterns break the first condition and drop records
 with any ring and queue size:
 
 - Runs every four columns (three kept pixels and one gap) give two records
   per judged word, against one item per cycle at the dealer. About half of
   the records of each such row are dropped.
-- Fully kept rows give 204 words in 24 cycles against the eight words per
-  cycle of the run buffer's write port, so that records are dropped while
-  such rows follow each other.
+- Fully kept rows give six records of 34 words, 30 copy cycles in a row of
+  24 cycles (8.5 ring words per cycle against 6.8 that the copy engine
+  moves), so that records are dropped while such rows follow each other:
+  the first in the second such row, and then about one a row.
+- A band of 160 kept columns gives five records of 34 words, 25 copy cycles
+  a row, at 7.1 ring words per cycle. A ring of 128 words takes that for
+  seven rows, and the band of ten rows, 2,086 words, drops one record in
+  its eighth. A larger ring only delays the drops.
+
+The chosen sizes therefore hold within these two conditions. They do not
+hold for every hit pattern within ``LINK_BUDGET``, as this section claimed
+before. The scattered-hit drops come from the queue's register, which the
+model left out, and the band passed the earlier bound of eight ring words
+per cycle, which the copy engine does not reach with records of 34 words.
+Derived again for no drop in any of the 60 clustered, scattered and blob
+frames at the link budget, the sizes are 128 ring words (64 drops records
+of blobs, long runs and some clusters), a record queue of 9 items in the
+model, which is 16 with the RTL's queue pointers, since they wrap at a
+power of two, and 4 frame start entries (section 9.1, which a larger record
+queue does not change). Synthesized at 7.69 ns, a record queue of 16 items
+gave 1,472 more cells and 19,184 um2 more area, which raises the starting
+utilization from 47.1% to about 48% and so moves the outline (section 8).
+The record queue therefore stays at 8 items, and the no-loss envelope is
+the two conditions above, which every clustered and blob frame at the link
+budget meets. A burst that breaks the second condition drops one record,
+counted and marked.
 
 Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
-bit of its row's index entry (the ``limit`` run). At a frame's end the
-testbench differs from the model: five fully kept rows there drop 4 of
-their 30 records (``fault_8_late_drops_status``), where the model gives no
-drop for ten such rows. The cause was not analysed.
+bit of its row's index entry (the ``limit`` run). Five fully kept rows at a
+frame's end drop 4 of their 30 records (``fault_8_late_drops_status``),
+where the table gave no drop for 11 fully kept rows. The cause is the
+pattern and not the frame end. The 11 rows of the table stand 19 rows
+apart, and each row's records leave the ring before the next such row
+comes, while the rows of ``fault_8`` follow each other. On the same input
+the model drops 4 records too, and 10 of 60 for ten such rows in mid-frame,
+both before and after its correction, and the corrected model drops the
+very records that the RTL drops. The frame end adds nothing: the flush pass
+judges row 191 at one word per cycle right after row 190, and the trailer
+enters the queue with row 191's last record, in a reserved slot. Before it
+was corrected, the model differed from the RTL in every frame. Its dealer
+took a queue item in the cycle of its push, a cycle before the RTL's
+registered count allows, and it left out the frame start and trailer items.
+The first differing cycle is row 0's second word, where the frame start
+item holds a queue slot in the RTL only. In the kept rows, the first is row
+187's first word (1 queue item against 0). The ring follows at row 187's
+eighth word (60 words against 52), and the first drop falls at row 188's
+word 20 in the RTL against row 189's word 0 in the model. The count over
+the five rows was the same, but the lower queue count hid the drops of
+scattered hits (design review W4).
 
 9.1 Bursts of aborted frames
 ----------------------------

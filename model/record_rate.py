@@ -5,18 +5,34 @@
 # ============================================================================
 """Cycle model of the run builder's word ring and record queue.
 
-The model follows the RTL's rates: one judged word per cycle, records split
-at 32 values, a two-word header reserved at open, admission in column order
-within a word (the first record that finds no room is dropped with every
-later record of that word), four queue slots kept back for frame items, a
-dealer that takes one item per cycle behind a two-stage pipeline and stalls
-when three dealt items wait, and a copy engine that moves at most eight
-words of one record per cycle. The lanes are assumed to keep up, so the
-dealer accepts every record; region drops are a separate limit.
+The model follows the RTL's rates and registers: one judged word per cycle,
+records split at 32 values, a two-word header reserved at open, admission in
+column order within a word (the first record that finds no room is dropped
+with every later record of that word), three queue slots kept back from run
+records for the end-of-row mark, frame start and trailer items, a record
+queue whose count is a register (an item pushed in one cycle is taken in the
+next at the earliest, and counts against the queue until then), a dealer
+that takes one item per cycle behind a two-stage pipeline and stalls a run
+record, frame start or trailer while three dealt items wait, and a copy
+engine that moves at most eight words of one record per cycle, four cycles
+for a frame start and one for a trailer. The frame start item is pushed with
+row 0's first word and the trailer with row 191's last. The lanes are
+assumed to keep up, so the dealer accepts every record; region drops are a
+separate limit.
 
-Run it without arguments to print the sizing table and the envelope.
+Run it without arguments to print the sizing table and the envelope. With
+--trace FIRST-LAST it runs one frame whose pixels of rows FIRST to LAST are
+all hits (the review harness's px_frame pattern), and with --trace MAP one
+whose hits come from a file of 192 x 24 hex bytes, one a word, bit k for
+pixel k. The hits are kept by the 3 x 3 neighborhood, and one line is
+printed per cycle of the run builder's stage B: ring words and queue items
+as the cycle starts, segments admitted, records pushed, records dropped,
+words that the copy engine takes, dealt items waiting and queue pops. The
+lines have the format of the RTL probe that prints the same from the run
+builder and the dealer, so the two can be compared line by line.
 """
 
+import argparse
 import random
 import sys
 
@@ -27,6 +43,7 @@ LINK_BUDGET = 16000
 TRAILER_WORDS = 386
 DEALT_STALL = 3
 QUEUE_RESERVE = 3
+INFO_DEPTH = 4
 
 
 # ----------------------------------------------------------------------------
@@ -109,6 +126,24 @@ def full_rows(rows):
     return keep
 
 
+def hit_rows(first, last):
+    """Every pixel of rows first to last is a hit, kept by the neighborhood."""
+    hits = [[False] * COLUMNS for _ in range(ROWS)]
+    for r in range(first, last + 1):
+        hits[r] = [True] * COLUMNS
+    return dilate(hits)
+
+
+def band(first, last, columns):
+    """Rows first to last hit in columns 1 to columns - 2, kept in columns 0
+    to columns - 1 of rows first - 1 to last + 1."""
+    hits = [[False] * COLUMNS for _ in range(ROWS)]
+    for r in range(first, last + 1):
+        for c in range(1, columns - 1):
+            hits[r][c] = True
+    return dilate(hits)
+
+
 def records_of(keep):
     """Records per row as (first column, values, type 00 or 11)."""
     rows = []
@@ -156,90 +191,145 @@ def segments_by_word(row_records):
     return per_word
 
 
-def simulate(keep, ring_words, queue_depth):
-    """Return (records, dropped) for one frame followed by its drain."""
+def simulate(keep, ring_words, queue_depth, trace=None):
+    """Return (records, dropped) for one frame followed by its drain. With
+    trace, a list, one line per cycle is appended to it.
+
+    Each cycle reads the state as it stands at the cycle's start, as the
+    RTL's registers do, and the updates take effect at its end. Stage B
+    pushes the frame start item with row 0's first word and the trailer with
+    row 191's last word. The record queue's count is a register, so an item
+    reaches the dealer's first stage in the cycle after its push at the
+    earliest, and it counts against the queue until that stage takes it.
+    """
     rows = records_of(keep)
-    queue = []          # items: ('run', words) or ('mark', 0)
-    pre = None
-    deal = None
-    dealt = []          # items waiting for the copy engine: words left
+    queue = []          # items: [kind, words], kind 'run', 'mark', 'start' or 'trailer'
+    pre = None          # dealer's first stage
+    deal = None         # dealer's second stage, which deals
+    dealt = []          # items dealt and not yet copied: [kind, words left]
+    start_lane = 0      # lane of the frame start record being copied
+    info_count = 0      # frame start queue
+    info_full = False
     ring_used = 0
     dropped = 0
-    total = 0
+    pushed = 0
     open_rec = None     # (record id, words so far, kept)
     cycle_items = []
     for r in range(ROWS):
         per_word = segments_by_word(rows[r])
         for w in range(WORDS_PER_ROW):
-            cycle_items.append((r, w, per_word[w], len(rows[r])))
-    cycle_items.append(None)
+            sof = r == 0 and w == 0
+            eof = r == ROWS - 1 and w == WORDS_PER_ROW - 1
+            cycle_items.append((r, w, per_word[w], sof, eof))
     index = 0
     idle = 0
     while index < len(cycle_items) or queue or pre or deal or dealt:
+        queue_count = len(queue)
+        dealt_count = len(dealt)
+        t_ring = ring_used
+        t_item, t_adm, t_push, t_drop, t_copy = None, 0, 0, 0, 0
+        pushes = []
+        start_push = False
         # run builder, stage B
         if index < len(cycle_items):
             item = cycle_items[index]
             index += 1
-            if item is not None:
-                r, w, segs, _ = item
-                free = ring_words - ring_used
-                used_q = len(queue)
-                alive = True
-                offset = 0
-                for rid, words, closes in segs:
-                    cont = open_rec is not None and open_rec[0] == rid
-                    if cont and not open_rec[2]:
-                        if closes:
-                            open_rec = None
-                        continue
-                    fit = offset + words <= free
+            t_item = item
+            r, w, segs, sof, eof = item
+            if sof:
+                start_push = queue_count + 1 <= queue_depth - 2 and not info_full
+                if not start_push:
+                    raise RuntimeError("frame omitted: no room for its start")
+                pushes.append(['start', 4])
+            free = ring_words - ring_used
+            used_q = queue_count + int(start_push)
+            alive = True
+            offset = 0
+            for rid, words, closes in segs:
+                cont = open_rec is not None and open_rec[0] == rid
+                if cont and not open_rec[2]:
                     if closes:
-                        fit = fit and used_q + 1 <= queue_depth - QUEUE_RESERVE
-                    ok = alive and fit
-                    alive = ok
-                    so_far = (open_rec[1] if cont else 0) + words
-                    if ok:
-                        offset += words
-                        if closes:
-                            used_q += 1
-                            queue.append(('run', so_far))
-                            total += 1
-                            open_rec = None
-                        else:
-                            open_rec = (rid, so_far, True)
+                        open_rec = None
+                    continue
+                fit = offset + words <= free
+                if closes:
+                    fit = fit and used_q + 1 <= queue_depth - QUEUE_RESERVE
+                ok = alive and fit
+                alive = ok
+                so_far = (open_rec[1] if cont else 0) + words
+                if ok:
+                    t_adm += 1
+                    offset += words
+                    if closes:
+                        t_push += 1
+                        used_q += 1
+                        pushes.append(['run', so_far])
+                        open_rec = None
                     else:
-                        dropped += 1
-                        if closes:
-                            total += 1
-                        if cont:
-                            offset = 0
-                            ring_used -= open_rec[1]
-                        open_rec = None if closes else (rid, 0, False)
-                ring_used += offset
-                if w == WORDS_PER_ROW - 1:
-                    queue.append(('mark', 0))
-        # copy engine
+                        open_rec = (rid, so_far, True)
+                else:
+                    t_drop += 1
+                    if cont:
+                        offset = 0
+                        ring_used -= open_rec[1]
+                    open_rec = None if closes else (rid, 0, False)
+            ring_used += offset
+            if w == WORDS_PER_ROW - 1:
+                pushes.append(['mark', 0])
+            if eof:
+                pushes.append(['trailer', 2])
+        dropped += t_drop
+        pushed += t_push
+        # copy engine, head of the dealt items
+        dealt_pop = False
+        fs_pop = False
         if dealt:
-            n = min(8, dealt[0])
-            dealt[0] -= n
-            ring_used -= n
-            if dealt[0] == 0:
-                dealt.pop(0)
-        # dealer and its two stages
-        stall = deal is not None and deal[0] == 'run' and len(dealt) >= DEALT_STALL
-        if deal is not None and not stall:
-            if deal[0] == 'run':
-                dealt.append(deal[1])
-            deal = None
-        if deal is None:
-            deal, pre = pre, None
-        if pre is None and queue:
-            pre = queue.pop(0)
+            kind, left = dealt[0]
+            if kind == 'run':
+                t_copy = min(8, left)
+                dealt[0][1] -= t_copy
+                dealt_pop = left <= 8
+            elif kind == 'start':
+                dealt_pop = start_lane == 3
+                fs_pop = dealt_pop
+                start_lane = (start_lane + 1) % 4
+            else:
+                dealt_pop = True
+        # dealer: it stalls a run record, frame start or trailer while three
+        # dealt items wait, counted at the cycle's start
+        stall = deal is not None and deal[0] != 'mark' and dealt_count >= DEALT_STALL
+        deal_go = deal is not None and not stall
+        deal_load = deal is None or not stall
+        pre_load = pre is None or deal_load
+        pop = queue_count != 0 and pre_load
+        # end of the cycle
+        if dealt_pop:
+            dealt.pop(0)
+        if deal_go and deal[0] != 'mark':
+            dealt.append([deal[0], deal[1]])
+        if deal_load:
+            deal = pre
+        if pre_load:
+            pre = queue.pop(0) if pop else None
+        queue.extend(pushes)
+        ring_used -= t_copy
+        info_count += int(start_push) - int(fs_pop)
+        info_full = info_count == INFO_DEPTH
+        if trace is not None and (t_item is not None or t_ring or queue_count or dealt_count):
+            if t_item is None:
+                where = "row   - word  -"
+            else:
+                where = f"row {t_item[0]:3d} word {t_item[1]:2d}"
+            eor = " eor" if t_item is not None and t_item[1] == WORDS_PER_ROW - 1 else ""
+            eof = " eof" if t_item is not None and t_item[4] else ""
+            trace.append(f"TRACE {where} ring {t_ring:3d} queue {queue_count} adm {t_adm} "
+                         f"push {t_push} drop {t_drop} copy {t_copy} dealt {dealt_count} "
+                         f"pop {int(pop)}{eor}{eof}")
         if index >= len(cycle_items):
             idle += 1
             if idle > 10000:
                 break
-    return total, dropped
+    return pushed + dropped, dropped
 
 
 # ----------------------------------------------------------------------------
@@ -257,30 +347,77 @@ def clustered_at(budget, seed):
     return best
 
 
+def hit_map(path):
+    """Hits from a file of 192 x 24 hex bytes, one per word, bit k for pixel k."""
+    with open(path) as f:
+        values = [int(v, 16) for v in f.read().split()]
+    if len(values) != ROWS * WORDS_PER_ROW:
+        raise SystemExit(f"{path}: {len(values)} words, expected {ROWS * WORDS_PER_ROW}")
+    hits = [[False] * COLUMNS for _ in range(ROWS)]
+    for r in range(ROWS):
+        for c in range(COLUMNS):
+            hits[r][c] = bool(values[WORDS_PER_ROW * r + c // 8] >> (c % 8) & 1)
+    return dilate(hits)
+
+
+def trace_main(spec, ring_words, queue_depth):
+    first, _, last = spec.partition("-")
+    if first.isdigit() and last.isdigit():
+        keep = hit_rows(int(first), int(last))
+        name = f"hits in rows {first} to {last}"
+    else:
+        keep = hit_map(spec)
+        name = f"hits from {spec}"
+    lines = []
+    total, dropped = simulate(keep, ring_words, queue_depth, lines)
+    for line in lines:
+        print(line)
+    print(f"{name}, ring {ring_words} words, queue {queue_depth} items: "
+          f"{total - dropped} records pushed, {dropped} dropped")
+    return 0
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--trace", metavar="FIRST-LAST|MAP",
+                        help="per-cycle trace of one frame with hits in rows FIRST to LAST, "
+                             "or with the hits of a map file (192 x 24 hex bytes)")
+    parser.add_argument("--ring", type=int, default=128, help="ring words of the trace")
+    parser.add_argument("--queue", type=int, default=8, help="queue items of the trace")
+    parser.add_argument("--sizes", default="64/8,128/4,128/8,256/8",
+                        help="ring words / queue items of the table's columns")
+    parser.add_argument("--seeds", type=int, default=3,
+                        help="seeds of the clustered, scattered and blob patterns")
+    args = parser.parse_args()
+    if args.trace:
+        return trace_main(args.trace, args.ring, args.queue)
+
     cases = []
-    for seed in range(3):
+    for seed in range(args.seeds):
         cases.append((f"clusters at the link budget, seed {seed}", clustered_at(LINK_BUDGET, seed)))
         cases.append((f"scattered hits at the link budget, seed {seed}",
                       next(k for k in (scattered(seed, n) for n in range(100, 3000, 25))
                            if volume(k) > LINK_BUDGET * 0.95)))
-    for seed in range(3):
+    for seed in range(args.seeds):
         cases.append((f"blobs under the link budget, seed {seed}", blobs(seed, LINK_BUDGET * 0.96)))
     cases.append(("long runs of up to 97 kept pixels", long_runs()))
-    cases.append(("runs every four columns, 10 rows", every_fourth(range(0, 191, 19))))
+    cases.append(("runs every four columns, 11 rows 19 apart", every_fourth(range(0, 191, 19))))
     cases.append(("runs every four columns, all rows", every_fourth(range(ROWS))))
-    cases.append(("fully kept rows, 10 rows", full_rows(range(0, 191, 19))))
+    cases.append(("fully kept rows, 11 rows 19 apart", full_rows(range(0, 191, 19))))
+    cases.append(("band of 160 columns, rows 90 to 99", band(91, 98, 160)))
+    cases.append(("fully kept rows 90 to 99 (hits 91 to 98)", hit_rows(91, 98)))
+    cases.append(("fully kept rows 187 to 191 (hits 188 to 191)", hit_rows(188, 191)))
     cases.append(("fully kept rows, all rows", full_rows(range(ROWS))))
 
-    sizes = [(64, 8), (128, 4), (128, 8), (256, 8)]
-    print(f"{'pattern':44s} {'volume':>7s} " + " ".join(f"{r:>4d}/{q:<2d}" for r, q in sizes))
+    sizes = [tuple(int(x) for x in size.split("/")) for size in args.sizes.split(",")]
+    print(f"{'pattern':46s} {'volume':>7s} " + " ".join(f"{f'{r}/{q}':>7s}" for r, q in sizes))
     for name, keep in cases:
         cells = []
         for ring_words, queue_depth in sizes:
             total, dropped = simulate(keep, ring_words, queue_depth)
             cells.append(f"{dropped:>7d}")
-        print(f"{name:44s} {volume(keep):>7d} " + " ".join(cells))
-    print(f"records dropped per frame for ring words / queue depth")
+        print(f"{name:46s} {volume(keep):>7d} " + " ".join(cells))
+    print("records dropped per frame for ring words / queue items")
     return 0
 
 
