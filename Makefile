@@ -14,7 +14,13 @@ GRADES  := 130 120
 CONFIG  := signoff/zsc$(if $(filter 130,$(GRADE)),_130)$(if $(filter strip,$(VARIANT)),_strip).toml
 SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_130,zsc)-$(VARIANT)
 
-export PIX_PERIOD := 7.69
+PIX_PERIOD_130 := 7.69
+PIX_PERIOD_120 := 8.33
+export PIX_PERIOD := $(PIX_PERIOD_130)
+
+# Sign-off times cells with the flow platform's copy of the slow Liberty,
+# an earlier release than the kit's that the flow reads.
+SIGNOFF_CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 export PDK_ROOT ?= /opt/pdk
 
@@ -175,12 +181,12 @@ power-sources: $(LAYOUT_FINAL)/zsc.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-revision signoff-own
+.PHONY: signoff signoff-revision signoff-grade signoff-own path-classes
 
-# Both revisions are built from the current RTL and signed off, each with
-# its own checks, and the checks between the two revisions follow. Each
-# step runs even when an earlier one fails, and the target fails if any
-# did. SIGNOFF_ARGS passes options such as --record or --release.
+# Both revisions are built from the current RTL and signed off at both
+# grades, each with its own checks, and the checks between the two
+# revisions follow. Each step runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -196,9 +202,31 @@ signoff:
 
 signoff-revision:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/zsc-$(VARIANT) || status=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) signoff-grade VARIANT=$(VARIANT) GRADE=$$grade || status=1; \
+	done; \
 	$(MAKE) signoff-own VARIANT=$(VARIANT) || status=1; \
 	exit $$status
+
+signoff-grade:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(SIGNOFF_NAME)
+
+# Endpoints within a nanosecond of their limit at the grade, sorted into
+# the path classes of the specification's budget, on sign-off's extraction
+# of the finished layout
+CLASS_DIR  := $(LAYOUT_BUILD)/reports
+CLASS_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef
+
+path-classes: $(LAYOUT_FINAL)/zsc.def
+	@test -f $(CLASS_SPEF) || { echo "$(CLASS_SPEF) missing, make signoff-grade extracts it" >&2; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	DEF_FILE=$(LAYOUT_FINAL)/zsc.def SPEF_FILE=$(CLASS_SPEF) SDC_FILE=constraints/zsc_func.sdc \
+	    OUT_FILE=$(CLASS_DIR)/paths_$(GRADE).tsv BUILD_DIR=$(LAYOUT_BUILD) PIX_PERIOD=$(PIX_PERIOD_$(GRADE)) \
+	    CELL_LIBERTY=$(SIGNOFF_CELL_LIBERTY) \
+	    openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/path_classes.tcl \
+	    > $(CLASS_DIR)/paths_$(GRADE).log 2>&1 || { tail -n 20 $(CLASS_DIR)/paths_$(GRADE).log; exit 1; }
+	set -o pipefail; python3 scripts/path_classes.py $(CLASS_DIR)/paths_$(GRADE).tsv --check setup | tee $(CLASS_DIR)/classes_$(GRADE).txt
+	set -o pipefail; python3 scripts/path_classes.py $(CLASS_DIR)/paths_$(GRADE).tsv --check hold | tee -a $(CLASS_DIR)/classes_$(GRADE).txt
 
 # The broken chain is planted in the base revision's stitched netlist,
 # where each chain is a plain path from its scan input, and both revisions
