@@ -85,3 +85,28 @@ release-1.2: $(RELEASE12_SUMS)
 	    && $(MAKE) finish VARIANT=base && $(MAKE) metal VARIANT=base \
 	    && $(MAKE) finish VARIANT=strip && $(MAKE) metal VARIANT=strip
 	cd $(RELEASE12_SOURCE) && sha256sum -c $(abspath $(RELEASE12_SUMS))
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+# Release 2.0, the 120 MHz part, stays buildable from its own commit: its
+# whole tree is taken from the repository's history into a folder with its
+# own build/, where its Makefile synthesizes and finishes both revisions,
+# and the netlist and both final DEFs must match the sums of its clean
+# build (run 012).
+RELEASE20_COMMIT := d9f1a5658d80b0250e389a6bb343a285c62b925a
+RELEASE20_DIR    := build/release_2.0
+RELEASE20_SOURCE := $(RELEASE20_DIR)/source
+RELEASE20_SUMS   := runs/release_2.0/SHA256SUMS
+
+.PHONY: release-2.0
+release-2.0: $(RELEASE20_SUMS)
+	@git cat-file -e $(RELEASE20_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "release commit $(RELEASE20_COMMIT) missing: a clone with its history is needed" >&2; exit 1; }
+	rm -rf $(RELEASE20_SOURCE)
+	mkdir -p $(RELEASE20_SOURCE)/build
+	set -o pipefail; git archive $(RELEASE20_COMMIT) | tar -x -C $(RELEASE20_SOURCE)
+	cd $(RELEASE20_SOURCE) && export GIT_DIR=$(abspath .git) \
+	    && $(MAKE) finish VARIANT=base && $(MAKE) finish VARIANT=strip
+	cd $(RELEASE20_SOURCE) && sha256sum -c $(abspath $(RELEASE20_SUMS))
