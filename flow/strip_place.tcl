@@ -102,6 +102,16 @@ while {[gets $sites line] >= 0} {
 close $sites
 
 detailed_placement
+
+# Legalizing around the sited clusters moves cells after their repair, and
+# at 7.69 ns a moved cell left driving a long wire was 1.6 ns short, so
+# repair runs again on the legal places.
+hold_spare_flops
+repair_design
+repair_timing -setup
+release_spare_flops
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 
