@@ -1298,3 +1298,85 @@ or 2.0% with their tie cells, and the dense cells add the rest. A field within 2
 reach for the gates or fewer dense clusters, and the reach above is what
 keeps a fix's added delay within the slack. Global route of both
 revisions with the field is reported in run 010.
+
+11.8 Budget of the 130 MHz grade
+--------------------------------
+
+The 130 MHz grade runs the pixel clock at 7.69 ns with the 120 MHz grade's
+uncertainty, derates and absolute port delays. A frame of 4,608 cycles
+then takes 35.4 us, so the block sustains 28.2 kHz. The SRAM reads bound
+the grade. The budget of each macro type's read path at the slow corner is
+given below. Clock to output is the kit's Liberty range over clock slew and
+output load, with the 5% late derate that sign-off applies to a macro's
+arcs. Setup is that of the capture flip-flop (``sg13g2_sdfrbpq``) at the
+slews of these paths.
+
+.. table:: Read paths at 7.69 ns, slow corner
+
+   ==========================  ==============  ==============
+   Figure                      512 x 32        256 x 32
+   ==========================  ==============  ==============
+   Clock to output, Liberty    6.45-6.86 ns    5.15-5.57 ns
+   With 5% derate              6.77-7.20 ns    5.41-5.85 ns
+   Uncertainty                 0.25 ns         0.25 ns
+   Capture setup               0.40-0.44 ns    0.40-0.44 ns
+   Room at equal clocks        -0.20-+0.27 ns  1.15-1.63 ns
+   Macro clock lead needed     at least 0.5 ns none
+   ==========================  ==============  ==============
+
+The run buffer's read data therefore cannot be captured at 7.69 ns unless
+the macro's clock leads the capture register's. The clock tree stage keeps
+every macro clock ahead of its capture registers (section 10.4), and at the
+130 MHz grade the run buffer's lead must be at least 0.5 ns at the slow
+corner, which leaves about 0.3 ns for the wire into the capture register.
+Every capture register sits in its macro's channel within 50 um of the
+read data pin, with no logic and at most one buffer in front of it. The
+line buffers and index tables keep more than a nanosecond at equal clocks,
+but their capture registers are held to the same placement, because a
+capture register placed away from its macro spends that margin on wire.
+
+The paths into the macros (address, write data, bit mask and enables) are
+launched by registers in the channel and captured by the macro's early
+clock, so they give up the lead. The pins' setup ranges from -0.74 ns
+(address, sharp edges) to 0.85 ns (write enable, slow edges), and these
+paths have 3.3 to 4.2 ns of slack at 7.69 ns, so a lead of up to 1 ns
+costs them nothing that matters. Hold into the macros gains the lead at
+the slow corner. At the fast corner, where the lead is about 0.2 ns, hold
+is repaired to the 0.1 ns margin of section 10.4 as at 120 MHz.
+
+Release 2.0's final base layout was timed against a 7.69 ns clock on
+sign-off's extraction, with no new layout, and every endpoint within 1 ns
+of its limit was sorted into the classes of the table below (``make
+path-classes``, run 013). The worst slack is given with the Liberty that
+sign-off reads and, in parentheses, with the kit's later release that the
+flow reads, which is up to 0.24 ns more pessimistic on these paths.
+
+.. table:: Release 2.0's base at 7.69 ns, setup at the slow corner
+
+   ======================================  =========  ================  ==========================
+   Class                                   Below 0    Worst slack       Fix
+   ======================================  =========  ================  ==========================
+   Scan ports in functional mode           2          -0.144 (-0.199)   placement and sizing
+   Run builder admission to the word ring  4          -0.090 (-0.331)   sizing
+   Index table reads                       0          +0.241 (+0.205)   placement
+   Reset recovery                          0          +0.375 (+0.313)   none
+   Run builder, other                      0          +0.387 (+0.135)   none
+   Run buffer reads                        0          +0.644 (+0.613)   clock arrival (0.83 ns)
+   Ports                                   0          +0.700 (+0.530)   none
+   Packer lane choice                      0          over 1 ns         none
+   Line buffer reads                       0          +1.452            none
+   Paths into the macros                   0          +3.830            none
+   ======================================  =========  ================  ==========================
+
+Two classes miss. The scan inputs are timed in functional mode with their
+6 ns shift budget, so the wire from ``scan_in`` to the chain's first
+flip-flop has 1.44 ns at 7.69 ns, which a repair at the grade's period
+buffers. The word ring's write enables fan out from the stage-A registers
+to 2,048 flip-flops, and the flow's repair at 7.69 ns sizes that tree. The
+index table reads were short because a capture register was placed 1.9 ns
+of buffered wire from its macro. No class needs an RTL change, so the RTL
+of release 2.0 stands for the 130 MHz grade. Laid out at 7.69 ns, the base
+revision places at +0.085 ns before the scan chains are stitched and
+-0.131 ns after, within 5% of the period, and its final layout gives the
+index table reads +0.908 ns, the run buffer reads +0.897 ns and the word
+ring +0.746 ns (run 013).
