@@ -49,6 +49,7 @@ help:
 	@echo "make release-netlist | release-1.2 | check-release-1.1"
 	@echo "make review-cases | review-cases-1.1 | review-cases-1.2 | sim-gates"
 	@echo "make sim | sim-packer | sim-probe | cases | model | power-sources | views"
+	@echo "make check-views | views-tables   (CHECK_VIEWS_DIR, CHECK_VIEWS_FINAL for other views)"
 	@echo "make ci        checks of every landing"
 	@echo "make signoff   both revisions from a clean checkout, each signed off"
 
@@ -178,14 +179,127 @@ power-sources: $(LAYOUT_FINAL)/zsc.odb
 	python3 scripts/ir_sources.py $(LAYOUT_FINAL)/zsc.def -o $(POWER_SOURCES)
 
 # ----------------------------------------------------------------------------
+# Hand-off views at chip level
+# ----------------------------------------------------------------------------
+
+.PHONY: check-views check-views-abstract check-views-timing check-views-arc views-reports views-tables
+
+# Views and the finished layout that they were written from
+CHECK_VIEWS_DIR   ?= build/zsc/$(VARIANT)/views
+CHECK_VIEWS_FINAL ?= build/zsc/$(VARIANT)/final
+CHECK_VIEWS_OUT   ?= build/views_check/$(VARIANT)
+
+VIEWS_STA     ?= openroad
+VIEWS_JOBS    ?= 3
+VIEWS_TIMING  ?= $(CHECK_VIEWS_OUT)/timing
+VIEWS_MODELS  ?= $(CHECK_VIEWS_DIR)
+VIEWS_CORNERS := slow typ fast
+VIEWS_GRADES  := 130 120
+
+grade_period.130 := 7.69
+grade_period.120 := 8.33
+grade_limits.130 := signoff/zsc_130.limits.toml
+grade_limits.120 := signoff/zsc.limits.toml
+
+# One report for each side, corner and grade, named SIDE_CORNER_GRADE.txt
+views_runs = $(foreach corner,$(VIEWS_CORNERS),$(foreach grade,$(VIEWS_GRADES),$(1)_$(corner)_$(grade).txt))
+views_corner = $(word 1,$(subst _, ,$(1)))
+views_grade  = $(word 2,$(subst _, ,$(1)))
+
+# Each session runs on one thread, so that VIEWS_JOBS sessions side by side
+# stay within the machine's share.
+$(VIEWS_TIMING)/flat_%.txt:
+	@mkdir -p $(@D)
+	@echo "flat timing, $(call views_corner,$*) corner, $(call views_grade,$*) MHz: $@"
+	@BUILD_DIR=$(@D) PIX_PERIOD=$(grade_period.$(call views_grade,$*)) VIEW_SIDE=flat \
+	    VIEW_CORNER=$(call views_corner,$*) VIEWS_DIR=$(CHECK_VIEWS_DIR) FINAL_DIR=$(CHECK_VIEWS_FINAL) \
+	    VIEW_SDC=constraints/zsc_view.sdc VIEW_REPORT=$@.part \
+	    $(VIEWS_STA) -threads 1 -no_splash -exit -log $(@D)/flat_$*.log scripts/view_timing.tcl > /dev/null \
+	    && test -f $@.part || { grep -m 5 "ERROR\|Error" $(@D)/flat_$*.log; exit 1; }
+	@mv $@.part $@
+
+$(VIEWS_TIMING)/chip_%.txt:
+	@mkdir -p $(@D)
+	@echo "stand-in timing, $(call views_corner,$*) corner, $(call views_grade,$*) MHz: $@"
+	@PIX_PERIOD=$(grade_period.$(call views_grade,$*)) python3 scripts/view_model.py stand-in \
+	    $(VIEWS_MODELS)/zsc_$(call views_corner,$*).lib $(grade_limits.$(call views_grade,$*)) \
+	    --netlist $(@D)/chip_$*.v --sdc $(@D)/chip_$*.sdc > /dev/null
+	@BUILD_DIR=$(@D) PIX_PERIOD=$(grade_period.$(call views_grade,$*)) VIEW_SIDE=chip \
+	    VIEW_CORNER=$(call views_corner,$*) VIEWS_DIR=$(CHECK_VIEWS_DIR) \
+	    VIEW_MODEL=$(VIEWS_MODELS)/zsc_$(call views_corner,$*).lib \
+	    CHIP_NETLIST=$(@D)/chip_$*.v CHIP_SDC=$(@D)/chip_$*.sdc VIEW_REPORT=$@.part \
+	    $(VIEWS_STA) -threads 1 -no_splash -exit -log $(@D)/chip_$*.log scripts/view_timing.tcl > /dev/null \
+	    && test -f $@.part || { grep -m 5 "ERROR\|Error" $(@D)/chip_$*.log; exit 1; }
+	@mv $@.part $@
+
+views-reports: $(addprefix $(VIEWS_TIMING)/,$(call views_runs,chip) $(call views_runs,flat))
+
+# Pins, obstructions and supply of the abstract, then the check's response
+# to a copy with an obstruction layer left out and a pin moved
+ABSTRACT_CASE   := tests/cases/abstract_faults.txt
+ABSTRACT_FAULTS := cover:Metal3,pin:px_data[37]
+
+check-views-abstract:
+	@mkdir -p $(CHECK_VIEWS_OUT)
+	status=0; \
+	python3 scripts/check_abstract.py $(CHECK_VIEWS_DIR)/zsc.lef $(CHECK_VIEWS_DIR)/zsc_pins.csv \
+	    -o $(CHECK_VIEWS_OUT)/abstract.txt || status=1; \
+	python3 scripts/check_abstract.py $(CHECK_VIEWS_DIR)/zsc.lef $(CHECK_VIEWS_DIR)/zsc_pins.csv \
+	    -o $(CHECK_VIEWS_OUT)/abstract_planted.txt --plant $(ABSTRACT_CASE) \
+	    --expect-fail "$(ABSTRACT_FAULTS)" --baseline $(CHECK_VIEWS_OUT)/abstract.txt || status=1; \
+	exit $$status
+
+# Each model in a chip stand-in against the flat block, at both grades.
+# The reports are made afresh, since the views they read are no make target.
+check-views-timing:
+	rm -rf $(VIEWS_TIMING)
+	$(MAKE) -j $(VIEWS_JOBS) views-reports
+	python3 scripts/compare_view_timing.py $(VIEWS_TIMING) --pins $(CHECK_VIEWS_DIR)/zsc_pins.csv \
+	    -o $(CHECK_VIEWS_OUT)/timing.txt
+
+# One arc of one model raised, in a copy, against the flat reports above
+VIEW_ARC_CASE   := tests/cases/view_arc_changed.txt
+VIEW_ARC_FAULTS := ln_ready[2]:setup:slow
+VIEW_ARC_DIR    := $(CHECK_VIEWS_OUT)/planted
+
+check-views-arc: $(addprefix $(VIEWS_TIMING)/,$(call views_runs,flat))
+	rm -rf $(VIEW_ARC_DIR)
+	python3 scripts/view_model.py plant $(CHECK_VIEWS_DIR) $(VIEW_ARC_CASE) -o $(VIEW_ARC_DIR)/views
+	$(MAKE) -j $(VIEWS_JOBS) $(addprefix $(VIEW_ARC_DIR)/timing/,$(call views_runs,chip)) \
+	    VIEWS_TIMING=$(VIEW_ARC_DIR)/timing VIEWS_MODELS=$(VIEW_ARC_DIR)/views
+	python3 scripts/compare_view_timing.py $(VIEWS_TIMING) --chip-dir $(VIEW_ARC_DIR)/timing \
+	    --pins $(CHECK_VIEWS_DIR)/zsc_pins.csv -o $(VIEW_ARC_DIR)/timing.txt \
+	    --expect-fail "$(VIEW_ARC_FAULTS)" --baseline $(CHECK_VIEWS_OUT)/timing.txt
+
+# Every part runs even when an earlier one fails, and the target fails if
+# any did.
+check-views:
+	status=0; \
+	$(MAKE) check-views-abstract || status=1; \
+	$(MAKE) check-views-timing || status=1; \
+	$(MAKE) check-views-arc || status=1; \
+	exit $$status
+
+# Tables of the integration notes, sections 9.5 and 9.6, from the reports
+# of both revisions
+VIEWS_TABLE_REPORTS ?= build/views_check/base/timing.txt build/views_check/strip/timing.txt
+
+views-tables:
+	@python3 scripts/compare_view_timing.py --table $(VIEWS_TABLE_REPORTS)
+	@for grade in $(VIEWS_GRADES); do \
+	    echo; \
+	    python3 scripts/compare_view_timing.py --grade $$grade --table $(VIEWS_TABLE_REPORTS) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff signoff-revision signoff-grade signoff-own path-classes
 
 # Both revisions are built from the current RTL and signed off at both
-# grades, each with its own checks, and the checks between the two
-# revisions follow. Each step runs even when an earlier one fails, and the
+# grades, each with its own checks and its views checked at chip level, and
+# the checks between the two revisions follow. Each step runs even when an earlier one fails, and the
 # target fails if any did. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
 
@@ -193,8 +307,10 @@ signoff:
 	status=0; \
 	$(MAKE) synth finish VARIANT=base || status=1; \
 	$(MAKE) signoff-revision VARIANT=base || status=1; \
+	$(MAKE) views VARIANT=base && $(MAKE) check-views VARIANT=base || status=1; \
 	$(MAKE) finish VARIANT=strip || status=1; \
 	$(MAKE) signoff-revision VARIANT=strip || status=1; \
+	$(MAKE) views VARIANT=strip && $(MAKE) check-views VARIANT=strip || status=1; \
 	$(MAKE) equiv-revisions check-pins check-pins-faults check-pins-release || status=1; \
 	$(MAKE) check-metal-eco VARIANT=base || status=1; \
 	$(MAKE) review-cases review-cases-1.1 review-cases-1.2 || status=1; \

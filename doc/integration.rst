@@ -68,9 +68,10 @@ and not used.
 The position, layer and edge of every pin are given for each revision by its
 pin map (section 9.3).
 
-The block's abstract obstructs every layer from Metal1 to TopMetal1 over the
-whole outline, so the chip's wires may cross the block on TopMetal2 only.
-Below TopMetal2 the chip connects to the block at its pins alone.
+The block's abstract obstructs Metal1 to Metal5 over the whole outline and
+TopMetal1 everywhere but on the supply straps, which are its pins, so the
+chip's wires may cross the block on TopMetal2 only. Below TopMetal2 the
+chip connects to the block at its pins alone (section 9.4).
 
 3 Clocks and resets
 ===================
@@ -378,6 +379,266 @@ each piece of a supply strap. Its columns are listed below.
 The supply pins ``VDD`` and ``VSS`` are reached from above, so every
 TopMetal1 strap piece that carries them is listed with its centre. An
 interrupted strap gives a row for each piece.
+
+9.4 Abstract
+------------
+
+``zsc.lef`` describes the block as a macro of class ``BLOCK`` with the size
+of its die and its origin at the lower left corner. The chip must use it as
+follows.
+
+* The block is placed as a hard macro in orientation N, so that every pin
+  lies on the edge that section 2 gives and the TopMetal1 straps run
+  across the chip's TopMetal2 straps.
+* Metal1 to Metal5 are obstructed over the whole outline apart from the
+  pins. The chip routes over the block on TopMetal2 alone and places no
+  cell, wire, via or fill inside the outline on a lower layer.
+* Every signal pin is a rectangle of 0.20 x 0.72 um on the south and north
+  edges, or 0.72 x 0.20 um on the west and east edges, on the layer that
+  the pin map gives. It reaches 0.72 um into the outline from its edge, and
+  the chip connects to it from outside the outline on the same layer. The
+  tracks in front of each pin must be kept free of the chip's blockages,
+  fill and other wires.
+* ``VDD`` and ``VSS`` are pins of use ``POWER`` and ``GROUND`` on the
+  TopMetal1 straps. The chip connects them from its TopMetal2 straps with a
+  TopVia2 at every crossing with a strap of the same net (section 6.2).
+* TopMetal2 belongs to the chip. The abstract must hold no shape on it, and
+  no obstruction on TopMetal1 may lie over a supply strap.
+
+``make check-views`` holds each revision's abstract to these rules and to
+its pin map. Every signal pin must have the direction, layer, edge and
+centre of its row in the pin map, to within 1.5 nm, and the straps of
+``VDD`` and ``VSS`` must be the map's ``top`` rows. The cover of Metal1 to
+Metal5 is tested exactly. The outline of each layer is cut along every edge
+of every obstruction and pin shape on it, and every cell of that grid must
+lie inside one of them.
+
+The abstracts of both revisions of release 2.0 fail the check. Their pins
+and straps agree with the pin maps, and Metal1 to Metal5 are covered, but
+each one's TopMetal1 obstruction spans the whole outline and so lies over
+every ``VDD`` and ``VSS`` strap (the report lines follow). A router
+that honours the obstruction can't place the chip's TopVia2 on the straps,
+so these abstracts are not fit for the supply connection as they stand.
+From release 3.0 on, the views stage cuts the TopMetal1 obstruction down
+to the columns between the straps and to the gaps of interrupted straps,
+so that it leaves every strap free.
+
+.. code-block:: text
+
+   FAIL supply VDD: TopMetal1 obstruction over its TopMetal1 straps, which TopMetal2 can't reach
+   FAIL supply VSS: TopMetal1 obstruction over its TopMetal1 straps, which TopMetal2 can't reach
+
+The check was seen to fail on a copy of each abstract with the Metal3
+obstruction removed and ``px_data[37]`` moved 3.78 um north
+(``tests/cases/abstract_faults.txt``). It reported exactly these two faults
+beyond those of the abstract itself.
+
+9.5 Timing models at chip level
+-------------------------------
+
+``make check-views`` times each model in a stand-in of the chip. The
+stand-in is a top netlist with the block as one instance of its model and
+every block port on a top port of the same name, read with the abstract.
+The clocks are defined on their ports with the period of the grade and are
+propagated, so that the clock edge reaches the model's clock pin without
+delay. The port budgets of the grade's sign-off limits, and the reset
+release budgets of section 3.2, are set against that edge. Outputs see
+10 fF, ``scan_en`` is held at 0, and the clock uncertainty is that of the
+limits. Each model is timed at the periods of both grades.
+
+The chip must time the models with the block's derate of 5% on cell and
+net delays. The models' clock-to-output arcs hold the block's delays
+without the derate and their setup and hold arcs hold them with it. A
+derate of cell delays leaves timing checks alone, so the chip's derate
+brings both kinds of arc to the block's own figures. Without it, every
+clock-to-output figure of release 2.0's base revision lies 34 ps to 161 ps
+inside the window that the flat timing gives, which is optimistic for the
+chip's setup and hold checks alike.
+
+The same figures are taken from the flat block, which is the final netlist
+read with the kit's Liberty of the corner, the view's SPEF of that corner
+and ``zsc_view.sdc``, with propagated clocks. No clock tree is declared to the
+sign-off command's helper there, so it sets each budget against the clock
+edge at the block's clock pin, as in the stand-in. Flat timing must read
+the netlist ``zsc.v`` with the SPEF. Read onto the layout from ``zsc.def``,
+OpenROAD's SPEF reader does not find the instances and nets whose flat
+names hold a ``/``, and it left 25,502 of the base revision's drivers
+without parasitics. With the netlist only the 2,624 drivers without a load
+go without them (spare cells and unused macro outputs), and the check fails
+if a driver with a load does.
+
+The figures compared for each port are listed below. Each is the worst of
+the port's paths, rise and fall, and leaves out the clock uncertainty.
+Recovery and removal of the resets count as setup and hold.
+
+.. table:: Port figures of the view check
+
+   ==========  ======  ===========================================================
+   Figure      Port    Definition
+   ==========  ======  ===========================================================
+   Setup       Input   Time by which data must reach the pin before the clock
+                       edge at the block's clock pin, which is the longest delay
+                       from the pin to a register plus its setup time, less the
+                       clock's delay to that register
+   Hold        Input   Time for which data must stay at the pin after that edge,
+                       which is the clock's delay to a register plus its hold
+                       time, less the shortest delay from the pin
+   Output max  Output  Latest arrival at the pin after the clock edge at the
+                       block's clock pin
+   Output min  Output  Earliest arrival at the pin after that edge
+   ==========  ======  ===========================================================
+
+A figure of the model may differ from the flat one by up to 15 ps. The model's
+arcs were computed in the views' own session, whose delay calculation gives
+the long input wires of the trim bus (up to 70 fF) a few ps more or less
+than the flat timing does. The stand-in also reads each arc from the
+model's tables at zero input slew and the 10 fF load, with the port wire
+lumped into the pin's capacitance. The limit is twice the largest
+difference on release 2.0's views, and it is below the 34 ps by which the
+closest output figure misses when the derate is left out. The check fails
+if a figure of any port lies outside the limit, if a port of the pin map is
+missing from the model or the flat netlist, if a port is timed on one side
+only or against another clock, or if a report can't be read to its end.
+
+``make check-views VARIANT=base`` reads the views in ``build/zsc/base/views``
+and the layout in ``build/zsc/base/final``, and ``CHECK_VIEWS_DIR`` and
+``CHECK_VIEWS_FINAL`` name other folders. Its reports are written to
+``build/views_check/<variant>``. It took 261 s for the base revision and
+267 s for the strip revision, with three timing sessions of one thread
+each side by side.
+
+The largest differences on the views of release 2.0's clean build (run 012)
+are listed below, model less flat. The two grades give the same
+differences, and no port lies outside the limit.
+
+.. table:: Largest differences of the models from flat timing
+
+   ========  =======  =========  ========  ==============  ==============  ==================
+   Revision  Corner   Setup, ps  Hold, ps  Output max, ps  Output min, ps  Largest at
+   ========  =======  =========  ========  ==============  ==============  ==================
+   Base      slow     +7.5       +6.3      +2.8            -2.7            ``trim_in[48]``
+   Base      typical  +1.3       +0.7      +2.6            -1.2            ``ahb_hrdata[5]``
+   Base      fast     +1.0       +0.6      +3.5            -2.0            ``ahb_hrdata[10]``
+   Strip     slow     +7.2       +3.4      +4.3            -1.7            ``ahb_hwdata[13]``
+   Strip     typical  +5.4       +0.7      +3.5            -1.4            ``ahb_haddr[10]``
+   Strip     fast     +4.0       +1.6      +2.4            -1.4            ``ahb_haddr[10]``
+   ========  =======  =========  ========  ==============  ==============  ==================
+
+The check was seen to fail on a copy of each revision's slow model whose
+``ln_ready[2]`` setup arc was raised by 0.3 ns
+(``tests/cases/view_arc_changed.txt``). It reported a difference of
++300.3 ps in the base revision and +299.4 ps in the strip revision at that
+port's setup, at the slow corner of both grades, and nothing else.
+
+9.6 Port timing
+---------------
+
+The figures of this section come from ``make check-views`` on the views of
+release 2.0's clean build (run 012), and ``make views-tables`` prints their
+tables from its reports. Each port figure is the worst of the three
+corners. A negative setup figure means that data may still change after the
+clock edge at the block's clock pin, because the clock reaches the
+registers later. A requirement does not depend on the period, so both
+grades give the same port figures.
+
+The insertion delay of a clock is given at each corner as the model's
+shortest and longest path from the clock pin to a register. The minimum
+period is the one that the slow model gives the clock pin, and the margin
+is the period less that minimum.
+
+The port timing at the 130 MHz grade is listed below by interface.
+
+.. table:: Port timing at the 130 MHz grade
+
+   ==================  =======  ========  =========  ========  ==============  ==============
+   Interface           Clock    Revision  Setup, ns  Hold, ns  Output max, ns  Output min, ns
+   ==================  =======  ========  =========  ========  ==============  ==============
+   Pixel stream        clk_pix  Base      -0.217     1.454
+                                Strip     -0.153     1.510
+   Pulse timing        clk_pix  Base      -0.279     1.252
+                                Strip     -0.224     1.160
+   Pixel reset         clk_pix  Base      1.616      1.297
+                                Strip     1.938      1.173
+   Fabric reset        clk_ahb  Base      1.601      0.485
+                                Strip     1.468      0.597
+   AHB-Lite            clk_ahb  Base      3.348      0.641     2.676           0.651
+                                Strip     3.095      0.748     2.784           0.665
+   Trim bus entry      clk_pix  Base      0.293      1.485
+                                Strip     0.811      1.276
+   Trim bus exit       clk_pix  Base                           2.996           0.969
+                                Strip                          2.928           0.932
+   Lanes, data         clk_pix  Base                           3.287           0.980
+                                Strip                          2.951           0.905
+   Lanes, ready        clk_pix  Base      1.040      1.355
+                                Strip     1.744      1.060
+   Scan chain 7        clk_ahb  Base      -0.172     0.619     2.144           0.754
+                                Strip     -0.186     0.717     2.410           0.807
+   Scan chains 0 to 6  clk_pix  Base      -0.324     1.418     3.402           1.046
+                                Strip     -0.240     1.163     3.158           0.983
+   ==================  =======  ========  =========  ========  ==============  ==============
+
+The clocks at the 130 MHz grade are listed below, with the insertion delay
+at each corner.
+
+.. table:: Clocks at the 130 MHz grade
+
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+   Clock        Revision  Period, ns  Slow, ns      Typical, ns   Fast, ns      Minimum period, ns  Margin, ns
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+   ``clk_ahb``  Base      20.00       0.95 to 1.09  0.60 to 0.69  0.40 to 0.47  5.06                +14.94
+   ``clk_pix``  Base      7.69        1.05 to 2.18  0.66 to 1.36  0.43 to 0.88  8.05                -0.36
+   ``clk_ahb``  Strip     20.00       1.05 to 1.19  0.65 to 0.74  0.42 to 0.49  4.97                +15.03
+   ``clk_pix``  Strip     7.69        0.81 to 2.05  0.52 to 1.28  0.35 to 0.82  7.90                -0.21
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+
+The port timing at the 120 MHz grade is listed below by interface.
+
+.. table:: Port timing at the 120 MHz grade
+
+   ==================  =======  ========  =========  ========  ==============  ==============
+   Interface           Clock    Revision  Setup, ns  Hold, ns  Output max, ns  Output min, ns
+   ==================  =======  ========  =========  ========  ==============  ==============
+   Pixel stream        clk_pix  Base      -0.217     1.454
+                                Strip     -0.153     1.510
+   Pulse timing        clk_pix  Base      -0.279     1.252
+                                Strip     -0.224     1.160
+   Pixel reset         clk_pix  Base      1.616      1.297
+                                Strip     1.938      1.173
+   Fabric reset        clk_ahb  Base      1.601      0.485
+                                Strip     1.468      0.597
+   AHB-Lite            clk_ahb  Base      3.348      0.641     2.676           0.651
+                                Strip     3.095      0.748     2.784           0.665
+   Trim bus entry      clk_pix  Base      0.293      1.485
+                                Strip     0.811      1.276
+   Trim bus exit       clk_pix  Base                           2.996           0.969
+                                Strip                          2.928           0.932
+   Lanes, data         clk_pix  Base                           3.287           0.980
+                                Strip                          2.951           0.905
+   Lanes, ready        clk_pix  Base      1.040      1.355
+                                Strip     1.744      1.060
+   Scan chain 7        clk_ahb  Base      -0.172     0.619     2.144           0.754
+                                Strip     -0.186     0.717     2.410           0.807
+   Scan chains 0 to 6  clk_pix  Base      -0.324     1.418     3.402           1.046
+                                Strip     -0.240     1.163     3.158           0.983
+   ==================  =======  ========  =========  ========  ==============  ==============
+
+The clocks at the 120 MHz grade are listed below, with the insertion delay
+at each corner.
+
+.. table:: Clocks at the 120 MHz grade
+
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+   Clock        Revision  Period, ns  Slow, ns      Typical, ns   Fast, ns      Minimum period, ns  Margin, ns
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+   ``clk_ahb``  Base      20.00       0.95 to 1.09  0.60 to 0.69  0.40 to 0.47  5.06                +14.94
+   ``clk_pix``  Base      8.33        1.05 to 2.18  0.66 to 1.36  0.43 to 0.88  8.05                +0.28
+   ``clk_ahb``  Strip     20.00       1.05 to 1.19  0.65 to 0.74  0.42 to 0.49  4.97                +15.03
+   ``clk_pix``  Strip     8.33        0.81 to 2.05  0.52 to 1.28  0.35 to 0.82  7.90                +0.43
+   ===========  ========  ==========  ============  ============  ============  ==================  ==========
+
+At the slow corner the models ask for at least 8.05 ns (base) and 7.90 ns
+(strip) at ``clk_pix``. Release 2.0, which was closed at 8.33 ns, therefore
+does not meet the 130 MHz grade.
 
 10 Spare cells and metal-only fixes
 ===================================
