@@ -751,7 +751,7 @@ model, which is 16 with the RTL's queue pointers, since they wrap at a
 power of two, and 4 frame start entries (section 9.1, which a larger record
 queue does not change). Synthesized at 7.69 ns, a record queue of 16 items
 gave 1,472 more cells and 19,184 um2 more area, which raises the starting
-utilization from 47.1% to about 48% and so moves the outline (section 8).
+utilization from 47.1% to about 48% and so moves the outline (section 11.1).
 The record queue therefore stays at 8 items, and the no-loss envelope is
 the two conditions above, which every clustered and blob frame at the link
 budget meets. A burst that breaks the second condition drops one record,
@@ -1085,8 +1085,10 @@ Utilization is standard-cell area over the core area that macros and their
 10 um halos leave free, at the start of placement, as the floorplan check
 measures it. The macros cover 1.565 mm2 (ten of 702.83 x 136.97 um, four of
 685.49 x 219.77 um). The synthesized block with scan flip-flops has
-0.994 mm2 of cells, which is 48% over the planned cell count, so the outline
-follows the measured area rather than the planned 2,640 x 1,175 um.
+0.994 mm2 of cells, against about 0.60 mm2 planned, so the outline follows
+the measured area rather than the planned 2,640 x 1,175 um. In cells, the
+synthesis of release 3.0 gives 45,398 against the planned 31,000, 46% over
+(run 013).
 
 Halos are clipped to the core, since a halo outside it blocks nothing. A
 die of 3,000 x 1,350 um left 2.163 mm2 free, 46.0% utilization. At 47% the
@@ -1096,8 +1098,9 @@ packer band, 36.48 um over the core's 1,326.78 um height, rounded to whole
 sites. The base revision's outline is listed below.
 
 Release 2.0's netlist starts placement with 0.996 mm2 of cells, 47.1% of
-the same free area (run 012), which still rounds to 47%, so the outline,
-floorplan, macro places and pins of both revisions are kept.
+the same free area (run 012), and release 3.0's, synthesized at 7.69 ns,
+with 0.997 mm2, also 47.1% (run 013). Both still round to 47%, so the
+outline, floorplan, macro places and pins of both revisions are kept.
 
 .. table:: Outline of the base revision
 
