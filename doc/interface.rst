@@ -708,6 +708,16 @@ reset never stalls the other domain.
 9.1 Changes
 -----------
 
+Release 3.0 adds a 130 MHz speed grade. Its RTL is that of release 2.0, so
+nothing seen at the ports or registers changes, and its pins are those of
+release 1.0. Every latency in cycles stays as given here. At 7.69 ns a
+frame of 4,608 cycles takes 35.4 us, and back-to-back frames run at 28.2
+kHz. The same part also serves the 120 MHz grade. The record queue's
+no-loss envelope is stated more narrowly than before (specification,
+section 9): a burst of more than five run records in the queue drops one
+record, counted in ``STAT_DROPPED``, which scattered hits at the link
+budget cause in 3 of 20 frames.
+
 Release 2.0 corrects the four faults that release 1.2 listed, with a new
 synthesis and layout of both revisions. Its pins are those of release 1.0.
 The changes are listed below.

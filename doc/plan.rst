@@ -1087,8 +1087,8 @@ measures it. The macros cover 1.565 mm2 (ten of 702.83 x 136.97 um, four of
 685.49 x 219.77 um). The synthesized block with scan flip-flops has
 0.994 mm2 of cells, against about 0.60 mm2 planned, so the outline follows
 the measured area rather than the planned 2,640 x 1,175 um. In cells, the
-synthesis of release 3.0 gives 45,398 against the planned 31,000, 46% over
-(run 013).
+netlist of release 3.0 has 45,384 against the planned 31,000, 46% over
+(sign-off's count, run 013).
 
 Halos are clipped to the core, since a halo outside it blocks nothing. A
 die of 3,000 x 1,350 um left 2.163 mm2 free, 46.0% utilization. At 47% the
@@ -1337,6 +1337,22 @@ read data pin, with no logic and at most one buffer in front of it. The
 line buffers and index tables keep more than a nanosecond at equal clocks,
 but their capture registers are held to the same placement, because a
 capture register placed away from its macro spends that margin on wire.
+
+The tree of release 3.0 gives the leads listed below, from the clock tree
+stage's report: the macro clock pin's arrival against the mean arrival at
+the registers that capture its read data, at the slow corner (late) and at
+the fast corner (early).
+
+.. table:: Macro clock lead over the capture registers (run 013)
+
+   ===================  ==============  ==============  ==============  ==============
+   Macros               Base, slow      Base, fast      Strip, slow     Strip, fast
+   ===================  ==============  ==============  ==============  ==============
+   Run buffer           0.76-0.91 ns    0.27-0.31 ns    0.69-0.77 ns    0.26-0.32 ns
+   Index tables         0.61-0.66 ns    0.22-0.23 ns    0.31-0.38 ns    0.13 ns
+   Line buffer 1        0.64-0.83 ns    0.20-0.29 ns    0.34-0.65 ns    0.08-0.24 ns
+   Line buffer 2        0.24-0.61 ns    0.07-0.24 ns    0.10-0.14 ns    0.02-0.04 ns
+   ===================  ==============  ==============  ==============  ==============
 
 The paths into the macros (address, write data, bit mask and enables) are
 launched by registers in the channel and captured by the macro's early
