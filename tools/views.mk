@@ -10,10 +10,13 @@
 LAYOUT_VIEWS ?= $(dir $(LAYOUT_FINAL))views
 VIEW_CORNERS := slow typ fast
 VIEW_SDC     := constraints/zsc_view.sdc
-VIEW_MODES   := constraints/zsc_func.sdc constraints/zsc_shift.sdc constraints/zsc_common.sdc
+VIEW_MODES   := constraints/zsc_func.sdc constraints/zsc_shift.sdc constraints/zsc_common.sdc \
+                constraints/zsc_grade.sdc
+VIEW_GRADES  := 130:7.69 120:8.33
+VIEW_GRADED  := $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,zsc_$(mode)_$(word 1,$(subst :, ,$(grade))).sdc))
 VIEW_INPUTS  := $(addprefix $(LAYOUT_FINAL)/zsc.,odb def v gds)
 VIEW_FILES   := zsc.gds zsc.def zsc.v zsc.lef zsc_pins.csv zsc_spares.csv $(notdir $(VIEW_MODES)) \
-                $(foreach corner,$(VIEW_CORNERS),zsc_$(corner).lib zsc_$(corner).spef)
+                $(VIEW_GRADED) $(foreach corner,$(VIEW_CORNERS),zsc_$(corner).lib zsc_$(corner).spef)
 
 .PHONY: views views-inputs
 
@@ -38,6 +41,16 @@ views: views-inputs
 	done
 	cp $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_FINAL)/zsc.def $(LAYOUT_FINAL)/zsc.v $(LAYOUT_VIEWS)/
 	cp $(VIEW_MODES) $(LAYOUT_VIEWS)/
+	for grade in $(VIEW_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    for mode in func shift; do \
+	        printf '%s\n' "# zsc_$${mode}_$${name}.sdc, written by make views" \
+	            "# $$mode mode at the $$name MHz grade" \
+	            "set ::env(PIX_PERIOD) $$period" \
+	            "source [file join [file dirname [info script]] zsc_$$mode.sdc]" \
+	            > $(LAYOUT_VIEWS)/zsc_$${mode}_$$name.sdc; \
+	    done; \
+	done
 	python3 scripts/pin_map.py $(LAYOUT_FINAL)/zsc.def -o $(LAYOUT_VIEWS)/zsc_pins.csv
 	python3 scripts/spares.py map $(LAYOUT_FINAL)/zsc.def --report-only -o $(LAYOUT_VIEWS)/zsc_spares.csv
 	@cd $(LAYOUT_VIEWS) && ls -l $(VIEW_FILES)
