@@ -80,33 +80,36 @@ chip connects to the block at its pins alone (section 9.4).
 ----------
 
 The two clocks are unrelated, and the chip needs no phase relation between
-them. Their periods are listed below.
+them. The block comes in two speed grades, which differ only in the pixel
+clock's period, and one part serves both. Their periods are listed below.
+The constraints take the pixel period from ``PIX_PERIOD`` (7.69 or 8.33),
+which the chip sets before it reads them.
 
 .. table:: Clock periods
 
-   ===========  ===========  ===========  ===================================
-   Clock        ``func``     ``shift``    Clocks
-   ===========  ===========  ===========  ===================================
-   ``clk_pix``  8.33 ns      20 ns        Every unit but the register bank
-   ``clk_ahb``  20 ns        20 ns        Register bank, fabric side of the
-                                          configuration crossing
-   ===========  ===========  ===========  ===================================
+   ===========  ==============  ==============  ===========  ===================================
+   Clock        ``func``, 130   ``func``, 120   ``shift``    Clocks
+   ===========  ==============  ==============  ===========  ===================================
+   ``clk_pix``  7.69 ns         8.33 ns         20 ns        Every unit but the register bank
+   ``clk_ahb``  20 ns           20 ns           20 ns        Register bank, fabric side of the
+                                                             configuration crossing
+   ===========  ==============  ==============  ===========  ===================================
 
 The port budgets are counted from the mean insertion delay of each clock
 inside the block. The chip's clock tree must therefore be balanced to that
 delay, which ``scripts/check_clocks.tcl`` reports for the routed block
-together with the skew. The figures of both revisions of release 2.0,
+together with the skew. The figures of both revisions of release 3.0,
 from the sign-off command's clock check at the slow corner, are listed
-below.
+below. The layout is the same at both grades, and so are these figures.
 
 .. table:: Clock arrival at the registers
 
    ===============================================  ==============  ==============
-   Figure                                           Base, run 012   Strip, run 012
+   Figure                                           Base, run 013   Strip, run 013
    ===============================================  ==============  ==============
-   Insertion delay                                  2.08 ns         1.93 ns
-   Skew                                             0.35 ns         0.42 ns
-   Registers on port paths, from the mean arrival   0.13 ns         0.17 ns
+   Insertion delay                                  2.11 ns         1.90 ns
+   Skew                                             0.27 ns         0.27 ns
+   Registers on port paths, from the mean arrival   0.14 ns         0.08 ns
    ===============================================  ==============  ==============
 
 3.2 Resets
@@ -293,31 +296,37 @@ committed. The files are listed below.
 
 .. table:: Files written by make views
 
-   ==================  ===============================================  ===============
-   File                Contents                                         Corner
-   ==================  ===============================================  ===============
-   ``zsc.gds``         Layout, copied from the finished revision
-   ``zsc.def``         Layout database, copied from the finished
-                       revision
-   ``zsc.lef``         Abstract with every pin's shapes and the
-                       obstructions of each layer
-   ``zsc.v``           Gate-level netlist, scan chains stitched
-   ``zsc_slow.lib``    Timing model                                     1.08 V, 125 C
-   ``zsc_typ.lib``     Timing model                                     1.20 V, 25 C
-   ``zsc_fast.lib``    Timing model                                     1.32 V, -40 C
-   ``zsc_slow.spef``   Parasitics, nominal extraction with every        slow
-                       capacitance times 1.12
-   ``zsc_typ.spef``    Parasitics, nominal extraction                   typical
-   ``zsc_fast.spef``   Parasitics, nominal extraction with every        fast
-                       capacitance times 0.88
-   ``zsc_func.sdc``    Functional mode constraints
-   ``zsc_shift.sdc``   Scan shift mode constraints
-   ``zsc_common.sdc``  Margins, port budgets and crossings, sourced by
-                       both mode files
-   ``zsc_pins.csv``    Pin map (section 9.3)
-   ``zsc_spares.csv``  Spare map (section 10)
-   ``logs/``           Log of each corner's session
-   ==================  ===============================================  ===============
+   =====================  ===============================================  ===============
+   File                   Contents                                         Corner
+   =====================  ===============================================  ===============
+   ``zsc.gds``            Layout, copied from the finished revision
+   ``zsc.def``            Layout database, copied from the finished
+                          revision
+   ``zsc.lef``            Abstract with every pin's shapes and the
+                          obstructions of each layer
+   ``zsc.v``              Gate-level netlist, scan chains stitched
+   ``zsc_slow.lib``       Timing model                                     1.08 V, 125 C
+   ``zsc_typ.lib``        Timing model                                     1.20 V, 25 C
+   ``zsc_fast.lib``       Timing model                                     1.32 V, -40 C
+   ``zsc_slow.spef``      Parasitics, nominal extraction with every        slow
+                          capacitance times 1.12
+   ``zsc_typ.spef``       Parasitics, nominal extraction                   typical
+   ``zsc_fast.spef``      Parasitics, nominal extraction with every        fast
+                          capacitance times 0.88
+   ``zsc_func.sdc``       Functional mode constraints
+   ``zsc_shift.sdc``      Scan shift mode constraints
+   ``zsc_common.sdc``     Margins, port budgets and crossings, sourced by
+                          both mode files
+   ``zsc_grade.sdc``      Pixel period of the grade from ``PIX_PERIOD``,
+                          sourced by both mode files
+   ``zsc_func_130.sdc``   Functional mode at 130 MHz: sets the period
+                          and reads ``zsc_func.sdc`` (also ``_120``)
+   ``zsc_shift_130.sdc``  Shift mode with the 130 MHz grade's crossing
+                          bound (also ``_120``)
+   ``zsc_pins.csv``       Pin map (section 9.3)
+   ``zsc_spares.csv``     Spare map (section 10)
+   ``logs/``              Log of each corner's session
+   =====================  ===============================================  ===============
 
 The standard cells of a corner are the kit's ``sg13g2_stdcell`` library of
 that corner. The SRAM macros take the kit's views of the same corner, except
@@ -419,19 +428,21 @@ each one's TopMetal1 obstruction spans the whole outline and so lies over
 every ``VDD`` and ``VSS`` strap (the report lines follow). A router
 that honours the obstruction can't place the chip's TopVia2 on the straps,
 so these abstracts are not fit for the supply connection as they stand.
-From release 3.0 on, the views stage cuts the TopMetal1 obstruction down
-to the columns between the straps and to the gaps of interrupted straps,
-so that it leaves every strap free.
 
 .. code-block:: text
 
    FAIL supply VDD: TopMetal1 obstruction over its TopMetal1 straps, which TopMetal2 can't reach
    FAIL supply VSS: TopMetal1 obstruction over its TopMetal1 straps, which TopMetal2 can't reach
 
+From release 3.0 on, the views stage cuts the TopMetal1 obstruction down
+to the columns between the straps and to the gaps of interrupted straps,
+so that it leaves every strap free. The abstracts of both revisions of
+release 3.0 pass the check (run 013).
+
 The check was seen to fail on a copy of each abstract with the Metal3
 obstruction removed and ``px_data[37]`` moved 3.78 um north
 (``tests/cases/abstract_faults.txt``). It reported exactly these two faults
-beyond those of the abstract itself.
+beyond those of the abstract itself, on the abstracts of both releases.
 
 9.5 Timing models at chip level
 -------------------------------
@@ -503,38 +514,40 @@ only or against another clock, or if a report can't be read to its end.
 ``make check-views VARIANT=base`` reads the views in ``build/zsc/base/views``
 and the layout in ``build/zsc/base/final``, and ``CHECK_VIEWS_DIR`` and
 ``CHECK_VIEWS_FINAL`` name other folders. Its reports are written to
-``build/views_check/<variant>``. It took 261 s for the base revision and
-267 s for the strip revision, with three timing sessions of one thread
-each side by side.
+``build/views_check/<variant>``. On release 2.0's views it took 261 s for
+the base revision and 267 s for the strip revision, with three timing
+sessions of one thread each side by side.
 
-The largest differences on the views of release 2.0's clean build (run 012)
+The largest differences on the views of release 3.0's clean build (run 013)
 are listed below, model less flat. The two grades give the same
-differences, and no port lies outside the limit.
+differences, and no port lies outside the limit. On release 2.0's views
+(run 012) the largest was 7.5 ps.
 
 .. table:: Largest differences of the models from flat timing
 
-   ========  =======  =========  ========  ==============  ==============  ==================
+   ========  =======  =========  ========  ==============  ==============  ================
    Revision  Corner   Setup, ps  Hold, ps  Output max, ps  Output min, ps  Largest at
-   ========  =======  =========  ========  ==============  ==============  ==================
-   Base      slow     +7.5       +6.3      +2.8            -2.7            ``trim_in[48]``
-   Base      typical  +1.3       +0.7      +2.6            -1.2            ``ahb_hrdata[5]``
-   Base      fast     +1.0       +0.6      +3.5            -2.0            ``ahb_hrdata[10]``
-   Strip     slow     +7.2       +3.4      +4.3            -1.7            ``ahb_hwdata[13]``
-   Strip     typical  +5.4       +0.7      +3.5            -1.4            ``ahb_haddr[10]``
-   Strip     fast     +4.0       +1.6      +2.4            -1.4            ``ahb_haddr[10]``
-   ========  =======  =========  ========  ==============  ==============  ==================
+   ========  =======  =========  ========  ==============  ==============  ================
+   Base      slow     +4.1       +2.2      +3.2            -3.0            ``ahb_haddr[6]``
+   Base      typical  +2.6       -0.5      +2.6            -1.4            ``ahb_haddr[6]``
+   Base      fast     +2.1       +2.4      +1.5            -0.8            ``trim_in[59]``
+   Strip     slow     +3.9       +0.9      +2.8            -1.9            ``ahb_haddr[7]``
+   Strip     typical  +3.3       -0.6      +2.7            -1.5            ``ahb_haddr[7]``
+   Strip     fast     +2.6       -0.6      +2.1            -1.1            ``ahb_haddr[6]``
+   ========  =======  =========  ========  ==============  ==============  ================
 
 The check was seen to fail on a copy of each revision's slow model whose
 ``ln_ready[2]`` setup arc was raised by 0.3 ns
-(``tests/cases/view_arc_changed.txt``). It reported a difference of
-+300.3 ps in the base revision and +299.4 ps in the strip revision at that
-port's setup, at the slow corner of both grades, and nothing else.
+(``tests/cases/view_arc_changed.txt``). On release 3.0's views it reported
+a difference of +300.1 ps in the base revision and +300.4 ps in the strip
+revision at that port's setup, at the slow corner of both grades, and
+nothing else (run 013).
 
 9.6 Port timing
 ---------------
 
 The figures of this section come from ``make check-views`` on the views of
-release 2.0's clean build (run 012), and ``make views-tables`` prints their
+release 3.0's clean build (run 013), and ``make views-tables`` prints their
 tables from its reports. Each port figure is the worst of the three
 corners. A negative setup figure means that data may still change after the
 clock edge at the block's clock pin, because the clock reaches the
@@ -553,28 +566,28 @@ The port timing at the 130 MHz grade is listed below by interface.
    ==================  =======  ========  =========  ========  ==============  ==============
    Interface           Clock    Revision  Setup, ns  Hold, ns  Output max, ns  Output min, ns
    ==================  =======  ========  =========  ========  ==============  ==============
-   Pixel stream        clk_pix  Base      -0.217     1.454
-                                Strip     -0.153     1.510
-   Pulse timing        clk_pix  Base      -0.279     1.252
-                                Strip     -0.224     1.160
-   Pixel reset         clk_pix  Base      1.616      1.297
-                                Strip     1.938      1.173
-   Fabric reset        clk_ahb  Base      1.601      0.485
-                                Strip     1.468      0.597
-   AHB-Lite            clk_ahb  Base      3.348      0.641     2.676           0.651
-                                Strip     3.095      0.748     2.784           0.665
-   Trim bus entry      clk_pix  Base      0.293      1.485
-                                Strip     0.811      1.276
-   Trim bus exit       clk_pix  Base                           2.996           0.969
-                                Strip                          2.928           0.932
-   Lanes, data         clk_pix  Base                           3.287           0.980
-                                Strip                          2.951           0.905
-   Lanes, ready        clk_pix  Base      1.040      1.355
-                                Strip     1.744      1.060
-   Scan chain 7        clk_ahb  Base      -0.172     0.619     2.144           0.754
-                                Strip     -0.186     0.717     2.410           0.807
-   Scan chains 0 to 6  clk_pix  Base      -0.324     1.418     3.402           1.046
-                                Strip     -0.240     1.163     3.158           0.983
+   Pixel stream        clk_pix  Base      -0.141     1.522
+                                Strip     0.033      1.336
+   Pulse timing        clk_pix  Base      -0.269     1.242
+                                Strip     -0.176     1.143
+   Pixel reset         clk_pix  Base      1.810      1.307
+                                Strip     2.091      1.239
+   Fabric reset        clk_ahb  Base      1.844      0.599
+                                Strip     1.954      0.431
+   AHB-Lite            clk_ahb  Base      3.433      0.613     2.623           0.623
+                                Strip     3.489      0.671     2.602           0.683
+   Trim bus entry      clk_pix  Base      0.534      1.452
+                                Strip     0.412      1.329
+   Trim bus exit       clk_pix  Base                           3.038           0.961
+                                Strip                          2.915           0.937
+   Lanes, data         clk_pix  Base                           3.162           1.008
+                                Strip                          2.890           0.934
+   Lanes, ready        clk_pix  Base      1.046      1.194
+                                Strip     1.200      0.988
+   Scan chain 7        clk_ahb  Base      -0.139     0.554     2.103           0.736
+                                Strip     -0.162     0.572     2.312           0.751
+   Scan chains 0 to 6  clk_pix  Base      -0.303     1.466     3.270           1.017
+                                Strip     -0.237     1.268     3.163           0.938
    ==================  =======  ========  =========  ========  ==============  ==============
 
 The clocks at the 130 MHz grade are listed below, with the insertion delay
@@ -585,10 +598,10 @@ at each corner.
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
    Clock        Revision  Period, ns  Slow, ns      Typical, ns   Fast, ns      Minimum period, ns  Margin, ns
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
-   ``clk_ahb``  Base      20.00       0.95 to 1.09  0.60 to 0.69  0.40 to 0.47  5.06                +14.94
-   ``clk_pix``  Base      7.69        1.05 to 2.18  0.66 to 1.36  0.43 to 0.88  8.05                -0.36
-   ``clk_ahb``  Strip     20.00       1.05 to 1.19  0.65 to 0.74  0.42 to 0.49  4.97                +15.03
-   ``clk_pix``  Strip     7.69        0.81 to 2.05  0.52 to 1.28  0.35 to 0.82  7.90                -0.21
+   ``clk_ahb``  Base      20.00       0.92 to 1.05  0.57 to 0.66  0.38 to 0.44  4.74                +15.26
+   ``clk_pix``  Base      7.69        1.08 to 2.16  0.67 to 1.33  0.44 to 0.88  7.26                +0.43
+   ``clk_ahb``  Strip     20.00       0.93 to 1.07  0.58 to 0.68  0.38 to 0.46  4.94                +15.06
+   ``clk_pix``  Strip     7.69        1.03 to 1.93  0.64 to 1.19  0.42 to 0.79  7.56                +0.13
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
 
 The port timing at the 120 MHz grade is listed below by interface.
@@ -598,28 +611,28 @@ The port timing at the 120 MHz grade is listed below by interface.
    ==================  =======  ========  =========  ========  ==============  ==============
    Interface           Clock    Revision  Setup, ns  Hold, ns  Output max, ns  Output min, ns
    ==================  =======  ========  =========  ========  ==============  ==============
-   Pixel stream        clk_pix  Base      -0.217     1.454
-                                Strip     -0.153     1.510
-   Pulse timing        clk_pix  Base      -0.279     1.252
-                                Strip     -0.224     1.160
-   Pixel reset         clk_pix  Base      1.616      1.297
-                                Strip     1.938      1.173
-   Fabric reset        clk_ahb  Base      1.601      0.485
-                                Strip     1.468      0.597
-   AHB-Lite            clk_ahb  Base      3.348      0.641     2.676           0.651
-                                Strip     3.095      0.748     2.784           0.665
-   Trim bus entry      clk_pix  Base      0.293      1.485
-                                Strip     0.811      1.276
-   Trim bus exit       clk_pix  Base                           2.996           0.969
-                                Strip                          2.928           0.932
-   Lanes, data         clk_pix  Base                           3.287           0.980
-                                Strip                          2.951           0.905
-   Lanes, ready        clk_pix  Base      1.040      1.355
-                                Strip     1.744      1.060
-   Scan chain 7        clk_ahb  Base      -0.172     0.619     2.144           0.754
-                                Strip     -0.186     0.717     2.410           0.807
-   Scan chains 0 to 6  clk_pix  Base      -0.324     1.418     3.402           1.046
-                                Strip     -0.240     1.163     3.158           0.983
+   Pixel stream        clk_pix  Base      -0.141     1.522
+                                Strip     0.033      1.336
+   Pulse timing        clk_pix  Base      -0.269     1.242
+                                Strip     -0.176     1.143
+   Pixel reset         clk_pix  Base      1.810      1.307
+                                Strip     2.091      1.239
+   Fabric reset        clk_ahb  Base      1.844      0.599
+                                Strip     1.954      0.431
+   AHB-Lite            clk_ahb  Base      3.433      0.613     2.623           0.623
+                                Strip     3.489      0.671     2.602           0.683
+   Trim bus entry      clk_pix  Base      0.534      1.452
+                                Strip     0.412      1.329
+   Trim bus exit       clk_pix  Base                           3.038           0.961
+                                Strip                          2.915           0.937
+   Lanes, data         clk_pix  Base                           3.162           1.008
+                                Strip                          2.890           0.934
+   Lanes, ready        clk_pix  Base      1.046      1.194
+                                Strip     1.200      0.988
+   Scan chain 7        clk_ahb  Base      -0.139     0.554     2.103           0.736
+                                Strip     -0.162     0.572     2.312           0.751
+   Scan chains 0 to 6  clk_pix  Base      -0.303     1.466     3.270           1.017
+                                Strip     -0.237     1.268     3.163           0.938
    ==================  =======  ========  =========  ========  ==============  ==============
 
 The clocks at the 120 MHz grade are listed below, with the insertion delay
@@ -630,15 +643,16 @@ at each corner.
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
    Clock        Revision  Period, ns  Slow, ns      Typical, ns   Fast, ns      Minimum period, ns  Margin, ns
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
-   ``clk_ahb``  Base      20.00       0.95 to 1.09  0.60 to 0.69  0.40 to 0.47  5.06                +14.94
-   ``clk_pix``  Base      8.33        1.05 to 2.18  0.66 to 1.36  0.43 to 0.88  8.05                +0.28
-   ``clk_ahb``  Strip     20.00       1.05 to 1.19  0.65 to 0.74  0.42 to 0.49  4.97                +15.03
-   ``clk_pix``  Strip     8.33        0.81 to 2.05  0.52 to 1.28  0.35 to 0.82  7.90                +0.43
+   ``clk_ahb``  Base      20.00       0.92 to 1.05  0.57 to 0.66  0.38 to 0.44  4.74                +15.26
+   ``clk_pix``  Base      8.33        1.08 to 2.16  0.67 to 1.33  0.44 to 0.88  7.26                +1.07
+   ``clk_ahb``  Strip     20.00       0.93 to 1.07  0.58 to 0.68  0.38 to 0.46  4.94                +15.06
+   ``clk_pix``  Strip     8.33        1.03 to 1.93  0.64 to 1.19  0.42 to 0.79  7.56                +0.77
    ===========  ========  ==========  ============  ============  ============  ==================  ==========
 
-At the slow corner the models ask for at least 8.05 ns (base) and 7.90 ns
-(strip) at ``clk_pix``. Release 2.0, which was closed at 8.33 ns, therefore
-does not meet the 130 MHz grade.
+At the slow corner the models ask for at least 7.26 ns (base) and 7.56 ns
+(strip) at ``clk_pix``, which both grades meet. The models of release 2.0,
+which was closed at 8.33 ns, asked for 8.05 ns and 7.90 ns and so did not
+meet the 130 MHz grade.
 
 10 Spare cells and metal-only fixes
 ===================================

@@ -1271,28 +1271,28 @@ most registers not yet reached, for reaches 15 um shorter than those
 above, which is as far as a cluster's cells lie from its site. Sites where
 the rows are over 75% full within 20 um are taken only for registers that
 no other site reaches, and no two clusters overlap. A second cover picks
-the dense clusters among them. Release 2.0's base revision needs 172
-clusters, 76 of them dense (175 and 81 in release 1.1). The strip revision
+the dense clusters among them. Release 3.0's base revision needs 175
+clusters, 79 of them dense (172 and 76 in release 2.0). The strip revision
 sites the same clusters again on its own placement. Where sites with room
 would need more clusters than the base has, the strip's cover takes any
-site, which in release 2.0 needs 170 against 179. Both fields of release
-2.0 are listed below, with areas from the cells' outlines and shares of
-the final layout's standard cells, fill and decap aside (run 012).
+site. Both fields of release 3.0 are listed below, with areas from the
+cells' outlines and shares of the final layout's standard cells, fill and
+decap aside (run 013).
 
 .. table:: Spare field
 
    ===============================  ================  ================
    Figure                           Base              Strip
    ===============================  ================  ================
-   Clusters, of them dense          172, 76           172, 76
-   Spare gates                      2,024             2,024
-   Spare flip-flops                 152               152
-   Tie cells                        744               744
-   Area                             39,583 um2        39,583 um2
-   Share of standard cells          3.15%             3.16%
-   Share of synthesized cells       4.0%              4.0%
-   Utilization at start, no spares  47.1%             53.8%
-   Utilization at start, spares     49.0%             56.0%
+   Clusters, of them dense          175, 79           175, 79
+   Spare gates                      2,066             2,066
+   Spare flip-flops                 158               158
+   Tie cells                        762               762
+   Area                             40,595 um2        40,595 um2
+   Share of standard cells          3.24%             3.25%
+   Share of synthesized cells       4.1%              4.1%
+   Utilization at start, no spares  47.1%             53.9%
+   Utilization at start, spares     49.1%             56.1%
    ===============================  ================  ================
 
 The field is larger than the 1 to 2% of standard-cell area first
@@ -1316,16 +1316,16 @@ slews of these paths.
 
 .. table:: Read paths at 7.69 ns, slow corner
 
-   ==========================  ==============  ==============
-   Figure                      512 x 32        256 x 32
-   ==========================  ==============  ==============
-   Clock to output, Liberty    6.45-6.86 ns    5.15-5.57 ns
-   With 5% derate              6.77-7.20 ns    5.41-5.85 ns
-   Uncertainty                 0.25 ns         0.25 ns
-   Capture setup               0.40-0.44 ns    0.40-0.44 ns
-   Room at equal clocks        -0.20-+0.27 ns  1.15-1.63 ns
-   Macro clock lead needed     at least 0.5 ns none
-   ==========================  ==============  ==============
+   ==========================  ================  ==============
+   Figure                      512 x 32          256 x 32
+   ==========================  ================  ==============
+   Clock to output, Liberty    6.45 to 6.86 ns   5.15 to 5.57 ns
+   With 5% derate              6.77 to 7.20 ns   5.41 to 5.85 ns
+   Uncertainty                 0.25 ns           0.25 ns
+   Capture setup               0.40 to 0.44 ns   0.40 to 0.44 ns
+   Room at equal clocks        -0.20 to 0.27 ns  1.15 to 1.63 ns
+   Macro clock lead needed     at least 0.5 ns   none
+   ==========================  ================  ==============
 
 The run buffer's read data therefore cannot be captured at 7.69 ns unless
 the macro's clock leads the capture register's. The clock tree stage keeps
