@@ -32,22 +32,27 @@ ideal clocks until the clock tree exists.
    011  Release 1.2 metal fix, strip   sign-off      +0.631     0.000      +0.092  1         0     1,250,432 (routed)
    012  Release 2.0, base              sign-off      +0.496     0.000      +0.099  3         0     1,254,801 (routed)
    012  Release 2.0, strip             sign-off      +0.597     0.000      +0.076  1         0     1,251,450 (routed)
+   013  Release 3.0, base, 130 MHz     sign-off      +0.012     0.000      +0.104  0         0     1,254,150 (routed)
+   013  Release 3.0, strip, 130 MHz    sign-off      +0.057     0.000      +0.054  3 edges   0     1,249,675 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
 worst slack of -0.332 ns in its record and the global route figure here.
-Runs 003, 004 and 007 to 012 give the slow-corner setup and the fast-corner
+Runs 003, 004 and 007 to 013 give the slow-corner setup and the fast-corner
 hold of the routed layout, run 003 in the flow's extraction and the others
 in sign-off's, and run 006 the flow's figures after the second ECO round;
 their overflow is that of global route before detailed routing, which left
 no router violation.
 "none" means the figure was not measured at that stage.
 
+Run 013's rows are at 7.69 ns. At 8.33 ns the same layouts give +0.652
+ns (base) and +0.697 ns (strip), with the same hold.
+
 The pictures ``zsc_routed.png``, ``zsc_strip_routed.png``,
-``zsc_spares.png`` and ``zsc_strip_spares.png`` show release 2.0 (run
-012). ``zsc_placed.png`` and the congestion maps show release 1.1 (run
-010), and ``zsc_metal.png`` and ``zsc_strip_metal.png`` the nets that
-release 1.2's patches changed (run 011).
+``zsc_spares.png``, ``zsc_strip_spares.png``, ``zsc_placed.png`` and the
+congestion maps show release 3.0 (run 013), and ``zsc_metal.png`` and
+``zsc_strip_metal.png`` the nets that release 1.2's patches changed (run
+011).
 
 The folders below hold sums and pin maps of released builds, against which
 later builds are held. Those of earlier runs stand in the history at the
@@ -58,8 +63,10 @@ commits of their records.
    ===============  ==============================================================
    Folder           Contents
    ===============  ==============================================================
+   ``release_3.0``  Sums of release 3.0's netlist, final DEFs and hand-off views
+                    (run 013)
    ``release_2.0``  Sums of release 2.0's netlist, final DEFs and hand-off views
-                    (run 012)
+                    (run 012), which ``make release-2.0`` holds a rebuild to
    ``release_1.2``  Sums of release 1.2's patched DEFs (run 011), which ``make
                     release-1.2`` holds a rebuild to
    ``release_1.1``  Sums of release 1.1's netlist and final DEFs (run 010), which
