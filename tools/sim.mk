@@ -22,7 +22,8 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-gates
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-gates \
+        sim-record-loss sim-record-loss-3.0
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -86,6 +87,53 @@ sim-probe:
 	@grep -v '^- ' $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -q "BENCH PASS"
 	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1
 	@grep "clash probe" $(SIM_BUILD)/probe/frame_end.log | tail -1 | grep -qv " 0 partial at an idle lane's frame end"
+
+# ----------------------------------------------------------------------------
+# Record loss at the link budget
+# ----------------------------------------------------------------------------
+
+# The scattered-hit frames of seeds 0, 1 and 18 at the link budget, on the
+# RTL in RECORD_LOSS_RTL, which is release 3.1's patched copy unless given.
+# The run passes when Poppy exits with 0 and the log ends in BENCH PASS.
+RECORD_LOSS_RTL     ?= $(ECO_RTL_DIR)
+RECORD_LOSS_BUILD   ?= build/sim_record_loss
+RECORD_LOSS_TIMEOUT ?= 300
+RECORD_LOSS_TB      := tb/zsc_record_loss_tb.sv
+RECORD_LOSS_CASE    := tests/cases/record_loss.txt
+RECORD_LOSS_INPUTS  := $(RECORD_LOSS_TB) $(RECORD_LOSS_CASE) $(SIM_LIST)
+RECORD_LOSS_FLAGS   := --top zsc_record_loss_tb --threads 1 --build-threads $(SIM_THREADS) \
+                       --cache $(RECORD_LOSS_BUILD)/cache --seed 1
+
+# One run on the RTL in folder $1, logged to file $2. It sets status to
+# Poppy's exit code and result to the log's last line.
+record_loss_run = \
+  mkdir -p $(RECORD_LOSS_BUILD) && sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(RECORD_LOSS_BUILD)/models.f || exit 1; \
+  sources=$$(ls $1/*.sv 2>/dev/null); \
+  [ -n "$$sources" ] || { echo "no RTL sources in $1"; exit 1; }; \
+  start=$$SECONDS; rm -f $2; \
+  timeout $(RECORD_LOSS_TIMEOUT) poppy sim $(RECORD_LOSS_FLAGS) -f $(RECORD_LOSS_BUILD)/models.f $$sources \
+    $(RECORD_LOSS_TB) +case=$(RECORD_LOSS_CASE) +period_ns=$(SIM_PERIOD) > $2 2>&1; \
+  status=$$?; \
+  result=$$(grep -v '^- ' $2 | tail -1); \
+  grep -E 'records expected|^  lost record' $2; \
+  echo "$1 at $(SIM_PERIOD) ns: $$result (exit $$status, $$((SECONDS - start)) s, log $2)"
+
+# ECO_RTL_DIR is set only after this file is read, so the patched copy is
+# made by a second make from the recipe rather than as a prerequisite.
+sim-record-loss: $(RECORD_LOSS_INPUTS)
+	@if [ "$(RECORD_LOSS_RTL)" = "$(ECO_RTL_DIR)" ]; then $(MAKE) --no-print-directory eco-rtl || exit 1; fi
+	@$(call record_loss_run,$(RECORD_LOSS_RTL),$(RECORD_LOSS_BUILD)/$(subst /,_,$(RECORD_LOSS_RTL))_$(SIM_PERIOD).log); \
+	[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ]
+
+# Release 3.0's record queue of 8 items drops one record in each of these
+# frames. The target passes only when the run on rtl/ fails with a non-zero
+# exit and a last line that names the records dropped.
+sim-record-loss-3.0: $(RECORD_LOSS_INPUTS)
+	@$(call record_loss_run,rtl,$(RECORD_LOSS_BUILD)/release_3.0_$(SIM_PERIOD).log); \
+	case "$$result" in \
+	  "BENCH FAIL records dropped: "*) [ $$status -ne 0 ] || { echo "UNEXPECTED: exit 0 on a failing run"; exit 1; } ;; \
+	  *) echo "UNEXPECTED: release 3.0 must fail with its dropped records named"; exit 1 ;; \
+	esac
 
 # ----------------------------------------------------------------------------
 # Gate-level runs

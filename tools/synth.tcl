@@ -78,7 +78,13 @@ read_sdc -read_dir /opt/signoff constraints/zsc_flow.sdc
 # Synthesis and reports
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# An ECO's synthesis builds its operators as the released netlist's run did,
+# from the choices that run wrote, so that unchanged logic keeps its form.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 report_results                          > $out_dir/results.rpt
 report_cell_usage                       > $out_dir/cells.rpt
@@ -90,3 +96,4 @@ report_check_types -violators           > $out_dir/design_rules.rpt
 
 write_netlist $out_dir/zsc.v
 write_register_record $out_dir/registers.tsv
+report_choices > $out_dir/choices.txt

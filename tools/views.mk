@@ -7,14 +7,15 @@
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-LAYOUT_VIEWS ?= $(dir $(LAYOUT_FINAL))views
+VIEWS_SOURCE ?= $(LAYOUT_FINAL)
+LAYOUT_VIEWS ?= $(dir $(VIEWS_SOURCE))views
 VIEW_CORNERS := slow typ fast
 VIEW_SDC     := constraints/zsc_view.sdc
 VIEW_MODES   := constraints/zsc_func.sdc constraints/zsc_shift.sdc constraints/zsc_common.sdc \
                 constraints/zsc_grade.sdc
 VIEW_GRADES  := 130:7.69 120:8.33
 VIEW_GRADED  := $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,zsc_$(mode)_$(word 1,$(subst :, ,$(grade))).sdc))
-VIEW_INPUTS  := $(addprefix $(LAYOUT_FINAL)/zsc.,odb def v gds)
+VIEW_INPUTS  := $(addprefix $(VIEWS_SOURCE)/zsc.,odb def v gds)
 VIEW_FILES   := zsc.gds zsc.def zsc.v zsc.lef zsc_pins.csv zsc_spares.csv $(notdir $(VIEW_MODES)) \
                 $(VIEW_GRADED) $(foreach corner,$(VIEW_CORNERS),zsc_$(corner).lib zsc_$(corner).spef)
 
@@ -33,13 +34,13 @@ views: views-inputs
 	@mkdir -p $(LAYOUT_VIEWS)/logs
 	rm -f $(addprefix $(LAYOUT_VIEWS)/,$(VIEW_FILES))
 	for corner in $(VIEW_CORNERS); do \
-	    BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(LAYOUT_FINAL) VIEWS_DIR=$(LAYOUT_VIEWS) \
+	    BUILD_DIR=$(LAYOUT_BUILD) FINAL_DIR=$(VIEWS_SOURCE) VIEWS_DIR=$(LAYOUT_VIEWS) \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(LAYOUT_VIEWS)/logs/views_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -n 20 $(LAYOUT_VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(LAYOUT_FINAL)/zsc.gds $(LAYOUT_FINAL)/zsc.def $(LAYOUT_FINAL)/zsc.v $(LAYOUT_VIEWS)/
+	cp $(VIEWS_SOURCE)/zsc.gds $(VIEWS_SOURCE)/zsc.def $(VIEWS_SOURCE)/zsc.v $(LAYOUT_VIEWS)/
 	cp $(VIEW_MODES) $(LAYOUT_VIEWS)/
 	for grade in $(VIEW_GRADES); do \
 	    name=$${grade%%:*}; period=$${grade##*:}; \
@@ -51,8 +52,8 @@ views: views-inputs
 	            > $(LAYOUT_VIEWS)/zsc_$${mode}_$$name.sdc; \
 	    done; \
 	done
-	python3 scripts/pin_map.py $(LAYOUT_FINAL)/zsc.def -o $(LAYOUT_VIEWS)/zsc_pins.csv
-	python3 scripts/spares.py map $(LAYOUT_FINAL)/zsc.def --report-only -o $(LAYOUT_VIEWS)/zsc_spares.csv
+	python3 scripts/pin_map.py $(VIEWS_SOURCE)/zsc.def -o $(LAYOUT_VIEWS)/zsc_pins.csv
+	python3 scripts/spares.py map $(VIEWS_SOURCE)/zsc.def --report-only -o $(LAYOUT_VIEWS)/zsc_spares.csv
 	@cd $(LAYOUT_VIEWS) && ls -l $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
