@@ -20,7 +20,9 @@ row 0's first word and the trailer with row 191's last. The lanes are
 assumed to keep up, so the dealer accepts every record; region drops are a
 separate limit.
 
-Run it without arguments to print the sizing table and the envelope. With
+Run it without arguments to print the sizing table. With --envelope SIZE
+it gives, for seeds of clustered, scattered and blob frames at the link
+budget, the records dropped and the queue's highest occupancy. With
 --trace FIRST-LAST it runs one frame whose pixels of rows FIRST to LAST are
 all hits (the review harness's px_frame pattern), and with --trace MAP one
 whose hits come from a file of 192 x 24 hex bytes, one a word, bit k for
@@ -191,12 +193,17 @@ def segments_by_word(row_records):
     return per_word
 
 
-def simulate(keep, ring_words, queue_depth, trace=None):
+def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupancy=None):
     """Return (records, dropped) for one frame followed by its drain. With
     trace, a list, one line per cycle is appended to it.
 
     Each cycle reads the state as it stands at the cycle's start, as the
-    RTL's registers do, and the updates take effect at its end. Stage B
+    RTL's registers do, and the updates take effect at its end. With
+    head_apart, the queue's count register holds the items behind its head,
+    as from release 3.1: admission and the frame start read that count, and
+    keep one slot more free, so a nonempty queue admits as a queue of
+    queue_depth items with three slots kept back. With occupancy, a list,
+    the queue's items at the start of each cycle are appended to it. Stage B
     pushes the frame start item with row 0's first word and the trailer with
     row 191's last word. The record queue's count is a register, so an item
     reaches the dealer's first stage in the cycle after its push at the
@@ -226,6 +233,10 @@ def simulate(keep, ring_words, queue_depth, trace=None):
     while index < len(cycle_items) or queue or pre or deal or dealt:
         queue_count = len(queue)
         dealt_count = len(dealt)
+        counted = max(queue_count - 1, 0) if head_apart else queue_count
+        reserve = QUEUE_RESERVE + int(head_apart)
+        if occupancy is not None:
+            occupancy.append(queue_count)
         t_ring = ring_used
         t_item, t_adm, t_push, t_drop, t_copy = None, 0, 0, 0, 0
         pushes = []
@@ -237,12 +248,12 @@ def simulate(keep, ring_words, queue_depth, trace=None):
             t_item = item
             r, w, segs, sof, eof = item
             if sof:
-                start_push = queue_count + 1 <= queue_depth - 2 and not info_full
+                start_push = counted + 1 <= queue_depth - reserve + 1 and not info_full
                 if not start_push:
                     raise RuntimeError("frame omitted: no room for its start")
                 pushes.append(['start', 4])
             free = ring_words - ring_used
-            used_q = queue_count + int(start_push)
+            used_q = counted + int(start_push)
             alive = True
             offset = 0
             for rid, words, closes in segs:
@@ -253,7 +264,7 @@ def simulate(keep, ring_words, queue_depth, trace=None):
                     continue
                 fit = offset + words <= free
                 if closes:
-                    fit = fit and used_q + 1 <= queue_depth - QUEUE_RESERVE
+                    fit = fit and used_q + 1 <= queue_depth - reserve
                 ok = alive and fit
                 alive = ok
                 so_far = (open_rec[1] if cont else 0) + words
@@ -360,7 +371,7 @@ def hit_map(path):
     return dilate(hits)
 
 
-def trace_main(spec, ring_words, queue_depth):
+def trace_main(spec, ring_words, queue_depth, head_apart):
     first, _, last = spec.partition("-")
     if first.isdigit() and last.isdigit():
         keep = hit_rows(int(first), int(last))
@@ -369,11 +380,45 @@ def trace_main(spec, ring_words, queue_depth):
         keep = hit_map(spec)
         name = f"hits from {spec}"
     lines = []
-    total, dropped = simulate(keep, ring_words, queue_depth, lines)
+    total, dropped = simulate(keep, ring_words, queue_depth, lines, head_apart)
     for line in lines:
         print(line)
     print(f"{name}, ring {ring_words} words, queue {queue_depth} items: "
           f"{total - dropped} records pushed, {dropped} dropped")
+    return 0
+
+
+def scattered_at(budget, seed):
+    """Scattered pattern with the fewest hits whose volume passes 95% of the budget."""
+    return next(k for k in (scattered(seed, n) for n in range(100, 3000, 25)) if volume(k) > budget * 0.95)
+
+
+def parse_size(text):
+    """RING/QUEUE, or RING/QUEUE/head for the count of release 3.1."""
+    parts = text.split("/")
+    return int(parts[0]), int(parts[1]), len(parts) > 2 and parts[2] == "head"
+
+
+def envelope_main(first_seed, seeds, size):
+    """Drops and the queue's highest occupancy for each kind of frame at the link budget."""
+    ring_words, queue_depth, head_apart = size
+    kinds = [("clustered", lambda seed: clustered_at(LINK_BUDGET, seed)),
+             ("scattered", lambda seed: scattered_at(LINK_BUDGET, seed)),
+             ("blob", lambda seed: blobs(seed, LINK_BUDGET * 0.96))]
+    print(f"seeds {first_seed} to {first_seed + seeds - 1}, ring {ring_words} words, "
+          f"queue {queue_depth} items{', count behind the head' if head_apart else ''}")
+    print(f"{'kind':10s} {'frames':>6s} {'records':>8s} {'dropped':>8s} {'frames with drops':>18s} "
+          f"{'highest occupancy':>18s}")
+    for kind, make in kinds:
+        records = dropped = with_drops = highest = 0
+        for seed in range(first_seed, first_seed + seeds):
+            occupancy = []
+            total, lost = simulate(make(seed), ring_words, queue_depth, None, head_apart, occupancy)
+            records += total
+            dropped += lost
+            with_drops += int(lost > 0)
+            highest = max(highest, max(occupancy))
+        print(f"{kind:10s} {seeds:6d} {records:8d} {dropped:8d} {with_drops:18d} {highest:>12d} of {queue_depth}")
     return 0
 
 
@@ -383,21 +428,28 @@ def main():
                         help="per-cycle trace of one frame with hits in rows FIRST to LAST, "
                              "or with the hits of a map file (192 x 24 hex bytes)")
     parser.add_argument("--ring", type=int, default=128, help="ring words of the trace")
-    parser.add_argument("--queue", type=int, default=8, help="queue items of the trace")
-    parser.add_argument("--sizes", default="64/8,128/4,128/8,256/8",
-                        help="ring words / queue items of the table's columns")
+    parser.add_argument("--queue", type=int, default=9, help="queue items of the trace")
+    parser.add_argument("--release", choices=["3.0", "3.1"], default="3.1",
+                        help="count of the queue in the trace: 3.0 counts the head item, 3.1 does not")
+    parser.add_argument("--sizes", default="64/8,128/4,128/8,256/8,128/9/head",
+                        help="ring words / queue items of the table's columns, /head for the count "
+                             "of release 3.1")
     parser.add_argument("--seeds", type=int, default=3,
                         help="seeds of the clustered, scattered and blob patterns")
+    parser.add_argument("--envelope", metavar="SIZE",
+                        help="drops and highest queue occupancy per kind of frame at the link budget "
+                             "for one size, such as 128/9/head")
+    parser.add_argument("--first-seed", type=int, default=0, help="first seed of --envelope")
     args = parser.parse_args()
     if args.trace:
-        return trace_main(args.trace, args.ring, args.queue)
+        return trace_main(args.trace, args.ring, args.queue, args.release == "3.1")
+    if args.envelope:
+        return envelope_main(args.first_seed, args.seeds, parse_size(args.envelope))
 
     cases = []
     for seed in range(args.seeds):
         cases.append((f"clusters at the link budget, seed {seed}", clustered_at(LINK_BUDGET, seed)))
-        cases.append((f"scattered hits at the link budget, seed {seed}",
-                      next(k for k in (scattered(seed, n) for n in range(100, 3000, 25))
-                           if volume(k) > LINK_BUDGET * 0.95)))
+        cases.append((f"scattered hits at the link budget, seed {seed}", scattered_at(LINK_BUDGET, seed)))
     for seed in range(args.seeds):
         cases.append((f"blobs under the link budget, seed {seed}", blobs(seed, LINK_BUDGET * 0.96)))
     cases.append(("long runs of up to 97 kept pixels", long_runs()))
@@ -409,15 +461,16 @@ def main():
     cases.append(("fully kept rows 187 to 191 (hits 188 to 191)", hit_rows(188, 191)))
     cases.append(("fully kept rows, all rows", full_rows(range(ROWS))))
 
-    sizes = [tuple(int(x) for x in size.split("/")) for size in args.sizes.split(",")]
-    print(f"{'pattern':46s} {'volume':>7s} " + " ".join(f"{f'{r}/{q}':>7s}" for r, q in sizes))
+    sizes = [parse_size(size) for size in args.sizes.split(",")]
+    labels = [f"{r}/{q}" + ("h" if head else "") for r, q, head in sizes]
+    print(f"{'pattern':46s} {'volume':>7s} " + " ".join(f"{label:>7s}" for label in labels))
     for name, keep in cases:
         cells = []
-        for ring_words, queue_depth in sizes:
-            total, dropped = simulate(keep, ring_words, queue_depth)
+        for ring_words, queue_depth, head_apart in sizes:
+            total, dropped = simulate(keep, ring_words, queue_depth, None, head_apart)
             cells.append(f"{dropped:>7d}")
         print(f"{name:46s} {volume(keep):>7d} " + " ".join(cells))
-    print("records dropped per frame for ring words / queue items")
+    print("records dropped per frame for ring words / queue items (h: count behind the head)")
     return 0
 
 
