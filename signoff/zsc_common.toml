@@ -85,12 +85,12 @@ reason = "AHB-Lite signals that a slave without bursts, protection or locking ig
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_cdc.request"]
-reason = "snapshot request toggle into the fabric clock, two flip-flops"
+reason = "snapshot request into the fabric clock, a 2-bit code that changes one bit at a time, each bit through two flip-flops"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_cdc.acknowledge"]
-reason = "snapshot acknowledge toggle into the pixel clock, two flip-flops"
+reason = "snapshot acknowledge into the pixel clock, a 2-bit code that copies the request and so changes one bit at a time, each bit through two flip-flops"
 
 [[crossing]]
 scheme = "qualified"
