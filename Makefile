@@ -93,6 +93,85 @@ ci:
 	bash scripts/ci_checks.sh
 
 # ----------------------------------------------------------------------------
+# Release 3.1: patched copy of the frozen RTL
+# ----------------------------------------------------------------------------
+
+# Release 3.0's RTL stays as it is. The functional change of release 3.1 is
+# a patch in eco/, applied to a copy of rtl/ in ECO_RTL_DIR, from which the
+# change's synthesis, testbenches and sign-off read.
+ECO_PATCHES := eco/record_queue.patch
+ECO_BUILD   := build/eco
+ECO_RTL_DIR := $(ECO_BUILD)/rtl
+ECO_RTL     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
+
+.PHONY: eco-rtl eco-force
+eco-rtl: $(ECO_RTL_DIR)/patched.sha256
+eco-force:
+
+$(ECO_BUILD)/rtl.sha256: eco-force
+	@mkdir -p $(@D)
+	@sha256sum rtl/*.sv $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A patch that does not apply cleanly stops the build.
+$(ECO_RTL_DIR)/patched.sha256: $(ECO_BUILD)/rtl.sha256
+	rm -rf $(ECO_BUILD)/source $(ECO_RTL_DIR)
+	mkdir -p $(ECO_BUILD)/source
+	cp -r rtl $(ECO_BUILD)/source/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_BUILD)/source < $$patch || exit 1; done
+	mv $(ECO_BUILD)/source/rtl $(ECO_RTL_DIR)
+	rm -rf $(ECO_BUILD)/source
+	cd $(ECO_RTL_DIR) && sha256sum *.sv > patched.sha256
+
+$(ECO_RTL): $(ECO_RTL_DIR)/patched.sha256
+
+# Design descriptions of the patched copy, one a grade
+design_eco.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --period 8.33 --rtl-dir $(ECO_RTL_DIR) -o $@
+
+design_eco_130.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --period 7.69 --rtl-dir $(ECO_RTL_DIR) -o $@
+
+# The logic patch of each revision: the gates that turn the released
+# netlist into the synthesis of the patched RTL, reusing only the released
+# gates that the revision's layout still holds
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_PATCH   := $(ECO_BUILD)/logic_$(VARIANT).patch
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# A released net is reused for a new one of the same function unless it lies
+# more than ECO_DEPTH_SLACK gates deeper, so that the released layout's
+# repaired logic serves the change where it is not far behind.
+ECO_DEPTH_SLACK ?= 4
+
+$(ECO_PATCH): scripts/eco_logic.py $(SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v build/zsc/$(VARIANT)/final/zsc.odb
+	python3 scripts/eco_logic.py $(SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v --liberty $(ECO_LIBERTY) \
+	    --layout build/zsc/$(VARIANT)/final/zsc.v --depth-slack $(ECO_DEPTH_SLACK) -o $@ \
+	    | tee $(ECO_BUILD)/logic_$(VARIANT).txt
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+include tools/eco.mk
+
+# The frozen table of each revision's release 3.1 configuration names the
+# released cells that the change removed or moved. It is committed, and
+# make check-eco-except holds it to the layout just built.
+ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
+
+.PHONY: eco-except check-eco-except
+eco-except: $(ECO_FINAL)/zsc.odb
+	python3 scripts/eco_except.py $(ECO_START)/zsc.def $(ECO_FINAL)/zsc.def \
+	    --start-name $(ECO_START)/zsc.def -o $(ECO_EXCEPT)
+
+check-eco-except: $(ECO_FINAL)/zsc.odb
+	@mkdir -p $(ECO_STAGE)
+	python3 scripts/eco_except.py $(ECO_START)/zsc.def $(ECO_FINAL)/zsc.def \
+	    --start-name $(ECO_START)/zsc.def -o $(ECO_STAGE)/eco_except.toml
+	diff -q $(ECO_EXCEPT) $(ECO_STAGE)/eco_except.toml \
+	    || { echo "$(ECO_EXCEPT) does not match the layout: make eco-except VARIANT=$(VARIANT)"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Checks of the finished layout
 # ----------------------------------------------------------------------------
 
@@ -306,14 +385,70 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) synth finish VARIANT=base || status=1; \
-	$(MAKE) signoff-revision VARIANT=base || status=1; \
-	$(MAKE) views VARIANT=base && $(MAKE) check-views VARIANT=base || status=1; \
 	$(MAKE) finish VARIANT=strip || status=1; \
-	$(MAKE) signoff-revision VARIANT=strip || status=1; \
-	$(MAKE) views VARIANT=strip && $(MAKE) check-views VARIANT=strip || status=1; \
-	$(MAKE) equiv-revisions check-pins check-pins-faults check-pins-release || status=1; \
-	$(MAKE) check-metal-eco VARIANT=base || status=1; \
-	$(MAKE) review-cases review-cases-1.1 review-cases-1.2 || status=1; \
+	$(MAKE) check-release-3.0 || status=1; \
+	$(MAKE) eco-signoff-revision VARIANT=base || status=1; \
+	$(MAKE) eco-signoff-revision VARIANT=strip || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# Release 3.0's netlist and final layouts, rebuilt from the current
+# checkout, against the sums of its clean build (run 013)
+.PHONY: check-release-3.0
+check-release-3.0:
+	sha256sum -c runs/release_3.0/SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 3.1
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-signoff-revision eco-signoff-grade eco-own eco-checks
+
+ECO_CONFIG       = signoff/zsc_eco$(if $(filter 130,$(GRADE)),_130)$(if $(filter strip,$(VARIANT)),_strip).toml
+ECO_SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_eco_130,zsc_eco)$(if $(filter strip,$(VARIANT)),_strip,-base)
+ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.1
+
+# Each revision's change is made and held to its frozen table, signed off at
+# both grades, checked by the project's own scripts, and its views are
+# written and checked at chip level.
+eco-signoff-revision:
+	status=0; \
+	$(MAKE) eco-finish check-eco-except VARIANT=$(VARIANT) || status=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) eco-signoff-grade VARIANT=$(VARIANT) GRADE=$$grade || status=1; \
+	done; \
+	$(MAKE) eco-own VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) views VARIANT=$(VARIANT) VIEWS_SOURCE=$(ECO_FINAL) LAYOUT_VIEWS=$(ECO_VIEWS) \
+	    && $(MAKE) check-views VARIANT=$(VARIANT) CHECK_VIEWS_DIR=$(ECO_VIEWS) CHECK_VIEWS_FINAL=$(ECO_FINAL) \
+	       CHECK_VIEWS_OUT=build/views_check_3.1/$(VARIANT) || status=1; \
+	exit $$status
+
+eco-signoff-grade:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_SIGNOFF_NAME)
+
+# The scan chains are followed in the changed netlist, whose chain table the
+# change's stage writes.
+eco-own:
+	status=0; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=$(ECO_STAGE)/reports/eco31_logic_scan.txt \
+	    SCAN_BUILD=build/scan_3.1/$(VARIANT) || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.1/$(VARIANT) || status=1; \
+	$(MAKE) check-clocks CHECK_FINAL=$(ECO_FINAL) || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v SIM_BUILD=build/sim_3.1_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.1_$(VARIANT) || status=1; \
+	exit $$status
+
+# Checks of the patched RTL and between the two changed revisions
+eco-checks:
+	status=0; \
+	$(MAKE) sim-record-loss sim-record-loss-3.0 || status=1; \
+	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.1 || status=1; \
+	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.1/rtl || status=1; \
+	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.1/zsc.v \
+	    EQ_REV_NETLIST=build/zsc/strip/release_3.1/zsc.v EQ_REV_DIR=build/zsc/equiv_revisions_3.1 || status=1; \
+	$(MAKE) check-pins PINS_BASE_DEF=build/zsc/base/release_3.1/zsc.def \
+	    PINS_STRIP_DEF=build/zsc/strip/release_3.1/zsc.def PINS_REPORT=build/zsc/checks/pins_3.1.txt || status=1; \
+	$(MAKE) check-pins-release PINS_STAGE=release_3.1 || status=1; \
 	exit $$status
 
 signoff-revision:

@@ -1,0 +1,18 @@
+# ============================================================================
+# zsc_eco.toml
+# Sign-off of release 3.1, base revision, at 120 MHz
+# ============================================================================
+
+include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml",
+           "signoff/zsc_eco_common.toml", "signoff/grade_eco_120.toml", "signoff/eco_except_base.toml"]
+name    = "zsc_eco-base"
+
+[vars]
+layout = "build/zsc/base/release_3.1"
+
+# The equivalence proof compares the patched layout with the synthesis of
+# the patched RTL.
+[files]
+synth = "build/eco/synth/zsc.v"
+def   = "$layout/zsc.def"
+gds   = "$layout/zsc.gds"

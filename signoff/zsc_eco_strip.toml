@@ -1,0 +1,29 @@
+# ============================================================================
+# zsc_eco_strip.toml
+# Sign-off of release 3.1, strip revision, at 120 MHz
+# ============================================================================
+
+include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml",
+           "signoff/zsc_eco_common.toml", "signoff/grade_eco_120.toml", "signoff/eco_except_strip.toml"]
+name    = "zsc_eco_strip"
+
+[vars]
+layout = "build/zsc/strip/release_3.1"
+
+# The equivalence proof compares the patched layout with the synthesis of
+# the patched RTL.
+[files]
+synth = "build/eco/synth/zsc.v"
+def   = "$layout/zsc.def"
+gds   = "$layout/zsc.gds"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The strip revision's outline, 2,763.84 x 1,350 um: the base outline less
+# a full-height strip of one eighth of its free area (specification,
+# section 11.6).
+[[goal]]
+figure = "die_area_um2"
+max    = 3731200
