@@ -17,6 +17,7 @@ plan and the requirements, and nothing was run for it.
 
 The findings are listed below with its failing case, its severity, the fix
 as the specification now has it, and the test or run that covers it.
+Q1 to Q4 come from the change of release 3.1 and its review.
 Findings R1 to R12 come from the review of the plan and S1 to S4 from the
 later reading. F1 to F5 come from a review of the floorplan change of run
 006 (index tables under line buffer 1, the outline cut for 47% starting
@@ -505,7 +506,64 @@ the same review.
        ``--trace`` option, compared line by line with a probe of the run
        builder on the fault_8 rows, rows 90 to 99, four scattered frames
        and a band of 160 columns.
-     - closed, model corrected, envelope narrowed (section 9)
+     - closed, model corrected, envelope narrowed (section 9); the
+       narrowed envelope is corrected by release 3.1 (Q1)
+   * - Q1
+     - Scattered hits at the link budget, seeds 0, 1 and 18: two records
+       close in each of three cycles around a row's end with the
+       end-of-row mark, the 8-item queue takes only five run records, and
+       one record is dropped in each frame. A frame that the occupancy
+       loop kept within the link budget loses a record.
+     - Medium
+     - Release 3.1: a record queue of 9 items whose pointers wrap at 9,
+       with a count register that leaves out the head item, so that the
+       admission logic stays release 3.0's (specification, sections 5.3
+       and 9).
+     - ``make sim-record-loss`` on seeds 0, 1 and 18, which fails on
+       release 3.0's RTL and is a fault of sign-off's release 3.1
+       configurations. The model's 60 frames at the link budget, and 60
+       further frames, of which scattered seed 20 drops 2 records.
+     - closed by the change; the further seed stays listed (section 9)
+   * - Q2
+     - The change as first written chained two reductions modulo 9 for
+       the end-of-row and trailer slots, and one for the next write
+       pointer, behind the record count of the cycle, which is the last
+       result of admission. In the layout change the path from
+       ``rec_open`` to the queue's entries then ran over the period.
+     - Medium
+     - The slots at each offset from the write pointer are formed from the
+       pointer alone, and the record count only selects among them
+       (specification, section 5.3).
+     - Timing of the release 3.1 layouts (run 014).
+     - closed
+   * - Q3
+     - The specification said that an empty queue admits one record fewer
+       than a queue of 9 items that counts its head. That needs six
+       records, or a frame start and five records, closing in one cycle,
+       and a judged word holds five segments of kept runs at least two
+       pixels wide, so it cannot occur.
+     - Low
+     - Specification, section 9, says so.
+     - None needed.
+     - closed
+   * - Q4
+     - The count register and the head flag could disagree (items counted
+       behind an empty head) with no check to show it.
+     - Low
+     - The run builder asserts that the count is zero while the head is
+       empty.
+     - Every testbench run on the patched RTL.
+     - closed
+
+The change of release 3.1 was reviewed once, by a reviewer who had only the
+requirements, the specification and the patch. It worked, step by step and
+with the queue's count, head flag and pointers, a burst of closing records
+at a row's end with the dealer stalled, a frame start inside such a burst,
+row 191's last word with its records, end-of-row mark and trailer on a
+nearly full queue, a burst of frames aborted in row 0 after a flush, and a
+pixel-domain reset in mid-burst near the pointers' wrap. It found every
+case to hold, and every slot index below 9. Q2 to Q4 are its notes. Q2 was
+also seen in the first layout change.
 
 Of V1 to V5, only V2 fitted the spare field, and it was made in metal in
 release 1.2. V1, V3, V4 and V5 needed tens to hundreds of flip-flops in one

@@ -783,3 +783,30 @@ is used. Around the occupancy loop, the register bank and the
 configuration crossing, the nearest free spare of some types now lies
 beyond the reach of the field as placed (``make spares-left``, whose
 figures run 011 gives), and every other part of the block keeps the reach.
+
+10.4 Change of release 3.1
+--------------------------
+
+Release 3.1 enlarges the run builder's record queue from 8 to 9 items
+(specification, sections 5.3 and 9), so that no clustered, scattered or
+blob frame at the link budget loses a record. Its RTL is a patch in
+``eco/`` on release 3.0's frozen RTL, and the layout change is made on each
+revision's release 3.0 layout by ``make eco-finish``. No port, pin, clock
+or reset changes, and the block's timing views are written again from the
+changed layouts.
+
+The change needs 21 flip-flops and some 700 gates beside the queue, where
+the spare clusters within reach hold a few tens of gates and no more than
+a few flip-flops, so it is an all-layer change and not a metal-only one.
+Its logic is found by comparing release 3.0's synthesis with the patched
+RTL's (``scripts/eco_logic.py``): gates of the new netlist whose function
+the released layout already computes are taken from the layout, and the
+rest are added. The new gates are placed by the placer with every released
+cell held in place, and legalized into free sites beside the queue. The 21
+flip-flops are scan flip-flops, clocked from three new leaf buffers on the
+pixel clock's tree and reset as their neighbors are, and each joins the
+scan chain right after a neighbor. Released gates that the change leaves
+unread are removed. Every other released cell keeps its place, except
+cells that repair resized and legalization then moved, which sign-off's
+placement check lists by name (``signoff/eco_except_base.toml`` and
+``signoff/eco_except_strip.toml``).

@@ -347,10 +347,26 @@ whole, counted in the dropped-record counter, and marked in its row's index
 entry. The ring and queue sizes and the envelope in which no record is
 dropped are derived in section 9.
 
+From release 3.1 the record queue holds 9 items, and its read and write
+pointers wrap at 9. Its count register holds the items behind the queue's
+head, and a flag tells whether the head holds an item. Admission reads the
+count register alone: a run record is admitted while the count, the frame
+start item of the same cycle and the records admitted before it in that
+cycle leave at least four of the nine slots free. A nonempty queue
+therefore admits as a queue of nine items that keeps three slots free of
+run records. The admission
+logic is the same function of the count register as in release 3.0, which
+held 8 items with the head counted, so release 3.1 changes only the
+queue's storage, pointers, count and head flag.
+The record count of a cycle is the last result of admission, so the slots
+of the end-of-row mark and the trailer, and the next write pointer, are
+selected among the slots at each offset from the write pointer, which are
+formed from the pointer alone ahead of admission.
+
 A frame's pulse ID and threshold wait in a frame start queue of four entries
 until the copy engine writes its frame start records. A frame whose start
-finds that queue full, or fewer than three free slots in the record queue,
-is omitted whole, counted as five omitted records, and its run records are
+finds that queue full, or fewer than three free slots in the record queue
+(the head counted), is omitted whole, counted as five omitted records, and its run records are
 skipped uncounted. Section 9.1 shows that this cannot happen after a burst
 of frames aborted in row 0.
 
@@ -651,8 +667,9 @@ reset to 0.
 9 Sizes of the run builder
 ==========================
 
-The word ring holds 128 words, the record queue holds 8 items and the frame
-start queue holds 4 entries. The ring and the queue are set by the
+The word ring holds 128 words, the record queue holds 9 items (8 up to
+release 3.0) and the frame start queue holds 4 entries. The ring and the
+queue are set by the
 record-rate model (``model/record_rate.py``), which follows the run builder
 and the dealer at their built rates and registers. A judged word enters
 every cycle, and a record takes two header words and its values in the ring.
@@ -739,23 +756,82 @@ with any ring and queue size:
   seven rows, and the band of ten rows, 2,086 words, drops one record in
   its eighth. A larger ring only delays the drops.
 
-The chosen sizes therefore hold within these two conditions. They do not
-hold for every hit pattern within ``LINK_BUDGET``, as this section claimed
-before. The scattered-hit drops come from the queue's register, which the
-model left out, and the band passed the earlier bound of eight ring words
-per cycle, which the copy engine does not reach with records of 34 words.
-Derived again for no drop in any of the 60 clustered, scattered and blob
-frames at the link budget, the sizes are 128 ring words (64 drops records
-of blobs, long runs and some clusters), a record queue of 9 items in the
-model, which is 16 with the RTL's queue pointers, since they wrap at a
-power of two, and 4 frame start entries (section 9.1, which a larger record
-queue does not change). Synthesized at 7.69 ns, a record queue of 16 items
-gave 1,472 more cells and 19,184 um2 more area, which raises the starting
-utilization from 47.1% to about 48% and so moves the outline (section 11.1).
-The record queue therefore stays at 8 items, and the no-loss envelope is
-the two conditions above, which every clustered and blob frame at the link
-budget meets. A burst that breaks the second condition drops one record,
-counted and marked.
+Release 3.0's sizes therefore held only within these two conditions, and
+not for every hit pattern within ``LINK_BUDGET``. The scattered-hit drops
+come from the queue's register, which the earlier model left out, and the
+band passed the earlier bound of eight ring words per cycle, which the copy
+engine does not reach with records of 34 words. A frame that the occupancy
+loop has kept within the link budget must reach the link whole, so release
+3.1 sizes the record queue again for no drop in any of the 60 clustered,
+scattered and blob frames at the link budget (seeds 0 to 19 of each).
+
+The candidates below were compared, each synthesized at 7.69 ns from the
+patched RTL with release 3.0's script. Counts and areas are those of the
+synthesis report, against 45,398 cells and 2,406,742 um2 (macros included)
+for release 3.0's RTL.
+
+.. table:: Candidate changes of the record queue
+
+   ===========================================  ======  ========  ===============================
+   Change                                       Cells   Area um2  Frames at the budget with drops
+   ===========================================  ======  ========  ===============================
+   9 items, pointers wrap at 9, head counted    +486    +5,641    0 of 60
+   9 items, count behind the head (chosen)      +514    +4,870    0 of 60
+   10 items, pointers wrap at 10                +598    +7,368    0 of 60
+   16 items, pointers wrap at 16                +1,472  +19,184   0 of 60
+   End-of-row mark on the row's last record     +179    +459      1 of 60 (scattered seed 1)
+   Dealer's pop of the cycle counted as free    +94     +1,271    0 of 60
+   ===========================================  ======  ========  ===============================
+
+The end-of-row mark rides on the row's last record only where that record
+closes in the row's last word. Scattered seed 1 drops its record in mid-row
+(row 67, word 12) after a burst of closing records with no mark among
+them, so that change does not reach the figure. Counting the item that the
+dealer takes in the same cycle as free reaches it with no new register, but
+the dealer's pop comes from registers of the packer about 1.4 mm east of
+the run builder's admission logic, which is the block's tightest path at
+7.69 ns, so it was not taken. A queue whose count register leaves out the
+head keeps release 3.0's admission logic as the same function of the same
+register bits, so the late change touches only the queue. It would admit one
+record fewer than a queue of 9 items that counts its head only while the
+queue is empty and six records (or a frame start and five records) close
+in one cycle, which cannot occur: a judged word holds five segments at
+most, and the neighborhood keeps runs at least two pixels wide. None of the candidates
+fits the spare cells within reach of the queue (section 10.7): the chosen
+one needs 21 flip-flops and some 800 gates beside the queue, where the
+clusters within 150 um of it hold a few tens of gates, so release 3.1 is an
+all-layer change (integration notes, section 10).
+
+The chosen queue gives the figures below, from ``model/record_rate.py
+--envelope 128/9/head``. Seeds 20 to 39 were chosen after the queue was
+sized, and their result is given as it came. Occupancy counts the queue's
+items at the start of a cycle.
+
+.. table:: Record queue of release 3.1 on frames at the link budget
+
+   ===================  ==========  =======  =================  ==================
+   Frames               Records     Dropped  Frames with drops  Highest occupancy
+   ===================  ==========  =======  =================  ==================
+   Clustered, 0 to 19   25,891      0        0                  4 of 9
+   Scattered, 0 to 19   52,682      0        0                  5 of 9
+   Blob, 0 to 19        14,783      0        0                  3 of 9
+   Clustered, 20 to 39  25,801      0        0                  4 of 9
+   Scattered, 20 to 39  52,902      2        1 (seed 20)        5 of 9
+   Blob, 20 to 39       14,938      0        0                  4 of 9
+   ===================  ==========  =======  =================  ==================
+
+With release 3.0's queue the first 60 frames drop 3 records (scattered
+seeds 0, 1 and 18), with a highest occupancy of 4 of 8. Scattered seed 20
+drops two records at row 48, word 7, where three records close while the
+queue holds five items, so that two find no room. A queue of 10 items holds
+that frame too. The no-loss envelope of release 3.1 is the two conditions
+above with the second one widened by one item: in any k >= 2 consecutive
+cycles, the records and end-of-row marks pushed in the first k - 1 cycles,
+with the records that close in the last, number at most k + 4. Every
+clustered, scattered and blob frame at the link budget of seeds 0 to 19
+meets it. The patterns listed above that break the first condition (runs
+every four columns, fully kept rows in a row, wide bands) drop records with
+any queue size, and they remain the rate limits of the design.
 
 Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
 bit of its row's index entry (the ``limit`` run). Five fully kept rows at a
@@ -816,7 +892,8 @@ failure is the next frame omitted.
 
 A record queue of 16 items adds about 24,000 um2 of cells, which would move
 the outline (section 11.1), so the threshold queue holds three frames, the
-frame start queue four, and the record queue stays at 8. A fourth aborted
+frame start queue four, and the record queue stays at 8 (9 from release
+3.1, whose frame start rule reads the count as release 3.0's did). A fourth aborted
 frame in one flush is counted as lost.
 
 10 Floorplan and clocking

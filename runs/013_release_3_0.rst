@@ -43,7 +43,11 @@ before. The units that synthesis keeps as modules are listed below, from
 the synthesis report of each release, and the input stage, run builder,
 occupancy loop, register bank, crossing and trim pipeline are flattened
 into the top. A synthesis with a 16-item record queue, for W4, gave 46,870
-cells and 19,184 um2 more area, about 48% at the start of placement.
+cells and 19,184 um2 more area, about 48% at the start of placement. By the
+synthesis report's own count on both sides (45,398 cells for this RTL)
+that is 1,472 cells more. The figure of 1,486 set it against sign-off's
+count of 45,384, which counts otherwise, and was corrected in release 3.1
+(run 014).
 
 .. table:: Cells by module of the block's synthesis
 
