@@ -35,15 +35,15 @@ ECO_START := build/zsc/$(VARIANT)/final
 ECO_FINAL := build/zsc/$(VARIANT)/release_3.1
 ECO_STAGE := $(LAYOUT_BUILD)/eco31
 
-$(ECO_STAGE)/inputs.sha256: flow/eco_logic.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(ECO_START)/zsc.odb \
-                            $(ECO_PATCH) $(SCAN_REPORT) layout-force
+$(ECO_STAGE)/inputs.sha256: flow/eco_logic.tcl flow/settings.tcl tools/eco_repair.tcl $(LAYOUT_SDC_ALL) \
+                            $(ECO_START)/zsc.odb $(ECO_PATCH) $(SCAN_REPORT) layout-force
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out layout-force,$^); echo "PIX_PERIOD $(PIX_PERIOD) VARIANT $(VARIANT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_STAGE)/eco31_logic/zsc.odb: $(ECO_STAGE)/inputs.sha256
 	BUILD_DIR=$(ECO_STAGE) START_DIR=$(ECO_START) PATCH=$(ECO_PATCH) SDC_FILE=$(LAYOUT_SDC) \
-	    VARIANT=$(VARIANT) SCAN_REPORT=$(SCAN_REPORT) \
+	    VARIANT=$(VARIANT) SCAN_REPORT=$(SCAN_REPORT) ECO_REPAIR_HOOK=tools/eco_repair.tcl \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(ECO_STAGE)/eco31_logic.log flow/eco_logic.tcl > /dev/null \
 	    || { rm -f $@; tail -n 20 $(ECO_STAGE)/eco31_logic.log; exit 1; }
