@@ -68,6 +68,12 @@ design_130.json: design.json scripts/grade_design.py
 check-function: design_130.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The same groups on release 3.1's patched copy of the RTL
+.PHONY: eco-check-function
+eco-check-function: design_eco_130.json eco-rtl
+	$(SIGNOFF) run signoff/zsc_eco_130.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/eco_function
+
 # Constraints and taps of the stitched layout
 check-early: $(call layout_db,stitch)
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_BUILD)/stitch/zsc.def --out build/signoff/early
@@ -158,6 +164,13 @@ include tools/eco.mk
 # released cells that the change removed or moved. It is committed, and
 # make check-eco-except holds it to the layout just built.
 ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
+
+# Picture of a revision's release 3.1 layout with the change's cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/zsc.odb
+	@mkdir -p $(ECO_STAGE)/reports
+	python3 scripts/eco_picture.py $(ECO_FINAL)/zsc.def $(ECO_START)/zsc.def \
+	    -o $(ECO_STAGE)/reports/zsc_eco.png
 
 .PHONY: eco-except check-eco-except
 eco-except: $(ECO_FINAL)/zsc.odb

@@ -387,26 +387,23 @@ for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
 # Later clock of the queue's entries
 # ----------------------------------------------------------------------------
 
-# The inputs of the entries, the write pointer and the head flag come from
-# the end of admission, while their outputs reach the dealer's first stage
-# and the entries' own inputs with time to spare. These registers on each
-# leaf net are therefore moved behind a short chain of
-# cells, which takes their clock later, and hold repair
-# below pads the paths into them that then arrive too early.
-# The strip revision's entries lie farther from the admission logic, and
-# take a longer chain.
+# The inputs of the queue's entries come from the end of admission, while
+# their outputs reach the dealer's first stage with about 4 ns to spare.
+# The entries on each leaf net are therefore moved behind a short chain of
+# cells, which takes their clock later, and hold repair below pads the paths
+# into them that then arrive too early. The entries have no reset, so they
+# are no port registers, whose clock skew is bounded. The strip revision's
+# entries lie farther from the admission logic, and take a longer chain.
 set entry_clock_cells [dict get {
-    base  {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
-    strip {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+    base  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+    strip {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 } $::env(VARIANT)]
+set entry_pattern {u_run_builder.queue\\\[*}
 set entry_leaves 0
 if {[llength $entry_clock_cells] > 0} {
     set entry_groups {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match {u_run_builder.queue\\\[*} $name]
-            && ![string match {u_run_builder.queue_write*} $name]
-            && ![string match {u_run_builder.queue_filled*} $name]} { continue }
+        if {![string match $entry_pattern [$inst getName]]} { continue }
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
         dict lappend entry_groups [[$clock_pin getNet] getName] $inst
@@ -578,20 +575,34 @@ set destroyed [route_changes $stage]
 
 # The new gates come from synthesis at its smallest sizes and now drive
 # routed wires across the run builder. Slew, load, setup and hold are
-# repaired on the extraction of the routed change, with the setup margin of
-# the flow's first ECO round and the hold margin of its second, so that
-# released paths that already hold are left alone, and the changed nets are
-# routed again.
+# repaired on the extraction of the routed change, with the hold margin of
+# the flow's second ECO round, and the changed nets are routed again.
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# and read the new paths about 0.08 ns slower than this stage's nominal
+# extraction does, so the setup margin is 0.15 ns.
 # Each round repairs on the extraction of the last routing and routes the
 # repaired nets again, until setup holds at the slow corner with the
 # round's margin or three rounds have run.
-set repair_rounds 3
+set repair_rounds    3
+set eco_setup_margin 0.15
+set eco_hold_margin  0.03
 
 # The change adds about a thousand cells to some 47,000, so its repair may
 # spend area on the period more freely than the flow's own repair does.
 set_opt_config -area_per_period 20
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the entries' later clock moves by about 30 ps. The constraints are
+# therefore read again on each new extraction, as sign-off reads them on the
+# final layout.
+proc reload_timing {} {
+    load_timing
+    set_propagated_clock [all_clocks]
+}
+
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     extract_parasitics -ext_model_file $rcx_rules -for_timing
+    reload_timing
     report_corner_timing $report "before repair $round"
     if {[sta::worst_slack -max -corner slow] >= 0.0 && [sta::worst_slack -min -corner fast] >= 0.0} { break }
 
@@ -600,8 +611,8 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     global_route -start_incremental
     hold_spare_flops
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.03
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     release_spare_flops
     legalize_new
     set after [cell_states]
@@ -620,6 +631,12 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     puts $report [format "%-26s %8d" "cells changed in round $round" $repaired]
     incr destroyed [route_changes ${stage}_repair$round]
 }
+
+# Last repair of the routed change, by the router's own routed-timing
+# repair, from the hook that make names
+hold_spare_flops
+source $::env(ECO_REPAIR_HOOK)
+release_spare_flops
 
 filler_placement $fill_cells
 global_connect
@@ -716,6 +733,7 @@ puts $report [format "%-26s %8d" "flip-flops in scan chains" $scan_flops]
 save_stage $stage
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+reload_timing
 write_spef $build_dir/$stage/$design.spef
 report_corner_timing $report "after the change"
 close $report

@@ -53,6 +53,13 @@ step xcheck make xcheck
 # Fault testbenches of the RTL review, against the listed misses
 step review make review-cases
 
+# Release 3.1's patched RTL: the sign-off groups on its sources, the
+# record-loss testbench, which release 3.0's RTL must fail, and the fault
+# testbenches
+step eco-function make eco-check-function
+step record-loss make sim-record-loss sim-record-loss-3.0
+step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.1
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${names[*]}"

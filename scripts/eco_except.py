@@ -6,9 +6,10 @@
 """Writes the [frozen] table of a release 3.1 sign-off configuration.
 
 The ECO keeps every released cell in its place except the cells that the
-change removes and the resized cells that legalization moves beside new
-cells. Those are compared here between the start and the end DEF, and
-listed by name, so that sign-off's placement check holds every other cell.
+change and its repair remove and the cells that legalization moves beside
+new and resized cells. Those are compared here between the start and the
+end DEF, and listed by name, so that sign-off's placement check holds every
+other cell.
 Fill, which the stage takes out and places again, is no cell of that
 check.
 """
@@ -67,8 +68,9 @@ def main():
         output.write("]\n")
         output.write('reason = "The change is made on the signed-off layout. Ports, pin shapes, pin order '
                      'and outline stay as signed off, and every released cell keeps its place, except the '
-                     'gates that the change leaves unread, which are removed, the resized cells that '
-                     'legalization moves beside new cells."\n')
+                     'gates that the change leaves unread, the buffers and decap cells that the routed '
+                     'repair takes out, and the cells that legalization moves beside new and resized '
+                     'cells."\n')
     print(f"cells removed {len(removed)}, moved {len(moved)}")
     return 0
 
