@@ -104,15 +104,17 @@ RECORD_LOSS_INPUTS  := $(RECORD_LOSS_TB) $(RECORD_LOSS_CASE) $(SIM_LIST)
 RECORD_LOSS_FLAGS   := --top zsc_record_loss_tb --threads 1 --build-threads $(SIM_THREADS) \
                        --cache $(RECORD_LOSS_BUILD)/cache --seed 1
 
-# One run on the RTL in folder $1, logged to file $2. It sets status to
-# Poppy's exit code and result to the log's last line.
+# One run on the RTL in folder $1, logged to file $2, of case file $3
+# (record_loss.txt if not given). It sets status to Poppy's exit code and
+# result to the log's last line.
 record_loss_run = \
   mkdir -p $(RECORD_LOSS_BUILD) && sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(RECORD_LOSS_BUILD)/models.f || exit 1; \
   sources=$$(ls $1/*.sv 2>/dev/null); \
   [ -n "$$sources" ] || { echo "no RTL sources in $1"; exit 1; }; \
   start=$$SECONDS; rm -f $2; \
   timeout $(RECORD_LOSS_TIMEOUT) poppy sim $(RECORD_LOSS_FLAGS) -f $(RECORD_LOSS_BUILD)/models.f $$sources \
-    $(RECORD_LOSS_TB) +case=$(RECORD_LOSS_CASE) +period_ns=$(SIM_PERIOD) > $2 2>&1; \
+    $(RECORD_LOSS_TB) +case=$(if $3,$3,$(RECORD_LOSS_CASE)) +period_ns=$(SIM_PERIOD) +cycle_limit=$(if $3,1000000,100000) \
+    > $2 2>&1; \
   status=$$?; \
   result=$$(grep -v '^- ' $2 | tail -1); \
   grep -E 'records expected|^  lost record' $2; \
@@ -123,6 +125,18 @@ record_loss_run = \
 sim-record-loss: $(RECORD_LOSS_INPUTS)
 	@if [ "$(RECORD_LOSS_RTL)" = "$(ECO_RTL_DIR)" ]; then $(MAKE) --no-print-directory eco-rtl || exit 1; fi
 	@$(call record_loss_run,$(RECORD_LOSS_RTL),$(RECORD_LOSS_BUILD)/$(subst /,_,$(RECORD_LOSS_RTL))_$(SIM_PERIOD).log); \
+	[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ]
+
+# The record-rate model's 20 clustered, 20 scattered and 20 blob frames at
+# the link budget (seeds 0 to 19), and 20 further seeds of each kind (20 to
+# 39), on the patched copy. Both pass only with no record dropped.
+ENVELOPE_CASES := tests/cases/record_envelope.txt.gz tests/cases/record_envelope_further.txt.gz
+
+sim-record-envelope sim-record-envelope-further: $(RECORD_LOSS_TB) $(SIM_LIST) $(ENVELOPE_CASES)
+	@$(MAKE) --no-print-directory eco-rtl
+	@name=$(subst -,_,$(patsubst sim-%,%,$@)); \
+	mkdir -p $(RECORD_LOSS_BUILD) && gunzip -c tests/cases/$$name.txt.gz > $(RECORD_LOSS_BUILD)/$$name.txt || exit 1; \
+	$(call record_loss_run,$(ECO_RTL_DIR),$(RECORD_LOSS_BUILD)/$${name}_$(SIM_PERIOD).log,$(RECORD_LOSS_BUILD)/$$name.txt); \
 	[ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ]
 
 # Release 3.0's record queue of 8 items drops one record in each of these
