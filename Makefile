@@ -454,7 +454,8 @@ eco-own:
 # Checks of the patched RTL and between the two changed revisions
 eco-checks:
 	status=0; \
-	$(MAKE) sim-record-loss sim-record-loss-3.0 || status=1; \
+	$(MAKE) sim-record-loss sim-record-loss-3.0 sim-record-envelope || status=1; \
+	$(MAKE) sim-record-envelope-further || grep -q '^record_envelope_further ' tb/pending || status=1; \
 	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.1 || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.1/rtl || status=1; \
 	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.1/zsc.v \

@@ -4,6 +4,7 @@
 # Writes the testbench cases into tests/cases
 # ============================================================================
 
+import gzip
 import random
 import sys
 from pathlib import Path
@@ -269,8 +270,13 @@ class Case:
                              + " ".join(f"{e:08x}" for e in frame.entries[row:row + 8]))
         lines += self.commands
         lines.append("do end")
-        path = OUT / f"{self.name}.txt"
-        path.write_text("\n".join(lines) + "\n")
+        text = "\n".join(lines) + "\n"
+        if self.name in COMPRESSED:
+            path = OUT / f"{self.name}.txt.gz"
+            path.write_bytes(gzip.compress(text.encode(), compresslevel=9, mtime=0))
+        else:
+            path = OUT / f"{self.name}.txt"
+            path.write_text(text)
         return path
 
     def source_of(self, frame):
@@ -1077,8 +1083,65 @@ def record_loss():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Frames of every kind at the link budget
+# ----------------------------------------------------------------------------
+
+ENVELOPE_KINDS = (
+    ("clustered", lambda seed: record_rate.clustered_hits_at(record_rate.LINK_BUDGET, seed)),
+    ("scattered", lambda seed: record_rate.scattered_hits_at(record_rate.LINK_BUDGET, seed)),
+    ("blob", lambda seed: record_rate.blob_hits(seed, record_rate.LINK_BUDGET * 0.96)),
+)
+
+
+def envelope_case(name, seeds):
+    """The record-rate model's clustered, scattered and blob frames at the
+    link budget, one frame per seed and kind, at a fixed threshold."""
+    case = Case(name, 14)
+    case.reset()
+    for addr, value in [(CTRL, 0), (THR_GLOBAL, LOSS_THRESHOLD), (THR_MIN, LOSS_THRESHOLD),
+                        (THR_MAX, LOSS_THRESHOLD)]:
+        case.write(addr, value)
+    for k in range(WORDS_PER_ROW):
+        case.write(region_offset(k), 0)
+    case.release()
+    case.idle(64)
+
+    for kind, hits_of in ENVELOPE_KINDS:
+        for seed in seeds:
+            grid = hits_of(seed)
+            source = case.source()
+            for row in range(ROWS):
+                for col in range(COLS):
+                    if grid[row][col]:
+                        source.set(row, col, int(case.rng.integers(1000, 8000)))
+            case.frame(source, pulse(case))
+            case.pattern(f"{kind} seed {seed}")
+
+            frame = case.model.frames[-1]
+            assert (hit_map(source.pixels, frame.threshold, [0] * WORDS_PER_ROW) == np.array(grid)).all()
+            rows = [[(r.col, r.length, r.kind == RUN) for r in records] for records in frame.rows]
+            assert rows == record_rate.records_of(record_rate.dilate(grid))
+
+            case.drain()
+            case.status()
+    return case
+
+
+# The two envelope runs hold 8 MB of text each, so they are kept compressed.
+COMPRESSED = ("record_envelope", "record_envelope_further")
+
+
+def record_envelope():
+    return envelope_case("record_envelope", range(20))
+
+
+def record_envelope_further():
+    return envelope_case("record_envelope_further", range(20, 40))
+
+
 RUNS = [directed, framing, lanes_random, ahb, stalls, budget, limit, pixel_reset, fabric_reset,
-        occupancy, workload, frame_end, record_loss]
+        occupancy, workload, frame_end, record_loss, record_envelope, record_envelope_further]
 
 
 def main():

@@ -65,7 +65,7 @@ def dilate(hits):
     return keep
 
 
-def clustered(seed, clusters, radius):
+def clustered_hits(seed, clusters, radius):
     rng = random.Random(seed)
     hits = [[False] * COLUMNS for _ in range(ROWS)]
     for _ in range(clusters):
@@ -74,15 +74,19 @@ def clustered(seed, clusters, radius):
             for c in range(c0 - radius, c0 + radius + 1):
                 if 0 <= r < ROWS and 0 <= c < COLUMNS and rng.random() < 0.5:
                     hits[r][c] = True
-    return dilate(hits)
+    return hits
 
 
-def blobs(seed, budget):
+def clustered(seed, clusters, radius):
+    return dilate(clustered_hits(seed, clusters, radius))
+
+
+def blob_hits(seed, budget):
     """Solid rectangles of 3 to 6 rows and 6 to 23 columns, added four at a
     time while the volume stays under the budget."""
     rng = random.Random(seed)
     hits = [[False] * COLUMNS for _ in range(ROWS)]
-    best = dilate(hits)
+    best = [row[:] for row in hits]
     while True:
         for _ in range(4):
             r0, c0 = rng.randrange(ROWS), rng.randrange(COLUMNS)
@@ -90,10 +94,13 @@ def blobs(seed, budget):
             for r in range(r0, min(r0 + height, ROWS)):
                 for c in range(c0, min(c0 + width, COLUMNS)):
                     hits[r][c] = True
-        keep = dilate(hits)
-        if volume(keep) > budget:
+        if volume(dilate(hits)) > budget:
             return best
-        best = keep
+        best = [row[:] for row in hits]
+
+
+def blobs(seed, budget):
+    return dilate(blob_hits(seed, budget))
 
 
 def long_runs():
@@ -105,12 +112,16 @@ def long_runs():
     return dilate(hits)
 
 
-def scattered(seed, count):
+def scattered_hits(seed, count):
     rng = random.Random(seed)
     hits = [[False] * COLUMNS for _ in range(ROWS)]
     for _ in range(count):
         hits[rng.randrange(ROWS)][rng.randrange(COLUMNS)] = True
-    return dilate(hits)
+    return hits
+
+
+def scattered(seed, count):
+    return dilate(scattered_hits(seed, count))
 
 
 def every_fourth(rows):
@@ -347,15 +358,19 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
 # Report
 # ----------------------------------------------------------------------------
 
-def clustered_at(budget, seed):
-    """Clustered pattern scaled to a volume just under the budget."""
+def clustered_hits_at(budget, seed):
+    """Hits of the clustered pattern scaled to a volume just under the budget."""
     best = None
     for clusters in range(4, 400, 4):
-        keep = clustered(seed, clusters, 3)
-        if volume(keep) > budget:
+        hits = clustered_hits(seed, clusters, 3)
+        if volume(dilate(hits)) > budget:
             break
-        best = keep
+        best = hits
     return best
+
+
+def clustered_at(budget, seed):
+    return dilate(clustered_hits_at(budget, seed))
 
 
 def hit_map(path):
@@ -388,9 +403,15 @@ def trace_main(spec, ring_words, queue_depth, head_apart):
     return 0
 
 
+def scattered_hits_at(budget, seed):
+    """Hits of the scattered pattern with the fewest hits whose volume passes
+    95% of the budget."""
+    return next(hits for hits in (scattered_hits(seed, n) for n in range(100, 3000, 25))
+                if volume(dilate(hits)) > budget * 0.95)
+
+
 def scattered_at(budget, seed):
-    """Scattered pattern with the fewest hits whose volume passes 95% of the budget."""
-    return next(k for k in (scattered(seed, n) for n in range(100, 3000, 25)) if volume(k) > budget * 0.95)
+    return dilate(scattered_hits_at(budget, seed))
 
 
 def parse_size(text):

@@ -54,10 +54,10 @@ step xcheck make xcheck
 step review make review-cases
 
 # Release 3.1's patched RTL: the sign-off groups on its sources, the
-# record-loss testbench, which release 3.0's RTL must fail, and the fault
-# testbenches
+# record-loss testbench, which release 3.0's RTL must fail, the 60 frames at
+# the link budget, and the fault testbenches
 step eco-function make eco-check-function
-step record-loss make sim-record-loss sim-record-loss-3.0
+step record-loss make sim-record-loss sim-record-loss-3.0 sim-record-envelope
 step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.1
 
 echo

@@ -100,6 +100,7 @@ module zsc_record_loss_tb;
 
   string  case_path   = "tests/cases/record_loss.txt";
   real    period_ns   = 7.69;
+  int     cycle_limit = CYCLE_LIMIT;
   bit     finished    = 1'b0;
   int     errors      = 0;
   string  first_error = "";
@@ -116,6 +117,7 @@ module zsc_record_loss_tb;
   initial begin
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
     forever #(period_ns / 2.0) clk_pix = ~clk_pix;
   end
 
@@ -135,8 +137,8 @@ module zsc_record_loss_tb;
   // Watchdog
   always @(posedge clk_pix) begin
     cycles++;
-    if (cycles == CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: no end after %0d cycles", CYCLE_LIMIT));
+    if (cycles == cycle_limit) begin
+      fail($sformatf("watchdog: no end after %0d cycles", cycle_limit));
       finish_run();
     end
   end
