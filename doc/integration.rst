@@ -806,7 +806,24 @@ cell held in place, and legalized into free sites beside the queue. The 21
 flip-flops are scan flip-flops, clocked from three new leaf buffers on the
 pixel clock's tree and reset as their neighbors are, and each joins the
 scan chain right after a neighbor. Released gates that the change leaves
-unread are removed. Every other released cell keeps its place, except
-cells that repair resized and legalization then moved, which sign-off's
-placement check lists by name (``signoff/eco_except_base.toml`` and
-``signoff/eco_except_strip.toml``).
+unread are removed.
+
+The queue's entries take their clock behind a chain of delay cells on each
+of their leaf nets (two in the base and three in the strip, about 1.1 and
+1.7 ns), since their inputs come from the end of the run builder's
+admission logic while their outputs have about 4 ns to spare. The entries
+have no reset, so they are not port registers, whose clock skew is
+bounded. The later entries move the register nearest the mean clock
+arrival, from which the port budgets count, by about 30 ps, and the stage
+reads its constraints again on each extraction so that it times the ports
+as sign-off does.
+
+After the stage's own repair rounds, a repair of the routed layout routes,
+extracts and times each of its rounds, and takes back a round that loses
+slack. In the strip revision it added about 2,300 buffers on released
+paths of the word ring and the packer, and took out decap cells where
+their rows had no room. Every other released cell keeps its place, except
+cells that legalization moved beside new and resized cells. Sign-off's
+placement check lists the removed and moved cells by name
+(``signoff/eco_except_base.toml`` and ``signoff/eco_except_strip.toml``),
+and run 014 gives their counts.

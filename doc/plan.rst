@@ -768,7 +768,9 @@ scattered and blob frames at the link budget (seeds 0 to 19 of each).
 The candidates below were compared, each synthesized at 7.69 ns from the
 patched RTL with release 3.0's script. Counts and areas are those of the
 synthesis report, against 45,398 cells and 2,406,742 um2 (macros included)
-for release 3.0's RTL.
+for release 3.0's RTL. The ECO synthesizes the chosen change with the
+choices that release 3.0's run made for its unchanged operators, and that
+netlist has 45,758 cells and 2,410,516 um2 (+360 cells, +3,773 um2).
 
 .. table:: Candidate changes of the record queue
 
@@ -776,7 +778,7 @@ for release 3.0's RTL.
    Change                                       Cells   Area um2  Frames at the budget with drops
    ===========================================  ======  ========  ===============================
    9 items, pointers wrap at 9, head counted    +486    +5,641    0 of 60
-   9 items, count behind the head (chosen)      +514    +4,870    0 of 60
+   9 items, count behind the head (chosen)      +253    +6,145    0 of 60
    10 items, pointers wrap at 10                +598    +7,368    0 of 60
    16 items, pointers wrap at 16                +1,472  +19,184   0 of 60
    End-of-row mark on the row's last record     +179    +459      1 of 60 (scattered seed 1)
@@ -1245,7 +1247,10 @@ The kit's ``sg13g2_decap_8`` and ``sg13g2_decap_4`` give 35.5 fF and
 17.9 fF at 1.2 V and 25 C, from a small-signal simulation of their
 transistor netlists with the kit's typical models (``scripts/decap_cap.sp``),
 so 630 pF takes about 17,700 of the larger cell, 0.23 mm2 or about a quarter
-of the free row space after placement.
+of the free row space after placement. In release 3.1's strip revision the
+repair of the routed change took out decap cells where their rows had no
+room for its buffers, which leaves 571.2 pF (run 014), and the base keeps
+629.9 pF.
 
 11.6 Strip outline
 ------------------
