@@ -820,9 +820,9 @@ as sign-off does.
 
 After the stage's own repair rounds, a repair of the routed layout routes,
 extracts and times each of its rounds, and takes back a round that loses
-slack. In the strip revision it added about 2,300 buffers on released
-paths of the word ring and the packer, and took out decap cells where
-their rows had no room. Every other released cell keeps its place, except
+slack. In the strip revision it added about 2,300 buffers (1.7% of the
+standard-cell area) in and around the run builder, on paths through its
+admission logic, and took out decap cells where their rows had no room. Every other released cell keeps its place, except
 cells that legalization moved beside new and resized cells. Sign-off's
 placement check lists the removed and moved cells by name
 (``signoff/eco_except_base.toml`` and ``signoff/eco_except_strip.toml``),
