@@ -34,6 +34,8 @@ ideal clocks until the clock tree exists.
    012  Release 2.0, strip             sign-off      +0.597     0.000      +0.076  1         0     1,251,450 (routed)
    013  Release 3.0, base, 130 MHz     sign-off      +0.012     0.000      +0.104  0         0     1,254,150 (routed)
    013  Release 3.0, strip, 130 MHz    sign-off      +0.057     0.000      +0.054  3 edges   0     1,249,675 (routed)
+   014  Release 3.1 ECO, base, 130     sign-off      +0.007     0.000      +0.087  1 edge    0     1,268,697 (routed)
+   014  Release 3.1 ECO, strip, 130    sign-off      +0.030     0.000      +0.050  12 edges  0     1,291,044 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
@@ -48,9 +50,15 @@ no router violation.
 Run 013's rows are at 7.69 ns. At 8.33 ns the same layouts give +0.652
 ns (base) and +0.697 ns (strip), with the same hold.
 
+Run 014's rows are at 7.69 ns, and its overflow is that of the change's
+incremental global route. At 8.33 ns the same layouts give +0.647 ns
+(base) and +0.670 ns (strip).
+
 The pictures ``zsc_routed.png``, ``zsc_strip_routed.png``,
 ``zsc_spares.png``, ``zsc_strip_spares.png``, ``zsc_placed.png`` and the
-congestion maps show release 3.0 (run 013), and ``zsc_metal.png`` and
+congestion maps show release 3.0 (run 013), ``zsc_eco.png`` and
+``zsc_strip_eco.png`` release 3.1 with the change's cells marked (run
+014), and ``zsc_metal.png`` and
 ``zsc_strip_metal.png`` the nets that release 1.2's patches changed (run
 011).
 
@@ -63,8 +71,10 @@ commits of their records.
    ===============  ==============================================================
    Folder           Contents
    ===============  ==============================================================
+   ``release_3.1``  Sums of the patched RTL's netlist, both changed DEFs and their
+                    hand-off views (run 014)
    ``release_3.0``  Sums of release 3.0's netlist, final DEFs and hand-off views
-                    (run 013)
+                    (run 013), which ``make signoff`` holds a rebuild to
    ``release_2.0``  Sums of release 2.0's netlist, final DEFs and hand-off views
                     (run 012), which ``make release-2.0`` holds a rebuild to
    ``release_1.2``  Sums of release 1.2's patched DEFs (run 011), which ``make
