@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_repair.tcl
-# Routed-timing repair hook of the release 3.1 ECO stage
+# Routed-timing repair hook of the release 3.2 ECO stage
 # ============================================================================
 
 # Sourced by flow/eco_logic.tcl after its repair rounds, on the routed and

@@ -30,7 +30,7 @@ layout_inputs.pdn       := flow/pdn.tcl flow/settings.tcl $(call layout_db,pins)
 layout_inputs.place     := flow/place.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,pdn)
 layout_inputs.spares    := flow/spares.tcl flow/settings.tcl flow/spare_cells.txt scripts/spares.py \
                            scripts/check_floorplan.py $(call layout_db,place)
-layout_inputs.stitch    := flow/stitch.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,spares)
+layout_inputs.stitch    := flow/stitch.tcl flow/sync_pairs.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,spares)
 layout_inputs.groute    := flow/groute.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,stitch)
 
 LAYOUT_STAGES := floorplan scan pins pdn place spares stitch groute

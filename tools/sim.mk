@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-gates \
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-cases-3.1 review-gates sim-config-cdc sim-config-cdc-3.1 \
         sim-record-loss sim-record-loss-3.0
 
 # ----------------------------------------------------------------------------
@@ -148,6 +148,52 @@ sim-record-loss-3.0: $(RECORD_LOSS_INPUTS)
 	  "BENCH FAIL records dropped: "*) [ $$status -ne 0 ] || { echo "UNEXPECTED: exit 0 on a failing run"; exit 1; } ;; \
 	  *) echo "UNEXPECTED: release 3.0 must fail with its dropped records named"; exit 1 ;; \
 	esac
+
+# ----------------------------------------------------------------------------
+# Configuration crossing
+# ----------------------------------------------------------------------------
+
+# The crossing alone, with the fabric reset reaching the two acknowledge bits
+# on either side of a pixel edge, on the RTL in folder $1, logged to file $2.
+# It sets status to Poppy's exit code and result to the last PASS or FAIL
+# line of the log.
+CONFIG_CDC_BUILD   ?= build/sim_config_cdc
+CONFIG_CDC_TIMEOUT ?= 120
+CONFIG_CDC_TB      := tb/zsc_config_cdc_tb.sv
+CONFIG_CDC_UNITS   := zsc_config_cdc.sv zsc_sync.sv zsc_clock_gate.sv
+CONFIG_CDC_FLAGS   := --top zsc_config_cdc_tb --threads 1 --build-threads $(SIM_THREADS) \
+                      --cache $(CONFIG_CDC_BUILD)/cache --seed 1
+
+config_cdc_run = \
+  mkdir -p $(CONFIG_CDC_BUILD) && sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(CONFIG_CDC_BUILD)/models.f || exit 1; \
+  for unit in $(CONFIG_CDC_UNITS); do [ -f $1/$$unit ] || { echo "no $$unit in $1"; exit 1; }; done; \
+  rm -f $2; \
+  timeout $(CONFIG_CDC_TIMEOUT) poppy sim $(CONFIG_CDC_FLAGS) -f $(CONFIG_CDC_BUILD)/models.f \
+    $(addprefix $1/,$(CONFIG_CDC_UNITS)) $(CONFIG_CDC_TB) > $2 2>&1; \
+  status=$$?; \
+  result=$$(grep -E '^(PASS|FAIL)' $2 | tail -1); \
+  grep '^FAIL' $2 | grep -v '^FAIL summary'; \
+  echo "$1: $${result:-no verdict} (exit $$status, log $2)"
+
+# On the patched copy, the run passes with exit 0 and a PASS line.
+sim-config-cdc: $(CONFIG_CDC_TB) $(SIM_LIST)
+	@$(MAKE) --no-print-directory eco-rtl || exit 1
+	@$(call config_cdc_run,$(ECO_RTL_DIR),$(CONFIG_CDC_BUILD)/patched.log); \
+	case "$$result" in PASS*) [ $$status -eq 0 ] ;; *) exit 1 ;; esac
+
+# Release 3.1 completes a waiting request on the half-cleared acknowledge.
+# The target passes only when the run on its copy fails with a non-zero
+# exit and a FAIL line that names such a load, and no setup failed.
+sim-config-cdc-3.1: $(CONFIG_CDC_TB) $(SIM_LIST)
+	@$(MAKE) --no-print-directory eco31-rtl || exit 1
+	@$(call config_cdc_run,$(RELEASE31_RTL_DIR),$(CONFIG_CDC_BUILD)/release_3.1.log); \
+	log=$(CONFIG_CDC_BUILD)/release_3.1.log; \
+	case "$$result" in \
+	  FAIL*) [ $$status -ne 0 ] || { echo "UNEXPECTED: exit 0 on a failing run"; exit 1; } ;; \
+	  *) echo "UNEXPECTED: release 3.1 must fail with a FAIL line"; exit 1 ;; \
+	esac; \
+	grep -q '^FAIL.*that no serve of it copied' $$log || { echo "UNEXPECTED: no load without its serve"; exit 1; }; \
+	! grep -q '^FAIL.*setup:' $$log || { echo "UNEXPECTED: a case did not reach its setup"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Gate-level runs
@@ -300,6 +346,38 @@ review-cases-1.2: $(REVIEW_INPUTS) $(REVIEW_RTL12)
 	  $(call review_line,$$name $$result,$$fixed,$$note,$$detail); \
 	done; \
 	echo "review cases on release 1.2: $$passed passed, $$failed failed, $$unexpected unexpected"; \
+	[ $$unexpected -eq 0 ]
+
+# Release 3.2 mends the faults whose testbenches fixed_3.2.txt lists. Each
+# of them must fail on release 3.1's copy of the RTL with a FAIL line, and
+# every other must pass there.
+REVIEW_FIXED32 := $(REVIEW_DIR)/fixed_3.2.txt
+
+review-cases-3.1: $(REVIEW_INPUTS) $(REVIEW_FIXED32)
+	@$(MAKE) --no-print-directory eco31-rtl || exit 1
+	@$(call review_models,$(REVIEW_BUILD)/release_3.1,$(RELEASE31_RTL_DIR))
+	@fixed=$$(grep -v '^#' $(REVIEW_FIXED32) | awk 'NF { print $$1 }'); \
+	[ -n "$$fixed" ] || { echo "$(REVIEW_FIXED32) lists no testbench"; exit 1; }; \
+	passed=0; failed=0; unexpected=0; \
+	for name in $$fixed; do \
+	  [ -f $(REVIEW_DIR)/$$name.sv ] && continue; \
+	  printf '%-36s fixed in release 3.2 without a testbench\n' $$name; \
+	  unexpected=$$((unexpected + 1)); \
+	done; \
+	for test in $(REVIEW_TESTS); do \
+	  $(call review_run,$(RELEASE31_RTL_DIR),$(REVIEW_BUILD)/release_3.1); \
+	  mended=""; \
+	  echo "$$fixed" | grep -qx $$name && mended="fixed in 3.2"; \
+	  case "$$result,$$mended" in \
+	    FAIL,"fixed in 3.2") failed=$$((failed + 1)); note="" ;; \
+	    PASS,)               passed=$$((passed + 1)); note="" ;; \
+	    PASS,"fixed in 3.2") unexpected=$$((unexpected + 1)); note="UNEXPECTED: passes on release 3.1" ;; \
+	    FAIL,)               unexpected=$$((unexpected + 1)); note="UNEXPECTED: fails on release 3.1" ;; \
+	    *)                   unexpected=$$((unexpected + 1)); note="UNEXPECTED: $$detail"; detail="" ;; \
+	  esac; \
+	  $(call review_line,$$name $$result,$$mended,$$note,$$detail); \
+	done; \
+	echo "review cases on release 3.1: $$passed passed, $$failed failed, $$unexpected unexpected"; \
 	[ $$unexpected -eq 0 ]
 
 # The fault testbenches that must pass, on a finished netlist at gate level
