@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 
 load_stage spares
 load_timing
@@ -101,20 +102,12 @@ foreach flop $flops {
 # The two stages of a synchronizer go into a chain together, first stage
 # first, and never at a chain end. The first stage then feeds only the
 # second, and no chain ends on a flop that samples the other clock.
-foreach flop $flops {
-    if {[regexp {^(u_config_cdc[./]u_sync_[a-z_]+)[./]} [$flop getName] -> sync]} {
-        lappend sync_stages($sync) $flop
-    }
-}
-
-foreach sync [array names sync_stages] {
-    lassign $sync_stages($sync) one two
-    if {[llength $sync_stages($sync)] != 2} { error "synchronizer $sync has no two stages" }
-    if {[[$one findITerm Q] getNet] ne [[$two findITerm D] getNet]} {
-        lassign [list $two $one] one two
-    }
-    set sync_pair($one) [list $one $two]
+set sync_pairs [find_sync_pairs $flops]
+foreach pair $sync_pairs {
+    lassign $pair one two
+    set sync_pair($one) $pair
     set second_stage($two) 1
+    puts "stitch: synchronizer [$one getName] then [$two getName]"
 }
 
 # ----------------------------------------------------------------------------
@@ -266,6 +259,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Synchronizer check
+# ----------------------------------------------------------------------------
+
+# Chains walked again after repair
+set walked_lengths [check_sync_pairs $sync_pairs]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[lindex $walked_lengths $chain] != [llength $chain_flops($chain)]} {
+        error "scan chain $chain walks [lindex $walked_lengths $chain] flops, [llength $chain_flops($chain)] stitched"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable tree
