@@ -208,6 +208,7 @@ class Design:
         if net in self.value:
             return self.value[net]
         stack = [net]
+        expanding = set()
         while stack:
             current = stack[-1]
             if current in self.value:
@@ -226,10 +227,17 @@ class Design:
                         missing = [n for p, n in pins.items() if n and p != pin and n not in self.value
                                    and not self.is_output(master, p)]
                         if missing:
+                            looped = [n for n in missing if n in expanding]
+                            if looped:
+                                ring = stack[stack.index(looped[0]):]
+                                raise SystemExit("combinational loop through "
+                                                 + " ".join(plain(n) for n in ring))
+                            expanding.add(current)
                             stack.extend(missing)
                             continue
                         result = self.gate_value(master, pin, pins)
             self.value[current] = result
+            expanding.discard(current)
             stack.pop()
         return self.value[net]
 
@@ -420,6 +428,11 @@ def main():
         return new.constant(new_net) is not None or (
             new_net in new.drivers and TIE.match(new.cells[new.drivers[new_net][0]][0]))
 
+    def register_net(net):
+        """Name of a new register's output net. Synthesis may name it as
+        the layout names one of its own nets, so it takes the prefix."""
+        return f"{args.prefix}{plain(net)}"
+
     def generate(rebuild):
         """The patch, with the inputs of the registers in rebuild built again
         in full from the changed netlist."""
@@ -429,6 +442,7 @@ def main():
         # net is reused for another reader.
         mended = set()
         rewires = []
+        kept = []
 
         def plan(layout_net, new_net):
             if layout_net not in layout.drivers or new_net not in new.drivers:
@@ -451,6 +465,7 @@ def main():
                     continue
                 current = layout_pins.get(pin)
                 if current and same(net, current):
+                    kept.append((layout_instance, pin, net, current))
                     continue
                 if not (current and plan(current, net)):
                     rewires.append((layout_instance, pin, net))
@@ -477,10 +492,31 @@ def main():
             if kind == "output" and new.evaluate(port, values) != released.evaluate(port, values):
                 raise SystemExit(f"output port {port} changes function, which the stage does not patch")
 
-        for net in mended:
+        # A mended gate changes its function, and so do the gates that it
+        # feeds, up to the next register, so no net of that cone is reused.
+        # A reused net there could close a loop through the mended gate.
+        changed_cone = set(mended)
+        frontier = list(mended)
+        while frontier:
+            net = frontier.pop()
+            for index, _ in layout.loads.get(net, ()):
+                load_master, _, load_pins = layout.cells[index]
+                if layout.is_boundary(load_master):
+                    continue
+                for load_pin, load_net in load_pins.items():
+                    if load_net and layout.is_output(load_master, load_pin) and load_net not in changed_cone:
+                        changed_cone.add(load_net)
+                        frontier.append(load_net)
+        for net in changed_cone:
             value = layout.evaluate(net, values)
             if layout_by_value.get(value) == net:
                 del layout_by_value[value]
+
+        # A pin of a mended gate that kept its net because the values agreed
+        # is rewired when that net lies in the cone, whose values change.
+        for layout_instance, pin, net, current in kept:
+            if current in changed_cone and current not in mended:
+                rewires.append((layout_instance, pin, net))
 
         patch = []
         made = {}
@@ -515,7 +551,7 @@ def main():
             index, pin = new.drivers[net]
             master, instance, pins = new.cells[index]
             if instance in new_names:
-                return f"new:{net}"
+                return f"new:{register_net(net)}"
             if new.is_boundary(master):
                 raise SystemExit(f"{instance} ({master}) of the changed netlist has no match in the layout")
             counter[0] += 1
@@ -540,7 +576,7 @@ def main():
                     patch.append(f"connect {instance} {pin} {realize(net)}")
             for pin, net in sorted(pins.items()):
                 if net and new.is_output(master, pin):
-                    patch.append(f"connect {instance} {pin} new:{net}")
+                    patch.append(f"connect {instance} {pin} new:{register_net(net)}")
             alike = [other for other, (other_master, other_pins) in layout_boundary.items()
                      if SEQUENTIAL.match(other_master) and not other.startswith("spare_") and all(
                          other_pins.get(pin) and pins.get(pin)
