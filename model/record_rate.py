@@ -32,6 +32,19 @@ as the cycle starts, segments admitted, records pushed, records dropped,
 words that the copy engine takes, dealt items waiting and queue pops. The
 lines have the format of the RTL probe that prints the same from the run
 builder and the dealer, so the two can be compared line by line.
+
+A size is RING/QUEUE for a queue that counts its head (release 3.0),
+RING/QUEUE/head for the count behind the head (release 3.1) and
+RING/QUEUE/rooms for release 3.2's queue, which counts every item and keeps
+a record room of 9 run records and end-of-row marks, the head included.
+Release 3.2 admits a run record while the records and marks held, with the
+records admitted before it in the cycle, leave room for it within the record
+room, and while the items held, the frame start of the cycle and those
+records leave three slots free, one for the record and two for an
+end-of-row mark and a trailer. A frame start likewise needs three free
+slots. --release 3.2 traces that queue, of 16 items unless --queue says
+otherwise, and its trace lines also give the records and marks held as the
+cycle starts.
 """
 
 import argparse
@@ -46,6 +59,7 @@ TRAILER_WORDS = 386
 DEALT_STALL = 3
 QUEUE_RESERVE = 3
 INFO_DEPTH = 4
+RECORD_ROOM = 9
 
 
 # ----------------------------------------------------------------------------
@@ -204,7 +218,8 @@ def segments_by_word(row_records):
     return per_word
 
 
-def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupancy=None):
+def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupancy=None,
+             record_room=None, held=None):
     """Return (records, dropped) for one frame followed by its drain. With
     trace, a list, one line per cycle is appended to it.
 
@@ -219,6 +234,9 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
     row 191's last word. The record queue's count is a register, so an item
     reaches the dealer's first stage in the cycle after its push at the
     earliest, and it counts against the queue until that stage takes it.
+    With record_room, release 3.2's rule applies in place of head_apart, and
+    held, a list, takes the run records and end-of-row marks queued at the
+    start of each cycle.
     """
     rows = records_of(keep)
     queue = []          # items: [kind, words], kind 'run', 'mark', 'start' or 'trailer'
@@ -244,10 +262,13 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
     while index < len(cycle_items) or queue or pre or deal or dealt:
         queue_count = len(queue)
         dealt_count = len(dealt)
-        counted = max(queue_count - 1, 0) if head_apart else queue_count
+        counted = max(queue_count - 1, 0) if head_apart and record_room is None else queue_count
         reserve = QUEUE_RESERVE + int(head_apart)
+        records_held = sum(1 for kind, _ in queue if kind in ('run', 'mark'))
         if occupancy is not None:
             occupancy.append(queue_count)
+        if held is not None:
+            held.append(records_held)
         t_ring = ring_used
         t_item, t_adm, t_push, t_drop, t_copy = None, 0, 0, 0, 0
         pushes = []
@@ -259,12 +280,16 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
             t_item = item
             r, w, segs, sof, eof = item
             if sof:
-                start_push = counted + 1 <= queue_depth - reserve + 1 and not info_full
+                if record_room is None:
+                    start_push = counted + 1 <= queue_depth - reserve + 1 and not info_full
+                else:
+                    start_push = queue_count + 3 <= queue_depth and not info_full
                 if not start_push:
                     raise RuntimeError("frame omitted: no room for its start")
                 pushes.append(['start', 4])
             free = ring_words - ring_used
             used_q = counted + int(start_push)
+            used_records = records_held
             alive = True
             offset = 0
             for rid, words, closes in segs:
@@ -274,8 +299,11 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                         open_rec = None
                     continue
                 fit = offset + words <= free
-                if closes:
+                if closes and record_room is None:
                     fit = fit and used_q + 1 <= queue_depth - reserve
+                elif closes:
+                    # its own slot and two for a mark and a trailer
+                    fit = fit and used_records + 1 <= record_room and used_q + 3 <= queue_depth
                 ok = alive and fit
                 alive = ok
                 so_far = (open_rec[1] if cont else 0) + words
@@ -285,6 +313,7 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                     if closes:
                         t_push += 1
                         used_q += 1
+                        used_records += 1
                         pushes.append(['run', so_far])
                         open_rec = None
                     else:
@@ -344,7 +373,8 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                 where = f"row {t_item[0]:3d} word {t_item[1]:2d}"
             eor = " eor" if t_item is not None and t_item[1] == WORDS_PER_ROW - 1 else ""
             eof = " eof" if t_item is not None and t_item[4] else ""
-            trace.append(f"TRACE {where} ring {t_ring:3d} queue {queue_count} adm {t_adm} "
+            records = "" if record_room is None else f" records {records_held}"
+            trace.append(f"TRACE {where} ring {t_ring:3d} queue {queue_count}{records} adm {t_adm} "
                          f"push {t_push} drop {t_drop} copy {t_copy} dealt {dealt_count} "
                          f"pop {int(pop)}{eor}{eof}")
         if index >= len(cycle_items):
@@ -386,7 +416,7 @@ def hit_map(path):
     return dilate(hits)
 
 
-def trace_main(spec, ring_words, queue_depth, head_apart):
+def trace_main(spec, ring_words, queue_depth, count):
     first, _, last = spec.partition("-")
     if first.isdigit() and last.isdigit():
         keep = hit_rows(int(first), int(last))
@@ -395,7 +425,7 @@ def trace_main(spec, ring_words, queue_depth, head_apart):
         keep = hit_map(spec)
         name = f"hits from {spec}"
     lines = []
-    total, dropped = simulate(keep, ring_words, queue_depth, lines, head_apart)
+    total, dropped = simulate(keep, ring_words, queue_depth, lines, **queue_rule(count))
     for line in lines:
         print(line)
     print(f"{name}, ring {ring_words} words, queue {queue_depth} items: "
@@ -415,31 +445,48 @@ def scattered_at(budget, seed):
 
 
 def parse_size(text):
-    """RING/QUEUE, or RING/QUEUE/head for the count of release 3.1."""
+    """RING/QUEUE, RING/QUEUE/head for release 3.1 or RING/QUEUE/rooms for 3.2."""
     parts = text.split("/")
-    return int(parts[0]), int(parts[1]), len(parts) > 2 and parts[2] == "head"
+    count = parts[2] if len(parts) > 2 else ""
+    if len(parts) not in (2, 3) or count not in ("", "head", "rooms"):
+        raise SystemExit(f"size {text}: expected RING/QUEUE, RING/QUEUE/head or RING/QUEUE/rooms")
+    return int(parts[0]), int(parts[1]), count
+
+
+def queue_rule(count):
+    """Arguments of simulate() for the queue count of a size."""
+    return {"head_apart": count == "head", "record_room": RECORD_ROOM if count == "rooms" else None}
 
 
 def envelope_main(first_seed, seeds, size):
     """Drops and the queue's highest occupancy for each kind of frame at the link budget."""
-    ring_words, queue_depth, head_apart = size
+    ring_words, queue_depth, count = size
+    rooms = count == "rooms"
     kinds = [("clustered", lambda seed: clustered_at(LINK_BUDGET, seed)),
              ("scattered", lambda seed: scattered_at(LINK_BUDGET, seed)),
              ("blob", lambda seed: blobs(seed, LINK_BUDGET * 0.96))]
+    notes = {"": "", "head": ", count behind the head",
+             "rooms": f", record room of {RECORD_ROOM} with the head counted"}
     print(f"seeds {first_seed} to {first_seed + seeds - 1}, ring {ring_words} words, "
-          f"queue {queue_depth} items{', count behind the head' if head_apart else ''}")
+          f"queue {queue_depth} items{notes[count]}")
     print(f"{'kind':10s} {'frames':>6s} {'records':>8s} {'dropped':>8s} {'frames with drops':>18s} "
-          f"{'highest occupancy':>18s}")
+          f"{'highest occupancy':>18s}" + (f" {'highest records and marks':>26s}" if rooms else ""))
     for kind, make in kinds:
-        records = dropped = with_drops = highest = 0
+        records = dropped = with_drops = highest = most_held = 0
         for seed in range(first_seed, first_seed + seeds):
             occupancy = []
-            total, lost = simulate(make(seed), ring_words, queue_depth, None, head_apart, occupancy)
+            held = []
+            total, lost = simulate(make(seed), ring_words, queue_depth, None, occupancy=occupancy,
+                                   held=held, **queue_rule(count))
             records += total
             dropped += lost
             with_drops += int(lost > 0)
             highest = max(highest, max(occupancy))
-        print(f"{kind:10s} {seeds:6d} {records:8d} {dropped:8d} {with_drops:18d} {highest:>12d} of {queue_depth}")
+            most_held = max(most_held, max(held))
+        line = f"{kind:10s} {seeds:6d} {records:8d} {dropped:8d} {with_drops:18d} {highest:>12d} of {queue_depth}"
+        if rooms:
+            line += f" {most_held:>20d} of {RECORD_ROOM}"
+        print(line)
     return 0
 
 
@@ -449,21 +496,24 @@ def main():
                         help="per-cycle trace of one frame with hits in rows FIRST to LAST, "
                              "or with the hits of a map file (192 x 24 hex bytes)")
     parser.add_argument("--ring", type=int, default=128, help="ring words of the trace")
-    parser.add_argument("--queue", type=int, default=9, help="queue items of the trace")
-    parser.add_argument("--release", choices=["3.0", "3.1"], default="3.1",
-                        help="count of the queue in the trace: 3.0 counts the head item, 3.1 does not")
+    parser.add_argument("--queue", type=int, help="queue items of the trace, 16 for release 3.2 and 9 otherwise")
+    parser.add_argument("--release", choices=["3.0", "3.1", "3.2"], default="3.1",
+                        help="count of the queue in the trace: 3.0 counts the head item, 3.1 does not, "
+                             "3.2 counts every item and keeps the record room")
     parser.add_argument("--sizes", default="64/8,128/4,128/8,256/8,128/9/head",
                         help="ring words / queue items of the table's columns, /head for the count "
-                             "of release 3.1")
+                             "of release 3.1, /rooms for the record room of release 3.2")
     parser.add_argument("--seeds", type=int, default=3,
                         help="seeds of the clustered, scattered and blob patterns")
     parser.add_argument("--envelope", metavar="SIZE",
                         help="drops and highest queue occupancy per kind of frame at the link budget "
-                             "for one size, such as 128/9/head")
+                             "for one size, such as 128/9/head or 128/16/rooms")
     parser.add_argument("--first-seed", type=int, default=0, help="first seed of --envelope")
     args = parser.parse_args()
     if args.trace:
-        return trace_main(args.trace, args.ring, args.queue, args.release == "3.1")
+        counts = {"3.0": "", "3.1": "head", "3.2": "rooms"}
+        queue_depth = args.queue if args.queue is not None else (16 if args.release == "3.2" else 9)
+        return trace_main(args.trace, args.ring, queue_depth, counts[args.release])
     if args.envelope:
         return envelope_main(args.first_seed, args.seeds, parse_size(args.envelope))
 
@@ -483,15 +533,18 @@ def main():
     cases.append(("fully kept rows, all rows", full_rows(range(ROWS))))
 
     sizes = [parse_size(size) for size in args.sizes.split(",")]
-    labels = [f"{r}/{q}" + ("h" if head else "") for r, q, head in sizes]
+    labels = [f"{r}/{q}" + {"": "", "head": "h", "rooms": "r"}[count] for r, q, count in sizes]
     print(f"{'pattern':46s} {'volume':>7s} " + " ".join(f"{label:>7s}" for label in labels))
     for name, keep in cases:
         cells = []
-        for ring_words, queue_depth, head_apart in sizes:
-            total, dropped = simulate(keep, ring_words, queue_depth, None, head_apart)
+        for ring_words, queue_depth, count in sizes:
+            total, dropped = simulate(keep, ring_words, queue_depth, None, **queue_rule(count))
             cells.append(f"{dropped:>7d}")
         print(f"{name:46s} {volume(keep):>7d} " + " ".join(cells))
-    print("records dropped per frame for ring words / queue items (h: count behind the head)")
+    legend = "h: count behind the head"
+    if any(count == "rooms" for _, _, count in sizes):
+        legend += f", r: record room of {RECORD_ROOM} with the head counted"
+    print(f"records dropped per frame for ring words / queue items ({legend})")
     return 0
 
 
