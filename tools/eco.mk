@@ -54,12 +54,57 @@ $(ECO_STAGE)/eco32_logic/zsc.odb: $(ECO_STAGE)/inputs.sha256
 eco-layout: $(ECO_STAGE)/eco32_logic/zsc.odb
 
 # ----------------------------------------------------------------------------
+# Timing rounds on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+# After the change, the flow's second and third ECO rounds (flow/eco.tcl)
+# run on sign-off's own extraction of the stage before, one SPEF a corner.
+# The second repairs setup, hold, slew and load, the third slew and load
+# alone.
+eco_spef_dir = $(ECO_STAGE)/$(1)_parasitics/parasitics
+eco_spef     = $(call eco_spef_dir,$(1))/slow_1p08V_125C.spef $(call eco_spef_dir,$(1))/fast_1p32V_m40C.spef
+
+$(call eco_spef,eco32_logic) &: $(ECO_STAGE)/eco32_logic/zsc.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -D layout=$(ECO_STAGE)/eco32_logic \
+	    --out $(ECO_STAGE)/eco32_logic_parasitics > $(ECO_STAGE)/eco32_logic_parasitics.log 2>&1 \
+	    || { tail -n 20 $(ECO_STAGE)/eco32_logic_parasitics.log; exit 1; }
+	@touch $(call eco_spef,eco32_logic)
+
+$(call eco_spef,eco32_signoff) &: $(ECO_STAGE)/eco32_signoff/zsc.odb
+	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -D layout=$(ECO_STAGE)/eco32_signoff \
+	    --out $(ECO_STAGE)/eco32_signoff_parasitics > $(ECO_STAGE)/eco32_signoff_parasitics.log 2>&1 \
+	    || { tail -n 20 $(ECO_STAGE)/eco32_signoff_parasitics.log; exit 1; }
+	@touch $(call eco_spef,eco32_signoff)
+
+eco_round.eco32_signoff := 2 eco32_logic
+eco_round.eco32_final   := 3 eco32_signoff
+
+define eco_round_stage
+$(ECO_STAGE)/$(1)/inputs.sha256: flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) \
+        $(ECO_STAGE)/$(word 2,$(eco_round.$(1)))/zsc.odb $(call eco_spef,$(word 2,$(eco_round.$(1)))) layout-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out layout-force,$$^); echo "PIX_PERIOD $(PIX_PERIOD) VARIANT $(VARIANT)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_STAGE)/$(1)/zsc.odb: $(ECO_STAGE)/$(1)/inputs.sha256
+	BUILD_DIR=$(ECO_STAGE) SDC_FILE=$(LAYOUT_SDC) ECO_ROUND=$(word 1,$(eco_round.$(1))) \
+	    ECO_START_NAME=$(word 2,$(eco_round.$(1))) ECO_STAGE_NAME=$(1) \
+	    SIGNOFF_SPEF_DIR=$(call eco_spef_dir,$(word 2,$(eco_round.$(1)))) \
+	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(ECO_STAGE)/$(1).log flow/eco.tcl > /dev/null \
+	    || { rm -f $$@; tail -n 20 $(ECO_STAGE)/$(1).log; exit 1; }
+	@cat $(ECO_STAGE)/reports/$(1).txt
+endef
+
+$(foreach stage,eco32_signoff eco32_final,$(eval $(call eco_round_stage,$(stage))))
+
+# ----------------------------------------------------------------------------
 # Release 3.2 layout and GDS
 # ----------------------------------------------------------------------------
 
-$(ECO_FINAL)/zsc.odb: $(ECO_STAGE)/eco32_logic/zsc.odb
+$(ECO_FINAL)/zsc.odb: $(ECO_STAGE)/eco32_final/zsc.odb
 	@mkdir -p $(@D)
-	cp $(ECO_STAGE)/eco32_logic/zsc.odb $(ECO_STAGE)/eco32_logic/zsc.def $(ECO_STAGE)/eco32_logic/zsc.v $(@D)/
+	cp $(ECO_STAGE)/eco32_final/zsc.odb $(ECO_STAGE)/eco32_final/zsc.def $(ECO_STAGE)/eco32_final/zsc.v $(@D)/
 
 $(ECO_FINAL)/zsc.gds: flow/merge_gds.py $(ECO_FINAL)/zsc.odb
 	$(GDS_TOOL) -zz -r flow/merge_gds.py -rd def_file=$(ECO_FINAL)/zsc.def -rd gds_file=$@ \
