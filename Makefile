@@ -44,7 +44,7 @@ include model/murphi/model.mk
 help:
 	@echo "make synth | place | stitch | groute | cts | route | eco | finish   (VARIANT=base or strip)"
 	@echo "make equiv | equiv-revisions | check-pins | check-pins-release | xcheck | check-clocks"
-	@echo "make check-floorplan | check-spares | spares-left | metal-eco PATCH=FILE"
+	@echo "make check-floorplan | check-sync-pairs | check-spares | spares-left | metal-eco PATCH=FILE"
 	@echo "make metal-patch CHANGE=FILE PATCH=FILE | metal-picture PATCH=FILE"
 	@echo "make release-netlist | release-1.2 | check-release-1.1"
 	@echo "make review-cases | review-cases-1.1 | review-cases-1.2 | sim-gates"
@@ -57,7 +57,7 @@ help:
 # Checks of a landing
 # ----------------------------------------------------------------------------
 
-.PHONY: ci check-function check-early check-floorplan
+.PHONY: ci check-function check-early check-floorplan check-sync-pairs
 
 # Sign-off reads the 130 MHz grade's design description from the checkout,
 # so it is committed, and written again whenever design.json changes.
@@ -68,7 +68,7 @@ design_130.json: design.json scripts/grade_design.py
 check-function: design_130.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The same groups on release 3.1's patched copy of the RTL
+# The same groups on release 3.2's patched copy of the RTL
 .PHONY: eco-check-function
 eco-check-function: design_eco_130.json eco-rtl
 	$(SIGNOFF) run signoff/zsc_eco_130.toml --only lock,design,bench,coverage,mutants \
@@ -95,41 +95,113 @@ check-floorplan: $(call layout_db,stitch)
 	python3 scripts/check_floorplan.py --variant $(VARIANT) \
 	    --expect-fail "$(FLOORPLAN_FAULTS)" $(LAYOUT_BUILD)/checks/floorplan_bad.def
 
+# Synchronizer stages of the stitched chains, and the check's response to a
+# copy of the layout in which one synchronizer cannot be paired. The case
+# file holds the fault and the message that the copy must fail with.
+SYNC_DEF  ?= $(LAYOUT_BUILD)/stitch/zsc.def
+SYNC_CASE ?= tests/cases/sync_pair_fault.txt
+SYNC_OUT  := $(LAYOUT_BUILD)/checks
+
+check-sync-pairs: $(call layout_db,stitch)
+	@mkdir -p $(SYNC_OUT)
+	DEF_FILE=$(SYNC_DEF) BUILD_DIR=$(LAYOUT_BUILD) \
+	    openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_sync_pairs.tcl \
+	    > $(SYNC_OUT)/sync_pairs.log 2>&1 || { tail -n 5 $(SYNC_OUT)/sync_pairs.log; exit 1; }
+	@sed -n '/^first stage/,$$p' $(SYNC_OUT)/sync_pairs.log
+	DEF_FILE=$(SYNC_DEF) CASE_FILE=$(SYNC_CASE) OUT_FILE=$(SYNC_OUT)/sync_pairs_bad.def BUILD_DIR=$(LAYOUT_BUILD) \
+	    openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/plant_sync_fault.tcl \
+	    > $(SYNC_OUT)/sync_pairs_plant.log 2>&1 || { tail -n 5 $(SYNC_OUT)/sync_pairs_plant.log; exit 1; }
+	@expected=$$(sed -n 's/^expect  *//p' $(SYNC_CASE)); \
+	    test -n "$$expected" || { echo "$(SYNC_CASE) has no expect line"; exit 1; }; \
+	    DEF_FILE=$(SYNC_OUT)/sync_pairs_bad.def BUILD_DIR=$(LAYOUT_BUILD) \
+	    openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_sync_pairs.tcl \
+	    > $(SYNC_OUT)/sync_pairs_bad.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "pairing check passed a synchronizer it cannot pair"; exit 1; fi; \
+	    grep -qF "FAIL $$expected" $(SYNC_OUT)/sync_pairs_bad.log \
+	    || { echo "pairing check failed on the planted fault for another reason"; \
+	         tail -n 5 $(SYNC_OUT)/sync_pairs_bad.log; exit 1; }; \
+	    grep "^FAIL" $(SYNC_OUT)/sync_pairs_bad.log
+	@echo "pairing check rejects the planted fault"
+
 ci:
 	bash scripts/ci_checks.sh
 
 # ----------------------------------------------------------------------------
-# Release 3.1: patched copy of the frozen RTL
+# Release 3.2: patched copy of the frozen RTL
 # ----------------------------------------------------------------------------
 
-# Release 3.0's RTL stays as it is. The functional change of release 3.1 is
-# a patch in eco/, applied to a copy of rtl/ in ECO_RTL_DIR, from which the
-# change's synthesis, testbenches and sign-off read.
-ECO_PATCHES := eco/record_queue.patch
+# Release 3.0's RTL stays as it is. The functional changes of releases 3.1
+# and 3.2 are patches in eco/, applied in order to a copy of rtl/ in
+# ECO_RTL_DIR, from which the change's synthesis, testbenches and sign-off
+# read. RELEASE31_RTL_DIR holds release 3.1's copy, on which the tests of
+# release 3.2's faults must fail.
+RELEASE31_PATCHES := eco/record_queue.patch
+ECO_PATCHES := $(RELEASE31_PATCHES) eco/frame_admission.patch eco/lost_frame_pulse.patch \
+               eco/acknowledge_reset.patch
 ECO_BUILD   := build/eco
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_RTL     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
+RELEASE31_RTL_DIR := build/eco31/rtl
 
-.PHONY: eco-rtl eco-force
+.PHONY: eco-rtl eco31-rtl eco-force
 eco-rtl: $(ECO_RTL_DIR)/patched.sha256
+eco31-rtl: $(RELEASE31_RTL_DIR)/patched.sha256
 eco-force:
 
-$(ECO_BUILD)/rtl.sha256: eco-force
+# The sources and patches of a copy, whose sums change only with them
+build/%/rtl.sha256: eco-force
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.sv $(ECO_PATCHES) > $@.new
+	@sha256sum rtl/*.sv $(if $(filter build/eco31/%,$@),$(RELEASE31_PATCHES),$(ECO_PATCHES)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A patch that does not apply cleanly stops the build.
-$(ECO_RTL_DIR)/patched.sha256: $(ECO_BUILD)/rtl.sha256
-	rm -rf $(ECO_BUILD)/source $(ECO_RTL_DIR)
-	mkdir -p $(ECO_BUILD)/source
-	cp -r rtl $(ECO_BUILD)/source/
-	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch -d $(ECO_BUILD)/source < $$patch || exit 1; done
-	mv $(ECO_BUILD)/source/rtl $(ECO_RTL_DIR)
-	rm -rf $(ECO_BUILD)/source
-	cd $(ECO_RTL_DIR) && sha256sum *.sv > patched.sha256
+build/%/rtl/patched.sha256: build/%/rtl.sha256
+	rm -rf build/$*/source build/$*/rtl
+	mkdir -p build/$*/source
+	cp -r rtl build/$*/source/
+	for patch in $(if $(filter eco31,$*),$(RELEASE31_PATCHES),$(ECO_PATCHES)); do \
+	    patch -p1 --forward --batch -d build/$*/source < $$patch || exit 1; done
+	mv build/$*/source/rtl build/$*/rtl
+	rm -rf build/$*/source
+	cd build/$*/rtl && sha256sum *.sv > patched.sha256
 
 $(ECO_RTL): $(ECO_RTL_DIR)/patched.sha256
+
+# ----------------------------------------------------------------------------
+# Release 3.1, rebuilt from its own commit
+# ----------------------------------------------------------------------------
+
+# Release 3.2 changes release 3.1's routed layouts, which release 3.1's flow
+# built with its own stitch stage. The whole tree of release 3.1's commit
+# is taken from the repository's history into a folder with its own build/,
+# where its Makefile finishes both revisions of release 3.0 and changes
+# them into release 3.1's. Their netlists and final DEFs must match the
+# sums of releases 3.0 (run 013) and 3.1 (run 014). The tree is taken again
+# only for another commit, so that its stages rebuild only what changed.
+RELEASE31_COMMIT := e643c37975c2ee30838b4d5eb92f8f406fc66366
+RELEASE31_DIR    := build/release_3.1
+RELEASE31_SOURCE := $(RELEASE31_DIR)/source
+RELEASE31_BUILD  := $(RELEASE31_SOURCE)/build
+RELEASE31_SUMS   := runs/release_3.0/SHA256SUMS runs/release_3.1/SHA256SUMS
+
+.PHONY: release-3.1
+release-3.1: $(RELEASE31_SUMS)
+	@git cat-file -e $(RELEASE31_COMMIT)^{commit} 2> /dev/null \
+	    || { echo "release commit $(RELEASE31_COMMIT) missing: a clone with its history is needed" >&2; exit 1; }
+	if [ "$$(cat $(RELEASE31_DIR)/commit 2> /dev/null)" != "$(RELEASE31_COMMIT)" ]; then \
+	    rm -rf $(RELEASE31_SOURCE) $(RELEASE31_DIR)/commit && mkdir -p $(RELEASE31_SOURCE)/build \
+	    && set -o pipefail && git archive $(RELEASE31_COMMIT) | tar -x -C $(RELEASE31_SOURCE) \
+	    && echo $(RELEASE31_COMMIT) > $(RELEASE31_DIR)/commit || exit 1; \
+	fi
+	cd $(RELEASE31_SOURCE) && export GIT_DIR=$(abspath .git) \
+	    && $(MAKE) finish VARIANT=base && $(MAKE) eco-finish VARIANT=base \
+	    && $(MAKE) finish VARIANT=strip && $(MAKE) eco-finish VARIANT=strip
+	cd $(RELEASE31_SOURCE) && for sums in $(RELEASE31_SUMS); do sha256sum -c $(abspath .)/$$sums || exit 1; done
+
+$(RELEASE31_BUILD)/%:
+	@echo "$@ missing: release 3.1 is rebuilt first (make release-3.1)" >&2
+	@exit 1
 
 # Design descriptions of the patched copy, one a grade
 design_eco.json: design.json scripts/grade_design.py
@@ -138,21 +210,28 @@ design_eco.json: design.json scripts/grade_design.py
 design_eco_130.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py design.json --period 7.69 --rtl-dir $(ECO_RTL_DIR) -o $@
 
-# The logic patch of each revision: the gates that turn the released
-# netlist into the synthesis of the patched RTL, reusing only the released
-# gates that the revision's layout still holds
+# The logic patch of each revision: the gates that turn release 3.1's
+# synthesized netlist into the synthesis of the patched RTL, reusing only
+# the released gates that the revision's release 3.1 layout still holds
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_PATCH   := $(ECO_BUILD)/logic_$(VARIANT).patch
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RELEASED_SYNTH_DIR := $(RELEASE31_BUILD)/eco/synth
+ECO_START   := $(RELEASE31_BUILD)/zsc/$(VARIANT)/release_3.1
 
 # A released net is reused for a new one of the same function unless it lies
 # more than ECO_DEPTH_SLACK gates deeper, so that the released layout's
 # repaired logic serves the change where it is not far behind.
 ECO_DEPTH_SLACK ?= 4
 
-$(ECO_PATCH): scripts/eco_logic.py $(SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v build/zsc/$(VARIANT)/final/zsc.odb
-	python3 scripts/eco_logic.py $(SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v --liberty $(ECO_LIBERTY) \
-	    --layout build/zsc/$(VARIANT)/final/zsc.v --depth-slack $(ECO_DEPTH_SLACK) -o $@ \
+# Names of the new gates, apart from those of release 3.1's change, which
+# the layout already holds
+ECO_PREFIX := eco32_
+
+$(ECO_PATCH): scripts/eco_logic.py $(RELEASED_SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v $(ECO_START)/zsc.odb
+	set -o pipefail; python3 scripts/eco_logic.py $(RELEASED_SYNTH_DIR)/zsc.v $(ECO_SYNTH_DIR)/zsc.v \
+	    --liberty $(ECO_LIBERTY) --layout $(ECO_START)/zsc.v --depth-slack $(ECO_DEPTH_SLACK) \
+	    --prefix $(ECO_PREFIX) -o $@ \
 	    | tee $(ECO_BUILD)/logic_$(VARIANT).txt
 
 .PHONY: eco-patch
@@ -160,12 +239,12 @@ eco-patch: $(ECO_PATCH)
 
 include tools/eco.mk
 
-# The frozen table of each revision's release 3.1 configuration names the
+# The frozen table of each revision's release 3.2 configuration names the
 # released cells that the change removed or moved. It is committed, and
 # make check-eco-except holds it to the layout just built.
 ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
 
-# Picture of a revision's release 3.1 layout with the change's cells marked
+# Picture of a revision's release 3.2 layout with the change's cells marked
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)/zsc.odb
 	@mkdir -p $(ECO_STAGE)/reports
@@ -389,37 +468,30 @@ views-tables:
 
 .PHONY: signoff signoff-revision signoff-grade signoff-own path-classes
 
-# Both revisions are built from the current RTL and signed off at both
-# grades, each with its own checks and its views checked at chip level, and
-# the checks between the two revisions follow. Each step runs even when an earlier one fails, and the
-# target fails if any did. SIGNOFF_ARGS passes options such as --record.
+# Release 3.1 is rebuilt from its commit, both revisions are changed into
+# release 3.2 and signed off at both grades, each with its own checks and
+# its views checked at chip level, and the checks between the two revisions
+# follow. Each step runs even when an earlier one fails, and the target
+# fails if any did. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) synth finish VARIANT=base || status=1; \
-	$(MAKE) finish VARIANT=strip || status=1; \
-	$(MAKE) check-release-3.0 || status=1; \
+	$(MAKE) release-3.1 || status=1; \
 	$(MAKE) eco-signoff-revision VARIANT=base || status=1; \
 	$(MAKE) eco-signoff-revision VARIANT=strip || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# Release 3.0's netlist and final layouts, rebuilt from the current
-# checkout, against the sums of its clean build (run 013)
-.PHONY: check-release-3.0
-check-release-3.0:
-	sha256sum -c runs/release_3.0/SHA256SUMS
-
 # ----------------------------------------------------------------------------
-# Sign-off of release 3.1
+# Sign-off of release 3.2
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-signoff-revision eco-signoff-grade eco-own eco-checks
 
 ECO_CONFIG       = signoff/zsc_eco$(if $(filter 130,$(GRADE)),_130)$(if $(filter strip,$(VARIANT)),_strip).toml
 ECO_SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_eco_130,zsc_eco)$(if $(filter strip,$(VARIANT)),_strip,-base)
-ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.1
+ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.2
 
 # Each revision's change is made and held to its frozen table, signed off at
 # both grades, checked by the project's own scripts, and its views are
@@ -433,7 +505,7 @@ eco-signoff-revision:
 	$(MAKE) eco-own VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) views VARIANT=$(VARIANT) VIEWS_SOURCE=$(ECO_FINAL) LAYOUT_VIEWS=$(ECO_VIEWS) \
 	    && $(MAKE) check-views VARIANT=$(VARIANT) CHECK_VIEWS_DIR=$(ECO_VIEWS) CHECK_VIEWS_FINAL=$(ECO_FINAL) \
-	       CHECK_VIEWS_OUT=build/views_check_3.1/$(VARIANT) || status=1; \
+	       CHECK_VIEWS_OUT=build/views_check_3.2/$(VARIANT) || status=1; \
 	exit $$status
 
 eco-signoff-grade:
@@ -443,26 +515,28 @@ eco-signoff-grade:
 # change's stage writes.
 eco-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=$(ECO_STAGE)/reports/eco31_logic_scan.txt \
-	    SCAN_BUILD=build/scan_3.1/$(VARIANT) || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.1/$(VARIANT) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=$(ECO_STAGE)/reports/eco32_logic_scan.txt \
+	    SCAN_BUILD=build/scan_3.2/$(VARIANT) || status=1; \
+	$(MAKE) check-sync-pairs VARIANT=$(VARIANT) SYNC_DEF=$(ECO_FINAL)/zsc.def || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.2/$(VARIANT) || status=1; \
 	$(MAKE) check-clocks CHECK_FINAL=$(ECO_FINAL) || status=1; \
-	$(MAKE) sim-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v SIM_BUILD=build/sim_3.1_$(VARIANT) || status=1; \
-	$(MAKE) review-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.1_$(VARIANT) || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v SIM_BUILD=build/sim_3.2_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.2_$(VARIANT) || status=1; \
 	exit $$status
 
 # Checks of the patched RTL and between the two changed revisions
 eco-checks:
 	status=0; \
-	$(MAKE) sim-record-loss sim-record-loss-3.0 sim-record-envelope || status=1; \
-	$(MAKE) sim-record-envelope-further || grep -q '^record_envelope_further ' tb/pending || status=1; \
-	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.1 || status=1; \
-	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.1/rtl || status=1; \
-	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.1/zsc.v \
-	    EQ_REV_NETLIST=build/zsc/strip/release_3.1/zsc.v EQ_REV_DIR=build/zsc/equiv_revisions_3.1 || status=1; \
-	$(MAKE) check-pins PINS_BASE_DEF=build/zsc/base/release_3.1/zsc.def \
-	    PINS_STRIP_DEF=build/zsc/strip/release_3.1/zsc.def PINS_REPORT=build/zsc/checks/pins_3.1.txt || status=1; \
-	$(MAKE) check-pins-release PINS_STAGE=release_3.1 || status=1; \
+	$(MAKE) sim-record-loss sim-record-loss-3.0 sim-record-envelope sim-record-envelope-further || status=1; \
+	$(MAKE) sim-config-cdc sim-config-cdc-3.1 || status=1; \
+	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.2 || status=1; \
+	$(MAKE) review-cases-3.1 || status=1; \
+	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.2/rtl || status=1; \
+	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.2/zsc.v \
+	    EQ_REV_NETLIST=build/zsc/strip/release_3.2/zsc.v EQ_REV_DIR=build/zsc/equiv_revisions_3.2 || status=1; \
+	$(MAKE) check-pins PINS_BASE_DEF=build/zsc/base/release_3.2/zsc.def \
+	    PINS_STRIP_DEF=build/zsc/strip/release_3.2/zsc.def PINS_REPORT=build/zsc/checks/pins_3.2.txt || status=1; \
+	$(MAKE) check-pins-release PINS_STAGE=release_3.2 || status=1; \
 	exit $$status
 
 signoff-revision:

@@ -17,7 +17,10 @@ plan and the requirements, and nothing was run for it.
 
 The findings are listed below with its failing case, its severity, the fix
 as the specification now has it, and the test or run that covers it.
-Q1 to Q4 come from the change of release 3.1 and its review.
+Q1 to Q4 come from the change of release 3.1 and its review, and Q5 to Q8
+from a reading of release 3.1 against the interface document and the
+specification after its release, each shown by a failing testbench or
+layout.
 Findings R1 to R12 come from the review of the plan and S1 to S4 from the
 later reading. F1 to F5 come from a review of the floorplan change of run
 006 (index tables under line buffer 1, the outline cut for 47% starting
@@ -516,14 +519,13 @@ the same review.
        loop kept within the link budget loses a record.
      - Medium
      - Release 3.1: a record queue of 9 items whose pointers wrap at 9,
-       with a count register that leaves out the head item, so that the
-       admission logic stays release 3.0's (specification, sections 5.3
-       and 9).
+       with a count register that leaves out the head item. Release 3.2's
+       queue of 16 items (Q5) also holds scattered seed 20.
      - ``make sim-record-loss`` on seeds 0, 1 and 18, which fails on
-       release 3.0's RTL and is a fault of sign-off's release 3.1
-       configurations. The model's 60 frames at the link budget, and 60
-       further frames, of which scattered seed 20 drops 2 records.
-     - closed by the change; the further seed stays listed (section 9)
+       release 3.0's RTL and is a fault of sign-off's configurations. The
+       120 frames at the link budget (``make sim-record-envelope`` and
+       ``sim-record-envelope-further``).
+     - closed
    * - Q2
      - The change as first written chained two reductions modulo 9 for
        the end-of-row and trailer slots, and one for the next write
@@ -553,6 +555,66 @@ the same review.
      - The run builder asserts that the count is zero while the head is
        empty.
      - Every testbench run on the patched RTL.
+     - closed
+   * - Q5
+     - After a complete frame, three frames aborted in row 0 during its
+       flush pass push a frame start item and a trailer each in one cycle,
+       while the dealer takes one item a cycle and fewer once frame starts
+       are dealt. The next frame's start then finds fewer than three free
+       slots and the frame is omitted whole, or its row 0 loses a record
+       that lies inside the envelope. After rows beyond the rate limits,
+       the last row's end-of-row mark and the trailer take two of the three
+       free slots, and a held or next frame is omitted.
+     - High
+     - Release 3.2: a record queue of 16 items. Run records and end-of-row
+       marks are limited to 9 items, head included, by a count of their
+       own, so that frame start items and trailers neither take their room
+       nor lose theirs, and a frame start needs three free slots
+       (specification, sections 5.3, 9 and 9.1).
+     - ``fault_9_*``: the next frame after a burst and late records, after
+       a burst and one record a word, a record dropped after a burst with
+       and without an idle cycle, held and next frames after runs every
+       four columns, and a sweep of 384 cases (6 last-row patterns, bursts
+       of 0 to 3, 8 gaps, 2 next-frame patterns). All fail on release
+       3.1's RTL (``make review-cases-3.1``).
+     - closed
+   * - Q6
+     - A frame lost in a flush burst counts in ``STAT_FRAMES`` and
+       ``STAT_OMITTED``, but ``STAT_PULSE[15:0]`` keeps the pulse ID of the
+       last held frame, which is judged after the loss.
+     - Low
+     - Release 3.2: the threshold stage counts the frames still held or in
+       judgment when a frame is lost, and their ends leave the lost frame's
+       pulse ID in place (interface, section 6.4).
+     - ``fault_10_lost_frame_pulse_id``, bursts of 4, 5 and 6.
+     - closed
+   * - Q7
+     - A fabric reset while the pixel side waits on request 01 or 10 with
+       the acknowledge at 11 clears both acknowledge bits in one step. If a
+       pixel edge takes one bit cleared and the other not, the synchronized
+       acknowledge equals the request for one cycle, and the holding bank
+       that no serve copied is loaded.
+     - Medium
+     - Release 3.2: the pixel side completes only once the synchronized
+       acknowledge has equalled the request at two successive edges
+       (specification, section 5.8).
+     - ``make sim-config-cdc``, the crossing alone with the two bits
+       cleared on either side of a pixel edge in both waiting states,
+       which fails on release 3.1's RTL (``make sim-config-cdc-3.1``).
+     - closed
+   * - Q8
+     - The stitch stage looked for the synchronizer stages by a name
+       pattern without the generate level of their present names, found
+       none, and stitched each stage as an ordinary flop, so three of the
+       four pairs were split and a first stage could end a chain.
+     - Medium
+     - The stitch stage and the release 3.2 change find the four
+       synchronizers by their present names, fail unless exactly four
+       pairs are found, and keep each pair together, first stage first and
+       away from the chain ends (specification, section 10.5).
+     - ``make check-sync-pairs`` on the stitched layout and on a planted
+       copy that it must refuse, and on each revision's release 3.2
+       layout.
      - closed
 
 The change of release 3.1 was reviewed once, by a reviewer who had only the

@@ -16,6 +16,12 @@ set round $::env(ECO_ROUND)
 set stage [dict get {1 eco 2 eco_signoff 3 eco_final} $round]
 set start [dict get {1 route 2 eco 3 eco_signoff} $round]
 
+# A functional change runs the same rounds under stage names of its own.
+if {[info exists ::env(ECO_STAGE_NAME)]} {
+    set stage $::env(ECO_STAGE_NAME)
+    set start $::env(ECO_START_NAME)
+}
+
 load_stage_corners $start
 set ::clock_tree_built 1
 load_timing

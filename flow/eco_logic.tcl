@@ -1,9 +1,10 @@
 # ============================================================================
 # eco_logic.tcl
-# Functional ECO of release 3.1 on a routed layout
+# Functional ECO on a routed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 
 proc load_stage_corners_from {folder} {
     define_corners slow fast
@@ -15,7 +16,8 @@ proc load_stage_corners_from {folder} {
 
 set start_dir  $::env(START_DIR)
 set patch_file $::env(PATCH)
-set stage      eco31_logic
+set eco_name   $::env(ECO_NAME)
+set stage      ${eco_name}_logic
 
 # The placer's density aim for the new cells, that of the flow's placement
 set eco_density 0.70
@@ -103,8 +105,8 @@ proc join_pin {pin reference} {
     if {[lindex $net 0] eq "const"} {
         set master [master_of [expr {[lindex $net 1] ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
         set output [expr {[lindex $net 1] ? "L_HI" : "L_LO"}]
-        set tie [odb::dbInst_create $::block $master eco31_tie_[incr ::tie_count]]
-        set net [odb::dbNet_create $::block eco31_tie_net_$::tie_count]
+        set tie [odb::dbInst_create $::block $master ${::eco_name}_tie_[incr ::tie_count]]
+        set net [odb::dbNet_create $::block ${::eco_name}_tie_net_$::tie_count]
         [$tie findITerm $output] connect $net
         lappend ::new_cells $tie
         dict set ::tie_of $tie [$pin getInst]
@@ -247,6 +249,16 @@ foreach flop $new_registers {
     incr chain_links
 }
 
+# Each synchronizer's stages are linked together in its chain, first stage
+# first and away from the chain's ends.
+set sync_candidates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend sync_candidates $inst }
+}
+set sync_pairs [find_sync_pairs $sync_candidates]
+set relinked   [relink_sync_pairs $sync_pairs]
+foreach name $relinked { dict set touched $name 1 }
+
 # ----------------------------------------------------------------------------
 # Places of the new cells
 # ----------------------------------------------------------------------------
@@ -329,7 +341,17 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 # own. Each new leaf is driven from the net that drives the nearest leaf of
 # the same clock, where that net has room under the fanout limit.
 proc leaf_driver {flop} {
-    return [[net_driver [[$flop findITerm CLK] getNet]] getInst]
+    # A neighbor behind an earlier change's delay chain is traced back
+    # through the chain to its leaf buffer.
+    set inst [[net_driver [[$flop findITerm CLK] getNet]] getInst]
+    while {![string match clkbuf_leaf_* [$inst getName]]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "NULL"} { break }
+        set inst [$driver getInst]
+    }
+    return $inst
 }
 
 set fanout_limit 8
@@ -368,8 +390,8 @@ for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
     if {$parent eq "NULL"} { error "no clock net with room beside [[lindex $group 0] getName]" }
     # A leaf of the neighbors' size gave 180 ps of clock slew at the typical
     # corner on eight new registers, over the limit of 150 ps.
-    set buffer [odb::dbInst_create $block [master_of $new_leaf_cell] eco31_clkbuf_[incr leaf_count]]
-    set leaf_net [odb::dbNet_create $block eco31_clknet_$leaf_count]
+    set buffer [odb::dbInst_create $block [master_of $new_leaf_cell] ${eco_name}_clkbuf_[incr leaf_count]]
+    set leaf_net [odb::dbNet_create $block ${eco_name}_clknet_$leaf_count]
     $leaf_net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $leaf_net
@@ -394,6 +416,7 @@ for {set first 0} {$first < [llength $sorted]} {incr first $fanout_limit} {
 # into them that then arrive too early. The entries have no reset, so they
 # are no port registers, whose clock skew is bounded. The strip revision's
 # entries lie farther from the admission logic, and take a longer chain.
+# Entries that an earlier change already put behind such a chain keep it.
 set entry_clock_cells [dict get {
     base  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
     strip {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
@@ -406,6 +429,7 @@ if {[llength $entry_clock_cells] > 0} {
         if {![string match $entry_pattern [$inst getName]]} { continue }
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
+        if {[string match *_entry_clock_net_* [[$clock_pin getNet] getName]]} { continue }
         dict lappend entry_groups [[$clock_pin getNet] getName] $inst
     }
     set chain_cell 0
@@ -418,8 +442,8 @@ if {[llength $entry_clock_cells] > 0} {
             set sum_y [expr {$sum_y + [lindex [$flop getLocation] 1]}]
         }
         foreach master_name $entry_clock_cells {
-            set cell [odb::dbInst_create $block [master_of $master_name] eco31_entry_clock_[incr chain_cell]]
-            set net [odb::dbNet_create $block eco31_entry_clock_net_$chain_cell]
+            set cell [odb::dbInst_create $block [master_of $master_name] ${eco_name}_entry_clock_[incr chain_cell]]
+            set net [odb::dbNet_create $block ${eco_name}_entry_clock_net_$chain_cell]
             $net setSigType CLOCK
             [$cell findITerm A] connect $source
             [$cell findITerm X] connect $net
@@ -680,6 +704,7 @@ puts $report [format "%-26s %8d" "new registers" [llength $new_registers]]
 puts $report [format "%-26s %8d" "new clock buffers" $leaf_count]
 puts $report [format "%-26s %8d" "released pins rewired" $rewired]
 puts $report [format "%-26s %8d" "scan chain links" $chain_links]
+puts $report [format "%-26s %8d" "synchronizer nets relinked" [llength $relinked]]
 puts $report [format "%-26s %8d" "released cells removed" [llength $removed_cells]]
 puts $report [format "%-26s %8d" "cells added" $added]
 puts $report [format "%-26s %8d" "cells removed" $gone]
@@ -729,6 +754,7 @@ dict for {chain clock} $chain_clocks {
 }
 close $chain_table
 puts $report [format "%-26s %8d" "flip-flops in scan chains" $scan_flops]
+check_sync_pairs $sync_pairs
 
 save_stage $stage
 

@@ -40,8 +40,10 @@ step equivalence make equiv EQ_NETLIST=build/zsc/stitch/zsc.v EQ_DROP=scan_out
 # Constraints of the stitched layout
 step early make check-early
 
-# Floorplan and scan targets, and the check's response to a bad floorplan
+# Floorplan and scan targets, and the checks' response to a bad floorplan
+# and to a synchronizer that cannot be paired
 step floorplan make check-floorplan
+step sync-pairs make check-sync-pairs
 
 # Scan shift through every chain, and a broken chain it must find
 step scan make scan-check
@@ -50,15 +52,18 @@ step scan make scan-check
 # reset it must find
 step xcheck make xcheck
 
-# Fault testbenches of the RTL review, against the listed misses
-step review make review-cases
+# Fault testbenches on release 3.1's RTL, where those of the faults that
+# release 3.2 mends must fail
+step review-3.1 make review-cases-3.1
 
-# Release 3.1's patched RTL: the sign-off groups on its sources, the
-# record-loss testbench, which release 3.0's RTL must fail, the 60 frames at
-# the link budget, and the fault testbenches
+# Release 3.2's patched RTL: the sign-off groups on its sources, the
+# record-loss testbench, which release 3.0's RTL must fail, the 120 frames at
+# the link budget, the crossing reset, which release 3.1's RTL must fail,
+# and the fault testbenches against the listed misses
 step eco-function make eco-check-function
-step record-loss make sim-record-loss sim-record-loss-3.0 sim-record-envelope
-step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.1
+step record-loss make sim-record-loss sim-record-loss-3.0 sim-record-envelope sim-record-envelope-further
+step config-cdc make sim-config-cdc sim-config-cdc-3.1
+step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.2
 
 echo
 if [ "$failed" -gt 0 ]; then

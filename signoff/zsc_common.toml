@@ -90,7 +90,7 @@ reason = "snapshot request into the fabric clock, a 2-bit code that changes one 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_cdc.acknowledge"]
-reason = "snapshot acknowledge into the pixel clock, a 2-bit code that copies the request and so changes one bit at a time, each bit through two flip-flops"
+reason = "snapshot acknowledge into the pixel clock, a 2-bit code that copies the request and so changes one bit at a time, each bit through two flip-flops, except at a fabric reset, which clears it in one step (specification, section 5.8)"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,6 +1,6 @@
 # ============================================================================
 # zsc_eco_130_strip.toml
-# Sign-off of release 3.1, strip revision, at 130 MHz
+# Sign-off of release 3.2, strip revision, at 130 MHz
 # ============================================================================
 
 include = ["signoff/zsc_130.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml",
@@ -8,7 +8,7 @@ include = ["signoff/zsc_130.limits.toml", "signoff/power_sources_strip.toml", "s
 name    = "zsc_eco_130_strip"
 
 [vars]
-layout = "build/zsc/strip/release_3.1"
+layout = "build/zsc/strip/release_3.2"
 
 # The equivalence proof compares the patched layout with the synthesis of
 # the patched RTL.

@@ -53,7 +53,7 @@ module tb;
     trailers = 0;
     for (int k = 0; k < 4; k++) begin
       if (find_frame_start(k, 16'd0) < 0) fail($sformatf("lane %0d has no frame start record of frame 0", k));
-      foreach (lane_records[k][i]) begin
+      for (int i = 0; i < lane_records[k].size(); i++) begin
         if (lane_records[k][i].kind == KIND_TRAILER && lane_records[k][i].frame == 16'd0) trailers++;
         if (lane_records[k][i].kind == KIND_RUN && lane_records[k][i].frame[7:0] == 8'd0) sent++;
       end

@@ -52,7 +52,7 @@ module tb;
     int sent;
     sent = 0;
     for (int k = 0; k < 4; k++) begin
-      foreach (lane_records[k][i]) begin
+      for (int i = 0; i < lane_records[k].size(); i++) begin
         if (lane_records[k][i].kind == KIND_RUN && lane_records[k][i].frame[7:0] == 8'(frame)) sent++;
       end
     end
