@@ -35,14 +35,15 @@ builder and the dealer, so the two can be compared line by line.
 
 A size is RING/QUEUE for a queue that counts its head (release 3.0),
 RING/QUEUE/head for the count behind the head (release 3.1) and
-RING/QUEUE/rooms for release 3.2's queue, which counts every item and keeps
-a record room of 9 run records and end-of-row marks, the head included.
-Release 3.2 admits a run record while the records and marks held, with the
-records admitted before it in the cycle, leave room for it within the record
-room, and while the items held, the frame start of the cycle and those
-records leave three slots free, one for the record and two for an
-end-of-row mark and a trailer. A frame start likewise needs three free
-slots. --release 3.2 traces that queue, of 16 items unless --queue says
+RING/QUEUE/rooms for release 3.2's queue. Its admission reads a level, the
+higher of the run records and end-of-row marks held (head included) above
+4, capped at 5, and of the items held above 8, as release 3.1 read its
+count: a run record is admitted while the level, the frame start of the
+cycle, the records admitted before it in the cycle and itself stay within
+5, and a frame start while the level is at most 5. So at most 9 records
+and marks are held once a cycle's records are in, and four slots stay free
+for a record, its end-of-row mark and a trailer, and three for a frame
+start. --release 3.2 traces that queue, of 16 items unless --queue says
 otherwise, and its trace lines also give the records and marks held as the
 cycle starts.
 """
@@ -59,7 +60,10 @@ TRAILER_WORDS = 386
 DEALT_STALL = 3
 QUEUE_RESERVE = 3
 INFO_DEPTH = 4
-RECORD_ROOM = 9
+RECORD_BASE = 4
+LEVEL_LIMIT = 5
+ITEM_BASE = 8
+RECORD_ROOM = RECORD_BASE + LEVEL_LIMIT
 
 
 # ----------------------------------------------------------------------------
@@ -265,6 +269,7 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
         counted = max(queue_count - 1, 0) if head_apart and record_room is None else queue_count
         reserve = QUEUE_RESERVE + int(head_apart)
         records_held = sum(1 for kind, _ in queue if kind in ('run', 'mark'))
+        level = max(min(max(records_held - RECORD_BASE, 0), LEVEL_LIMIT), max(queue_count - ITEM_BASE, 0))
         if occupancy is not None:
             occupancy.append(queue_count)
         if held is not None:
@@ -283,13 +288,14 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                 if record_room is None:
                     start_push = counted + 1 <= queue_depth - reserve + 1 and not info_full
                 else:
-                    start_push = queue_count + 3 <= queue_depth and not info_full
+                    start_push = level <= LEVEL_LIMIT and not info_full
                 if not start_push:
                     raise RuntimeError("frame omitted: no room for its start")
                 pushes.append(['start', 4])
             free = ring_words - ring_used
             used_q = counted + int(start_push)
-            used_records = records_held
+            if record_room is not None:
+                used_q = level + int(start_push)
             alive = True
             offset = 0
             for rid, words, closes in segs:
@@ -302,8 +308,7 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                 if closes and record_room is None:
                     fit = fit and used_q + 1 <= queue_depth - reserve
                 elif closes:
-                    # its own slot and two for a mark and a trailer
-                    fit = fit and used_records + 1 <= record_room and used_q + 3 <= queue_depth
+                    fit = fit and used_q + 1 <= LEVEL_LIMIT
                 ok = alive and fit
                 alive = ok
                 so_far = (open_rec[1] if cont else 0) + words
@@ -313,7 +318,6 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
                     if closes:
                         t_push += 1
                         used_q += 1
-                        used_records += 1
                         pushes.append(['run', so_far])
                         open_rec = None
                     else:
