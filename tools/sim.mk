@@ -23,7 +23,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 PACKER_DEPTHS := 8 16 24
 
 .PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-cases-3.1 review-gates sim-config-cdc sim-config-cdc-3.1 \
-        sim-record-loss sim-record-loss-3.0
+        sim-record-loss sim-record-loss-3.0 model-trace
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -196,6 +196,91 @@ sim-config-cdc-3.1: $(CONFIG_CDC_TB) $(SIM_LIST)
 	! grep -q '^FAIL.*setup:' $$log || { echo "UNEXPECTED: a case did not reach its setup"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Model trace
+# ----------------------------------------------------------------------------
+
+# Each frame runs in the trace testbench on the patched copy and in the
+# record-rate model with release 3.2's queue, and the TRACE lines of the two
+# must match line for line. A frame FIRST-LAST has every pixel of those rows
+# hit, and any other frame reads its hit map from scripts/trace_maps.py.
+MODEL_TRACE_BUILD   ?= build/model_trace
+MODEL_TRACE_TIMEOUT ?= 120
+MODEL_TRACE_TB      := tb/zsc_trace_tb.sv
+MODEL_TRACE_MODEL   := model/record_rate.py
+MODEL_TRACE_MAPS    := $(MODEL_TRACE_BUILD)/maps
+MODEL_TRACE_FRAMES  := 91-98 188-191 scattered_0 scattered_1 scattered_2 scattered_18 scattered_20 band_160
+MODEL_TRACE_FLAGS   := --top zsc_trace_tb --threads 1 --build-threads $(SIM_THREADS) \
+                       --cache $(MODEL_TRACE_BUILD)/cache --seed 1
+
+# Release 3.1 drops two records of scattered seed 20 at row 48, word 7,
+# which release 3.2 keeps. Its other frames trace as release 3.2's do, so
+# they would not show a bad input.
+MODEL_TRACE_BAD     ?= scattered_20
+
+$(MODEL_TRACE_MAPS)/%.hex: scripts/trace_maps.py $(MODEL_TRACE_MODEL)
+	python3 scripts/trace_maps.py $(MODEL_TRACE_MAPS) $* > /dev/null
+
+# One frame, named by the shell variable frame, on the RTL in folder $1 with
+# the testbench's defines $2, into folder $3. It sets result to AGREE,
+# DIFFER or ERROR and detail to the cycle count, the first differing lines
+# or the reason.
+model_trace_run = \
+  case $$frame in \
+    *-*) stimulus="+first=$${frame%-*} +last=$${frame\#*-}"; input=$$frame ;; \
+    *)   stimulus="+map=$(MODEL_TRACE_MAPS)/$$frame.hex"; input=$(MODEL_TRACE_MAPS)/$$frame.hex ;; \
+  esac; \
+  base=$3/$$frame; rm -f $$base.*; \
+  sources=$$(ls $1/*.sv 2>/dev/null); \
+  timeout $(MODEL_TRACE_TIMEOUT) poppy sim $(MODEL_TRACE_FLAGS) -f $(MODEL_TRACE_BUILD)/models.f \
+    +incdir+$(REVIEW_DIR) $2 $$sources $(MODEL_TRACE_TB) $$stimulus > $$base.log 2>&1; \
+  status=$$?; \
+  python3 -B $(MODEL_TRACE_MODEL) --trace $$input --release 3.2 > $$base.model 2>&1; \
+  model_status=$$?; \
+  grep '^TRACE' $$base.log > $$base.rtl; \
+  grep '^TRACE' $$base.model > $$base.expected; \
+  cycles=$$(wc -l < $$base.rtl); \
+  seen=$$(sed -n 's/^DONE records seen //p' $$base.log); \
+  counts=$$(tail -1 $$base.model | sed 's/.*: //; s/records pushed,/records pushed and/'); \
+  if [ -z "$$sources" ]; then \
+    result=ERROR; detail="no RTL sources in $1"; \
+  elif [ $$status -ne 0 ] || [ -z "$$seen" ] || [ $$cycles -eq 0 ]; then \
+    first=$$(grep -m 1 -i 'error\|fail' $$base.log); \
+    result=ERROR; detail="simulator exit $$status, $$cycles TRACE lines$${first:+, $$first}, see $$base.log"; \
+  elif [ $$model_status -ne 0 ] || [ ! -s $$base.expected ]; then \
+    result=ERROR; detail="model exit $$model_status, $$(grep -c '^TRACE' $$base.model) TRACE lines, see $$base.model"; \
+  elif cmp -s $$base.rtl $$base.expected; then \
+    result=AGREE; detail="in $$cycles cycles, $$counts, $$seen seen at the lanes"; \
+  else \
+    line=$$(LC_ALL=C cmp $$base.rtl $$base.expected 2>&1 | sed -n 's/.* line \([0-9]*\).*/\1/p'); \
+    result=DIFFER; \
+    detail=$$(printf 'from cycle %s, of %s in the RTL and %s in the model\n    RTL    %s\n    model  %s' \
+      "$$line" $$cycles $$(wc -l < $$base.expected) \
+      "$$(sed -n "$${line}p" $$base.rtl)" "$$(sed -n "$${line}p" $$base.expected)"); \
+  fi
+
+# Hit maps of the frames that are not row ranges
+MODEL_TRACE_HEX := $(foreach frame,$(sort $(MODEL_TRACE_FRAMES) $(MODEL_TRACE_BAD)), \
+                     $(if $(findstring -,$(frame)),,$(MODEL_TRACE_MAPS)/$(frame).hex))
+
+model-trace: $(MODEL_TRACE_TB) $(MODEL_TRACE_MODEL) $(SIM_LIST) $(MODEL_TRACE_HEX)
+	@$(MAKE) --no-print-directory eco-rtl || exit 1
+	@$(MAKE) --no-print-directory eco31-rtl || exit 1
+	@mkdir -p $(MODEL_TRACE_BUILD)/release_3.2 $(MODEL_TRACE_BUILD)/release_3.1 && \
+	sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(MODEL_TRACE_BUILD)/models.f || exit 1; \
+	agreed=0; failed=0; start=$$SECONDS; \
+	for frame in $(MODEL_TRACE_FRAMES); do \
+	  $(call model_trace_run,$(ECO_RTL_DIR),,$(MODEL_TRACE_BUILD)/release_3.2); \
+	  printf '%-18s %-6s %s\n' $$frame $$result "$$detail"; \
+	  [ $$result = AGREE ] && agreed=$$((agreed + 1)) || failed=$$((failed + 1)); \
+	done; \
+	frame=$(MODEL_TRACE_BAD); \
+	$(call model_trace_run,$(RELEASE31_RTL_DIR),+define+COUNT_BEHIND_HEAD,$(MODEL_TRACE_BUILD)/release_3.1); \
+	printf '%-18s %-6s %s\n' "$$frame (3.1)" $$result "$$detail"; \
+	[ $$result = DIFFER ] || { echo "UNEXPECTED: release 3.1 must differ from the model's release 3.2 trace"; failed=$$((failed + 1)); }; \
+	echo "model trace: $$agreed of $(words $(MODEL_TRACE_FRAMES)) frames agree, $$failed unexpected, $$((SECONDS - start)) s"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Gate-level runs
 # ----------------------------------------------------------------------------
 
@@ -353,8 +438,15 @@ review-cases-1.2: $(REVIEW_INPUTS) $(REVIEW_RTL12)
 # every other must pass there.
 REVIEW_FIXED32 := $(REVIEW_DIR)/fixed_3.2.txt
 
+# RELEASE31_RTL_DIR is set only after this file is read and its copy is
+# made by a second make, so the run itself is a third make, which sees the
+# copy's files.
 review-cases-3.1: $(REVIEW_INPUTS) $(REVIEW_FIXED32)
 	@$(MAKE) --no-print-directory eco31-rtl || exit 1
+	@$(MAKE) --no-print-directory review-cases-3.1-run
+
+.PHONY: review-cases-3.1-run
+review-cases-3.1-run:
 	@$(call review_models,$(REVIEW_BUILD)/release_3.1,$(RELEASE31_RTL_DIR))
 	@fixed=$$(grep -v '^#' $(REVIEW_FIXED32) | awk 'NF { print $$1 }'); \
 	[ -n "$$fixed" ] || { echo "$(REVIEW_FIXED32) lists no testbench"; exit 1; }; \
