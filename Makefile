@@ -168,6 +168,9 @@ build/%/rtl/patched.sha256: build/%/rtl.sha256
 
 $(ECO_RTL): $(ECO_RTL_DIR)/patched.sha256
 
+# The sums stay, so that a copy is made again only when they change.
+.PRECIOUS: build/%/rtl.sha256
+
 # ----------------------------------------------------------------------------
 # Release 3.1, rebuilt from its own commit
 # ----------------------------------------------------------------------------

@@ -63,6 +63,7 @@ step review-3.1 make review-cases-3.1
 step eco-function make eco-check-function
 step record-loss make sim-record-loss sim-record-loss-3.0 sim-record-envelope sim-record-envelope-further
 step config-cdc make sim-config-cdc sim-config-cdc-3.1
+step model-trace make model-trace
 step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.2
 
 echo
