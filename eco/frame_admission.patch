@@ -5,11 +5,11 @@
  module zsc_run_builder #(
    parameter int RING_WORDS  = 128,
 -  parameter int QUEUE_DEPTH = 9,
-+  parameter int QUEUE_DEPTH = 16,
++  parameter int QUEUE_DEPTH = 20,
    parameter int INFO_DEPTH  = 4
  ) (
    input  logic         clk,
-@@ -59,6 +59,17 @@
+@@ -59,6 +59,20 @@
    localparam int SEGMENTS    = 5;
    localparam int CHUNK_WORDS = 13;
  
@@ -19,32 +19,36 @@
 +  // level is at most LEVEL_LIMIT. The level follows the run records and
 +  // end-of-row marks held (head included) above RECORD_BASE, capped at
 +  // LEVEL_LIMIT so that it never refuses a frame start, and the items held
-+  // above ITEM_BASE, whichever is higher.
++  // above ITEM_BASE, whichever is higher. A frame's last word leaves at most
++  // 11 items (9 records and marks, a mark and the trailer), so three frames
++  // aborted in row 0 and the next frame's start find their slots even if
++  // the dealer takes nothing meanwhile.
 +  localparam int LEVEL_LIMIT = 5;
 +  localparam int RECORD_BASE = 4;
-+  localparam int ITEM_BASE   = 8;
++  localparam int ITEM_BASE   = 12;
 +
    localparam logic [1:0] KIND_RUN     = 2'd0;
    localparam logic [1:0] KIND_EOR     = 2'd1;
    localparam logic [1:0] KIND_START   = 2'd2;
-@@ -438,11 +449,13 @@
+@@ -438,11 +452,13 @@
    logic [RW:0]  rec_start;
    logic         row_drop;
    logic         frame_skip;
 -  // The count register holds the items behind the queue's head, and a flag
 -  // tells whether the head holds one. Admission reads the count alone, as
 -  // if the head were always taken.
+-  logic [QW-1:0] queue_count;
 +  // The held count holds the items behind the queue's head, and a flag tells
 +  // whether the head holds one. The record count holds the run records and
 +  // end-of-row marks, head included.
-   logic [QW-1:0] queue_count;
++  logic [3:0]   queue_count;
 +  logic [QW-1:0] queue_held;
    logic         queue_filled;
 +  logic [QW:0]  record_items;
    logic [QW-1:0] queue_write;
    logic [QW-1:0] queue_read;
  
-@@ -490,7 +503,7 @@
+@@ -490,7 +506,7 @@
      skip_cont   = a_cont && rec_open && !rec_kept;
      skip_words  = skip_cont ? a_seg_end[0] : 5'd0;
      base        = skip_cont ? ring_write - (RW+1)'(a_seg_end[0]) : ring_write;
@@ -53,7 +57,7 @@
      omit_frame  = a_valid && a_sof && !start_ok;
      start_push  = a_valid && a_sof && start_ok;
  
-@@ -506,7 +519,7 @@
+@@ -506,7 +522,7 @@
      for (int s = 0; s < SEGMENTS; s++) begin
        considered = a_seg_valid[s] && !(s == 0 && skip_cont) && live;
        fit        = (roomy || 5'(a_seg_end[s]) <= 5'(ring_free[3:0]) + skip_words)
@@ -62,14 +66,14 @@
        seg_slot[s] = write_slot[int'(start_push) + int'(closes_before)];
        seg_accept[s] = considered && passed && fit;
        if (considered) begin
-@@ -694,10 +707,14 @@
+@@ -694,10 +710,14 @@
    logic [QW+1:0] items_base;
    logic [QW-1:0] count_after [SEGMENTS+1];
    logic          filled_after [SEGMENTS+1];
 +  logic [QW+1:0] items_kept;
 +  logic [QW+1:0] records_kept;
 +  logic [1:0]    pop_kind;
-+  logic [QW-1:0] level_after [3][SEGMENTS+1];
++  logic [3:0]    level_after [3][SEGMENTS+1];
  
    always_comb begin
      push_count  = (QW+1)'(start_push) + record_pushes + (QW+1)'(eor_push) + (QW+1)'(trailer_push);
@@ -78,7 +82,7 @@
  
      // Count and head flag for each number of records pushed in the cycle,
      // which comes last, so that it only selects among them.
-@@ -707,6 +724,28 @@
+@@ -707,6 +727,28 @@
        count_after[r]  = (items_base + (QW+2)'(r) == '0) ? '0 : QW'(items_base + (QW+2)'(r) - 1'b1);
        filled_after[r] = items_base + (QW+2)'(r) != '0;
      end
@@ -92,14 +96,14 @@
 +      for (int r = 0; r <= SEGMENTS; r++) begin
 +        logic [QW+1:0] items;
 +        logic [QW+1:0] records;
-+        logic [QW-1:0] record_level;
-+        logic [QW-1:0] item_level;
++        logic [3:0]    record_level;
++        logic [3:0]    item_level;
 +        items   = items_kept + (QW+2)'(r) - (QW+2)'(k != 0);
 +        records = records_kept + (QW+2)'(r) - (QW+2)'(k == 2);
 +        record_level = (records <= (QW+2)'(RECORD_BASE)) ? '0
-+                     : (records >= (QW+2)'(RECORD_BASE + LEVEL_LIMIT)) ? QW'(LEVEL_LIMIT)
-+                     : QW'(records - (QW+2)'(RECORD_BASE));
-+        item_level   = (items <= (QW+2)'(ITEM_BASE)) ? '0 : QW'(items - (QW+2)'(ITEM_BASE));
++                     : (records >= (QW+2)'(RECORD_BASE + LEVEL_LIMIT)) ? 4'(LEVEL_LIMIT)
++                     : 4'(records - (QW+2)'(RECORD_BASE));
++        item_level   = (items <= (QW+2)'(ITEM_BASE)) ? '0 : 4'(items - (QW+2)'(ITEM_BASE));
 +        level_after[k][r] = (record_level > item_level) ? record_level : item_level;
 +      end
 +    end
@@ -107,7 +111,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -723,12 +762,16 @@
+@@ -723,12 +765,16 @@
        queue_write  <= '0;
        queue_read   <= '0;
        queue_count  <= '0;
@@ -125,7 +129,7 @@
      end
    end
  
-@@ -783,8 +826,10 @@
+@@ -783,8 +829,10 @@
          else $error("zsc_run_builder: no queue slot for a trailer");
        assert (!(rq_pop && !rq_valid))
          else $error("zsc_run_builder: pop of an empty record queue");

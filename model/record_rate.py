@@ -37,13 +37,13 @@ A size is RING/QUEUE for a queue that counts its head (release 3.0),
 RING/QUEUE/head for the count behind the head (release 3.1) and
 RING/QUEUE/rooms for release 3.2's queue. Its admission reads a level, the
 higher of the run records and end-of-row marks held (head included) above
-4, capped at 5, and of the items held above 8, as release 3.1 read its
+4, capped at 5, and of the items held above 12, as release 3.1 read its
 count: a run record is admitted while the level, the frame start of the
 cycle, the records admitted before it in the cycle and itself stay within
 5, and a frame start while the level is at most 5. So at most 9 records
-and marks are held once a cycle's records are in, and four slots stay free
-for a record, its end-of-row mark and a trailer, and three for a frame
-start. --release 3.2 traces that queue, of 16 items unless --queue says
+and marks and 17 items are held once a cycle's records are in, and a frame
+start needs at most 17 items held. --release 3.2 traces that queue, of 20
+items unless --queue says
 otherwise, and its trace lines also give the records and marks held as the
 cycle starts.
 """
@@ -62,7 +62,7 @@ QUEUE_RESERVE = 3
 INFO_DEPTH = 4
 RECORD_BASE = 4
 LEVEL_LIMIT = 5
-ITEM_BASE = 8
+ITEM_BASE = 12
 RECORD_ROOM = RECORD_BASE + LEVEL_LIMIT
 
 
@@ -511,12 +511,12 @@ def main():
                         help="seeds of the clustered, scattered and blob patterns")
     parser.add_argument("--envelope", metavar="SIZE",
                         help="drops and highest queue occupancy per kind of frame at the link budget "
-                             "for one size, such as 128/9/head or 128/16/rooms")
+                             "for one size, such as 128/9/head or 128/20/rooms")
     parser.add_argument("--first-seed", type=int, default=0, help="first seed of --envelope")
     args = parser.parse_args()
     if args.trace:
         counts = {"3.0": "", "3.1": "head", "3.2": "rooms"}
-        queue_depth = args.queue if args.queue is not None else (16 if args.release == "3.2" else 9)
+        queue_depth = args.queue if args.queue is not None else (20 if args.release == "3.2" else 9)
         return trace_main(args.trace, args.ring, queue_depth, counts[args.release])
     if args.envelope:
         return envelope_main(args.first_seed, args.seeds, parse_size(args.envelope))

@@ -16,7 +16,11 @@ module tb;
   localparam int LAST_EVERY_1  = 3;
   localparam int LAST_FOURTH   = 4;
   localparam int LAST_FULL     = 5;
-  localparam int LAST_PATTERNS = 6;
+  localparam int LAST_RUNS_7   = 6;
+  localparam int LAST_RUNS_7B  = 7;
+  localparam int LAST_DEEP_7   = 8;
+  localparam int LAST_DEEP_7B  = 9;
+  localparam int LAST_PATTERNS = 10;
 
   // Rows 0 and 1 of the next frame
   localparam int NEXT_ONE      = 0;
@@ -27,9 +31,11 @@ module tb;
   int next_pattern;
   int next_frame;
 
-  // Patterns LAST_FOURTH and LAST_FULL lie beyond the rate limits. Only
-  // they may drop records, in rows 189 to 191 and, when the next frame's
-  // records follow them within a few rows, in that frame's row 0.
+  // Patterns from LAST_FOURTH on lie beyond the rate limits. Only they may
+  // drop records, in rows 187 to 191 and, when the next frame's records
+  // follow them within a few rows, in that frame's row 0. The runs of seven
+  // pixels with one-pixel gaps fill the record room with records of two
+  // copy cycles each, one pattern starting a column later than the other.
   function automatic logic [15:0] pixel_value(input int frame, input int row, input int column);
     bit hit;
     hit = 1'b0;
@@ -40,6 +46,10 @@ module tb;
         LAST_EVERY_1: hit = (row == 191) && (column % 8 == 1);
         LAST_FOURTH:  hit = (row == 191) && (column % 4 == 1);
         LAST_FULL:    hit = (row == 190);
+        LAST_RUNS_7:  hit = (row == 191) && (column % 8 inside {1, 3, 5});
+        LAST_RUNS_7B: hit = (row == 191) && (column % 8 inside {2, 4, 6});
+        LAST_DEEP_7:  hit = (row >= 188) && (column % 8 inside {1, 3, 5});
+        LAST_DEEP_7B: hit = (row >= 188) && (column % 8 inside {2, 4, 6});
         default:      hit = 1'b0;
       endcase
     end else if (frame == next_frame) begin
@@ -113,8 +123,7 @@ module tb;
             build_model(next_frame, 16'h0200, offsets, 192);
             next_expected = model_records.size();
             next_sent     = runs_sent(next_frame);
-            if (next_sent != next_expected
-                && !(next == NEXT_EVERY_2 && (last == LAST_FOURTH || last == LAST_FULL))) begin
+            if (next_sent != next_expected && !(next == NEXT_EVERY_2 && last >= LAST_FOURTH)) begin
               fail($sformatf("%s: frame %0d sent %0d of %0d records", name, next_frame, next_sent, next_expected));
             end
             build_model(0, 16'h0200, offsets, 192);
@@ -123,7 +132,7 @@ module tb;
             if (32'(expected - sent + next_expected - next_sent) != dropped) begin
               fail($sformatf("%s: records missing %0d, STAT_DROPPED %0d", name, expected - sent + next_expected - next_sent, dropped));
             end
-            if (sent != expected && last != LAST_FOURTH && last != LAST_FULL) begin
+            if (sent != expected && last < LAST_FOURTH) begin
               fail($sformatf("%s: frame 0 sent %0d of %0d records", name, sent, expected));
             end
             cases++;
