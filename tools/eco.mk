@@ -29,14 +29,18 @@ eco-synth: $(ECO_SYNTH_DIR)/zsc.v
 # Layout stage
 # ----------------------------------------------------------------------------
 
-# The stage starts from the revision's release 3.1 layout, rebuilt by make
-# release-3.1, and writes release 3.2's into ECO_FINAL. The chain clocks
+# The stage starts from the base revision's release 3.1 layout, rebuilt by
+# make release-3.1, and writes release 3.2's into ECO_FINAL. The strip
+# revision's own change left 7.9 ns of setup misses that its repairs could
+# not close, so the strip is made from the changed base (below); the stage
+# still runs for it on request. The chain clocks
 # come from release 3.1's stitch report.
 ECO_FINAL       := build/zsc/$(VARIANT)/release_3.2
 ECO_STAGE       := $(LAYOUT_BUILD)/eco32
 ECO_SCAN_REPORT := $(RELEASE31_BUILD)/zsc/reports/scan.txt
+ECO_SETTINGS    ?= tools/eco_settings.tcl
 
-$(ECO_STAGE)/inputs.sha256: flow/eco_logic.tcl flow/sync_pairs.tcl flow/settings.tcl tools/eco_repair.tcl \
+$(ECO_STAGE)/inputs.sha256: flow/eco_logic.tcl flow/sync_pairs.tcl flow/settings.tcl tools/eco_repair.tcl $(ECO_SETTINGS) \
                             $(LAYOUT_SDC_ALL) $(ECO_START)/zsc.odb $(ECO_PATCH) $(ECO_SCAN_REPORT) layout-force
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out layout-force,$^); echo "PIX_PERIOD $(PIX_PERIOD) VARIANT $(VARIANT)"; } > $@.new
@@ -45,6 +49,7 @@ $(ECO_STAGE)/inputs.sha256: flow/eco_logic.tcl flow/sync_pairs.tcl flow/settings
 $(ECO_STAGE)/eco32_logic/zsc.odb: $(ECO_STAGE)/inputs.sha256
 	BUILD_DIR=$(ECO_STAGE) START_DIR=$(ECO_START) PATCH=$(ECO_PATCH) SDC_FILE=$(LAYOUT_SDC) \
 	    VARIANT=$(VARIANT) SCAN_REPORT=$(ECO_SCAN_REPORT) ECO_NAME=eco32 ECO_REPAIR_HOOK=tools/eco_repair.tcl \
+	    ECO_SETTINGS_HOOK=$(ECO_SETTINGS) \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(ECO_STAGE)/eco32_logic.log flow/eco_logic.tcl > /dev/null \
 	    || { rm -f $@; tail -n 20 $(ECO_STAGE)/eco32_logic.log; exit 1; }
@@ -57,30 +62,30 @@ eco-layout: $(ECO_STAGE)/eco32_logic/zsc.odb
 # Timing rounds on sign-off's extraction
 # ----------------------------------------------------------------------------
 
-# After the change, the flow's second and third ECO rounds (flow/eco.tcl)
-# run on sign-off's own extraction of the stage before, one SPEF a corner.
-# The second repairs setup, hold, slew and load, the third slew and load
-# alone.
+# After the change, the flow's second ECO round (flow/eco.tcl) runs twice
+# and its third once, each on sign-off's own extraction of the stage before,
+# one SPEF a corner. The second repairs setup, hold, slew and load, the third
+# slew and load alone. The second round's repeat takes the last few paths
+# that the first left over by some tens of picoseconds.
 eco_spef_dir = $(ECO_STAGE)/$(1)_parasitics/parasitics
 eco_spef     = $(call eco_spef_dir,$(1))/slow_1p08V_125C.spef $(call eco_spef_dir,$(1))/fast_1p32V_m40C.spef
 
-$(call eco_spef,eco32_logic) &: $(ECO_STAGE)/eco32_logic/zsc.odb
-	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -D layout=$(ECO_STAGE)/eco32_logic \
-	    --out $(ECO_STAGE)/eco32_logic_parasitics > $(ECO_STAGE)/eco32_logic_parasitics.log 2>&1 \
-	    || { tail -n 20 $(ECO_STAGE)/eco32_logic_parasitics.log; exit 1; }
-	@touch $(call eco_spef,eco32_logic)
+define eco_spef_rule
+$(call eco_spef,$(1)) &: $(ECO_STAGE)/$(1)/zsc.odb
+	$(SIGNOFF) run $$(ECO_CONFIG) --only parasitics -D layout=$(ECO_STAGE)/$(1) \
+	    --out $(ECO_STAGE)/$(1)_parasitics > $(ECO_STAGE)/$(1)_parasitics.log 2>&1 \
+	    || { tail -n 20 $(ECO_STAGE)/$(1)_parasitics.log; exit 1; }
+	@touch $(call eco_spef,$(1))
+endef
 
-$(call eco_spef,eco32_signoff) &: $(ECO_STAGE)/eco32_signoff/zsc.odb
-	$(SIGNOFF) run $(ECO_CONFIG) --only parasitics -D layout=$(ECO_STAGE)/eco32_signoff \
-	    --out $(ECO_STAGE)/eco32_signoff_parasitics > $(ECO_STAGE)/eco32_signoff_parasitics.log 2>&1 \
-	    || { tail -n 20 $(ECO_STAGE)/eco32_signoff_parasitics.log; exit 1; }
-	@touch $(call eco_spef,eco32_signoff)
+$(foreach stage,eco32_logic eco32_signoff eco32_repeat,$(eval $(call eco_spef_rule,$(stage))))
 
 eco_round.eco32_signoff := 2 eco32_logic
-eco_round.eco32_final   := 3 eco32_signoff
+eco_round.eco32_repeat  := 2 eco32_signoff
+eco_round.eco32_final   := 3 eco32_repeat
 
 define eco_round_stage
-$(ECO_STAGE)/$(1)/inputs.sha256: flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) \
+$(ECO_STAGE)/$(1)/inputs.sha256: flow/eco.tcl flow/settings.tcl $(ECO_SETTINGS) $(LAYOUT_SDC_ALL) \
         $(ECO_STAGE)/$(word 2,$(eco_round.$(1)))/zsc.odb $(call eco_spef,$(word 2,$(eco_round.$(1)))) layout-force
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out layout-force,$$^); echo "PIX_PERIOD $(PIX_PERIOD) VARIANT $(VARIANT)"; } > $$@.new
@@ -88,7 +93,7 @@ $(ECO_STAGE)/$(1)/inputs.sha256: flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL
 
 $(ECO_STAGE)/$(1)/zsc.odb: $(ECO_STAGE)/$(1)/inputs.sha256
 	BUILD_DIR=$(ECO_STAGE) SDC_FILE=$(LAYOUT_SDC) ECO_ROUND=$(word 1,$(eco_round.$(1))) \
-	    ECO_START_NAME=$(word 2,$(eco_round.$(1))) ECO_STAGE_NAME=$(1) \
+	    ECO_START_NAME=$(word 2,$(eco_round.$(1))) ECO_STAGE_NAME=$(1) ECO_SETTINGS_HOOK=$(ECO_SETTINGS) \
 	    SIGNOFF_SPEF_DIR=$(call eco_spef_dir,$(word 2,$(eco_round.$(1)))) \
 	    $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	    -log $(ECO_STAGE)/$(1).log flow/eco.tcl > /dev/null \
@@ -96,11 +101,31 @@ $(ECO_STAGE)/$(1)/zsc.odb: $(ECO_STAGE)/$(1)/inputs.sha256
 	@cat $(ECO_STAGE)/reports/$(1).txt
 endef
 
-$(foreach stage,eco32_signoff eco32_final,$(eval $(call eco_round_stage,$(stage))))
+$(foreach stage,eco32_signoff eco32_repeat eco32_final,$(eval $(call eco_round_stage,$(stage))))
 
 # ----------------------------------------------------------------------------
 # Release 3.2 layout and GDS
 # ----------------------------------------------------------------------------
+
+.PHONY: eco-finish
+
+ifeq ($(VARIANT),strip)
+
+# The strip revision is made again from the base revision's release 3.2
+# layout by the flow's strip stages, as release 3.0's was from release 3.0's
+# base, in a build folder of its own. Their extractions are sign-off's
+# under the strip's release 3.2 configuration.
+STRIP32_BUILD := build/zsc/strip32
+
+eco-finish: build/zsc/base/release_3.2/zsc.odb
+	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.2 LAYOUT_BUILD=$(STRIP32_BUILD) \
+	    LAYOUT_FINAL=$(ECO_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml
+
+build/zsc/base/release_3.2/zsc.odb:
+	@echo "$@ missing: the base revision's change is made first (make eco-finish VARIANT=base)" >&2
+	@exit 1
+
+else
 
 $(ECO_FINAL)/zsc.odb: $(ECO_STAGE)/eco32_final/zsc.odb
 	@mkdir -p $(@D)
@@ -110,5 +135,6 @@ $(ECO_FINAL)/zsc.gds: flow/merge_gds.py $(ECO_FINAL)/zsc.odb
 	$(GDS_TOOL) -zz -r flow/merge_gds.py -rd def_file=$(ECO_FINAL)/zsc.def -rd gds_file=$@ \
 	    > $(ECO_STAGE)/merge_gds.log 2>&1 || { rm -f $@; tail -n 20 $(ECO_STAGE)/merge_gds.log; exit 1; }
 
-.PHONY: eco-finish
 eco-finish: $(ECO_FINAL)/zsc.gds
+
+endif
