@@ -242,8 +242,9 @@ eco-patch: $(ECO_PATCH)
 
 include tools/eco.mk
 
-# The frozen table of each revision's release 3.2 configuration names the
-# released cells that the change removed or moved. It is committed, and
+# The frozen table of the base revision's release 3.2 configuration names
+# the released cells that the change removed or moved. The strip revision is
+# held to the base revision's release 3.2 layout instead. It is committed, and
 # make check-eco-except holds it to the layout just built.
 ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
 
@@ -501,7 +502,7 @@ ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.2
 # written and checked at chip level.
 eco-signoff-revision:
 	status=0; \
-	$(MAKE) eco-finish check-eco-except VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) eco-finish $(if $(filter base,$(VARIANT)),check-eco-except) VARIANT=$(VARIANT) || status=1; \
 	for grade in $(GRADES); do \
 	    $(MAKE) eco-signoff-grade VARIANT=$(VARIANT) GRADE=$$grade || status=1; \
 	done; \
@@ -514,11 +515,11 @@ eco-signoff-revision:
 eco-signoff-grade:
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_SIGNOFF_NAME)
 
-# The scan chains are followed in the changed netlist, whose chain table the
-# change's stage writes.
+# The scan chains are followed in the changed netlist, by the chain table
+# that the base revision's change writes, since the strip keeps its chains.
 eco-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=$(ECO_STAGE)/reports/eco32_logic_scan.txt \
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=build/zsc/eco32/reports/eco32_logic_scan.txt \
 	    SCAN_BUILD=build/scan_3.2/$(VARIANT) || status=1; \
 	$(MAKE) check-sync-pairs VARIANT=$(VARIANT) SYNC_DEF=$(ECO_FINAL)/zsc.def || status=1; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.2/$(VARIANT) || status=1; \

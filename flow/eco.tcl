@@ -26,6 +26,7 @@ load_stage_corners $start
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_SETTINGS_HOOK)]} { source $::env(ECO_SETTINGS_HOOK) }
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]

@@ -611,9 +611,46 @@ set repair_rounds    3
 set eco_setup_margin 0.15
 set eco_hold_margin  0.03
 
-# The change adds about a thousand cells to some 47,000, so its repair may
-# spend area on the period more freely than the flow's own repair does.
-set_opt_config -area_per_period 20
+# The released reset trees and the cells of scan hops that end at a scan
+# input or a scan output are held while the change repairs. Its repairs
+# downsized them where this stage read slack that sign-off did not, and
+# recovery from rst_pix_n and the path to scan_out[4] then missed. The
+# flow's later rounds may size them again.
+proc scan_hop_cell {inst} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return 0 }
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} { continue }
+        set net [$pin getNet]
+        if {[llength [$net getBTerms]] > 0} { return [string match scan_out* [$net getName]] }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} { continue }
+            if {[[$load getMTerm] getName] eq "SCD"} { continue }
+            if {[scan_hop_cell [$load getInst]]} { continue }
+            return 0
+        }
+        return 1
+    }
+    return 0
+}
+
+set held_cells {}
+foreach port $reset_ports {
+    set input_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    lappend held_cells [$input_buffer getName]
+    foreach term [$input_buffer getITerms] {
+        if {[$term isOutputSignal]} { lappend held_cells {*}[reset_buffers [$term getNet]] }
+    }
+}
+foreach inst [$block getInsts] {
+    if {$inst in $new_cells} { continue }
+    if {[scan_hop_cell $inst]} { lappend held_cells [$inst getName] }
+}
+set held_cells [lsort -unique $held_cells]
+set_dont_touch [get_cells $held_cells]
+puts $report [format "%-26s %8d" "reset and scan hop cells held" [llength $held_cells]]
+
+# Repair settings, from the hook that make names
+source $::env(ECO_SETTINGS_HOOK)
 
 # Port budgets count from the register nearest the mean clock arrival, which
 # the entries' later clock moves by about 30 ps. The constraints are
@@ -661,6 +698,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 hold_spare_flops
 source $::env(ECO_REPAIR_HOOK)
 release_spare_flops
+unset_dont_touch [get_cells $held_cells]
 
 filler_placement $fill_cells
 global_connect

@@ -265,7 +265,7 @@ proc reset_buffers {net} {
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} { continue }
         set inst [$term getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { continue }
         lappend found [$inst getName]
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} { lappend found {*}[reset_buffers [$output getNet]] }
