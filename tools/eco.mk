@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.mk
-# Synthesis and layout stage of the release 3.2 ECO
+# Synthesis of release 3.2, and its ECO stage on release 3.1
 # ============================================================================
 
 # The patched RTL is synthesized with the choices of release 3.1's
@@ -29,13 +29,13 @@ eco-synth: $(ECO_SYNTH_DIR)/zsc.v
 # Layout stage
 # ----------------------------------------------------------------------------
 
-# The stage starts from the base revision's release 3.1 layout, rebuilt by
-# make release-3.1, and writes release 3.2's into ECO_FINAL. The strip
-# revision's own change left 7.9 ns of setup misses that its repairs could
-# not close, so the strip is made from the changed base (below); the stage
-# still runs for it on request. The chain clocks
+# The stage starts from the revision's release 3.1 layout, rebuilt by make
+# release-3.1, and writes the changed layout into ECO_FINAL. Release 3.2 is
+# a new layout of the patched RTL instead (make release-finish), because
+# this change did not close (integration notes, section 10.5). The stage
+# stays for a later change of release 3.1's layouts. The chain clocks
 # come from release 3.1's stitch report.
-ECO_FINAL       := build/zsc/$(VARIANT)/release_3.2
+ECO_FINAL       := build/zsc/$(VARIANT)/eco_3.2
 ECO_STAGE       := $(LAYOUT_BUILD)/eco32
 ECO_SCAN_REPORT := $(RELEASE31_BUILD)/zsc/reports/scan.txt
 ECO_SETTINGS    ?= tools/eco_settings.tcl
@@ -109,24 +109,6 @@ $(foreach stage,eco32_signoff eco32_repeat eco32_final,$(eval $(call eco_round_s
 
 .PHONY: eco-finish
 
-ifeq ($(VARIANT),strip)
-
-# The strip revision is made again from the base revision's release 3.2
-# layout by the flow's strip stages, as release 3.0's was from release 3.0's
-# base, in a build folder of its own. Their extractions are sign-off's
-# under the strip's release 3.2 configuration.
-STRIP32_BUILD := build/zsc/strip32
-
-eco-finish: build/zsc/base/release_3.2/zsc.odb
-	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.2 LAYOUT_BUILD=$(STRIP32_BUILD) \
-	    LAYOUT_FINAL=$(ECO_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml
-
-build/zsc/base/release_3.2/zsc.odb:
-	@echo "$@ missing: the base revision's change is made first (make eco-finish VARIANT=base)" >&2
-	@exit 1
-
-else
-
 $(ECO_FINAL)/zsc.odb: $(ECO_STAGE)/eco32_final/zsc.odb
 	@mkdir -p $(@D)
 	cp $(ECO_STAGE)/eco32_final/zsc.odb $(ECO_STAGE)/eco32_final/zsc.def $(ECO_STAGE)/eco32_final/zsc.v $(@D)/
@@ -136,5 +118,3 @@ $(ECO_FINAL)/zsc.gds: flow/merge_gds.py $(ECO_FINAL)/zsc.odb
 	    > $(ECO_STAGE)/merge_gds.log 2>&1 || { rm -f $@; tail -n 20 $(ECO_STAGE)/merge_gds.log; exit 1; }
 
 eco-finish: $(ECO_FINAL)/zsc.gds
-
-endif

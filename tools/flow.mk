@@ -85,6 +85,23 @@ layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR)
 
 LAYOUT_STAGES += eco_final
 
+# The port repair runs on the sign-off command's extraction of the third
+# round's layout.
+ECO_PORTS_SPEF_DIR := $(LAYOUT_BUILD)/eco_ports_parasitics/parasitics
+ECO_PORTS_SPEF     := $(ECO_PORTS_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_PORTS_SPEF_DIR)/fast_1p32V_m40C.spef
+
+layout_inputs.eco_ports := flow/eco_ports.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco_final) \
+                           $(ECO_PORTS_SPEF)
+layout_env.eco_ports    := SIGNOFF_SPEF_DIR=$(ECO_PORTS_SPEF_DIR)
+
+LAYOUT_STAGES += eco_ports
+
+$(ECO_PORTS_SPEF) &: $(call layout_db,eco_final)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=$(LAYOUT_BUILD)/eco_final \
+	    --out $(LAYOUT_BUILD)/eco_ports_parasitics > $(LAYOUT_BUILD)/eco_final/parasitics.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_BUILD)/eco_final/parasitics.log; exit 1; }
+	@touch $(ECO_PORTS_SPEF)
+
 $(ECO_FINAL_SPEF) &: $(call layout_db,eco_signoff)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -D layout=$(LAYOUT_BUILD)/eco_signoff \
 	    --out $(LAYOUT_BUILD)/eco_final_parasitics > $(LAYOUT_BUILD)/eco_signoff/parasitics.log 2>&1 \
@@ -133,7 +150,7 @@ $(LAYOUT_SDC):
 LAYOUT_FINAL ?= build/zsc/$(VARIANT)/final
 GDS_TOOL     ?= klayout
 
-layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_final)
+layout_inputs.finish := flow/finish.tcl flow/settings.tcl $(call layout_db,eco_ports)
 
 $(LAYOUT_BUILD)/finish/inputs.sha256: $(layout_inputs.finish) layout-force
 	@mkdir -p $(@D)
