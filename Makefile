@@ -242,9 +242,35 @@ eco-patch: $(ECO_PATCH)
 
 include tools/eco.mk
 
-# The frozen table of the base revision's release 3.2 configuration names
-# the released cells that the change removed or moved. The strip revision is
-# held to the base revision's release 3.2 layout instead. It is committed, and
+# ----------------------------------------------------------------------------
+# Release 3.2 layouts
+# ----------------------------------------------------------------------------
+
+# Release 3.2 is a new layout of the patched RTL's synthesis, made by this
+# tree's flow: the base revision by every stage from the floorplan on, in
+# build/zsc/base32, and the strip revision by the strip stages from the
+# base revision's release 3.2 layout, in build/zsc/strip32, as release 3.0's
+# were made. Their extractions for the ECO rounds are sign-off's under the
+# revision's release 3.2 configuration. The ECO of release 3.1's layouts
+# (tools/eco.mk) did not close and is no part of the build.
+RELEASE_FINAL = build/zsc/$(VARIANT)/release_3.2
+RELEASE_BUILD = build/zsc/$(VARIANT)32
+
+.PHONY: release-finish
+release-finish:
+ifeq ($(VARIANT),strip)
+	@test -f build/zsc/base/release_3.2/zsc.odb \
+	    || { echo "the base revision is made first (make release-finish VARIANT=base)" >&2; exit 1; }
+	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.2 LAYOUT_BUILD=$(RELEASE_BUILD) \
+	    LAYOUT_FINAL=$(RELEASE_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml
+else
+	$(MAKE) eco-synth
+	$(MAKE) finish VARIANT=base LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/zsc.v LAYOUT_BUILD=$(RELEASE_BUILD) \
+	    LAYOUT_FINAL=$(RELEASE_FINAL) CONFIG=signoff/zsc_eco_130.toml
+endif
+
+# The frozen table that a change of release 3.1's base layout would be held
+# to names the released cells that the change removed or moved. It is committed, and
 # make check-eco-except holds it to the layout just built.
 ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
 
@@ -497,35 +523,35 @@ ECO_CONFIG       = signoff/zsc_eco$(if $(filter 130,$(GRADE)),_130)$(if $(filter
 ECO_SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_eco_130,zsc_eco)$(if $(filter strip,$(VARIANT)),_strip,-base)
 ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.2
 
-# Each revision's change is made and held to its frozen table, signed off at
-# both grades, checked by the project's own scripts, and its views are
-# written and checked at chip level.
+# Each revision's layout is made, signed off at both grades, checked by the
+# project's own scripts, and its views are written and checked at chip
+# level.
 eco-signoff-revision:
 	status=0; \
-	$(MAKE) eco-finish $(if $(filter base,$(VARIANT)),check-eco-except) VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) release-finish VARIANT=$(VARIANT) || status=1; \
 	for grade in $(GRADES); do \
 	    $(MAKE) eco-signoff-grade VARIANT=$(VARIANT) GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) eco-own VARIANT=$(VARIANT) || status=1; \
-	$(MAKE) views VARIANT=$(VARIANT) VIEWS_SOURCE=$(ECO_FINAL) LAYOUT_VIEWS=$(ECO_VIEWS) \
-	    && $(MAKE) check-views VARIANT=$(VARIANT) CHECK_VIEWS_DIR=$(ECO_VIEWS) CHECK_VIEWS_FINAL=$(ECO_FINAL) \
+	$(MAKE) views VARIANT=$(VARIANT) VIEWS_SOURCE=$(RELEASE_FINAL) LAYOUT_VIEWS=$(ECO_VIEWS) \
+	    && $(MAKE) check-views VARIANT=$(VARIANT) CHECK_VIEWS_DIR=$(ECO_VIEWS) CHECK_VIEWS_FINAL=$(RELEASE_FINAL) \
 	       CHECK_VIEWS_OUT=build/views_check_3.2/$(VARIANT) || status=1; \
 	exit $$status
 
 eco-signoff-grade:
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_SIGNOFF_NAME)
 
-# The scan chains are followed in the changed netlist, by the chain table
-# that the base revision's change writes, since the strip keeps its chains.
+# The scan chains are followed in the final netlist, by the chain table of
+# the base revision's stitch stage, since the strip keeps its chains.
 eco-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/zsc.v SCAN_REPORT=build/zsc/eco32/reports/eco32_logic_scan.txt \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/zsc.v SCAN_REPORT=build/zsc/base32/reports/scan.txt \
 	    SCAN_BUILD=build/scan_3.2/$(VARIANT) || status=1; \
-	$(MAKE) check-sync-pairs VARIANT=$(VARIANT) SYNC_DEF=$(ECO_FINAL)/zsc.def || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.2/$(VARIANT) || status=1; \
-	$(MAKE) check-clocks CHECK_FINAL=$(ECO_FINAL) || status=1; \
-	$(MAKE) sim-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v SIM_BUILD=build/sim_3.2_$(VARIANT) || status=1; \
-	$(MAKE) review-gates SIM_NETLIST=$(ECO_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.2_$(VARIANT) || status=1; \
+	$(MAKE) check-sync-pairs VARIANT=$(VARIANT) SYNC_DEF=$(RELEASE_FINAL)/zsc.def || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(RELEASE_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.2/$(VARIANT) || status=1; \
+	$(MAKE) check-clocks CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_3.2_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.2_$(VARIANT) || status=1; \
 	exit $$status
 
 # Checks of the patched RTL and between the two changed revisions

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set final_dir $::env(FINAL_DIR)
 
-load_stage eco_final
+load_stage eco_ports
 
 check_placement
 global_connect

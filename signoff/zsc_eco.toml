@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml",
-           "signoff/zsc_eco_common.toml", "signoff/grade_eco_120.toml", "signoff/eco_except_base.toml"]
+           "signoff/zsc_eco_common.toml", "signoff/grade_eco_120.toml"]
 name    = "zsc_eco-base"
 
 [vars]

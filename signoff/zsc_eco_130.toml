@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = ["signoff/zsc_130.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml",
-           "signoff/zsc_eco_common.toml", "signoff/grade_eco_130.toml", "signoff/eco_except_base.toml"]
+           "signoff/zsc_eco_common.toml", "signoff/grade_eco_130.toml"]
 name    = "zsc_eco_130-base"
 
 [vars]
