@@ -56,7 +56,7 @@ endif
 layout_inputs.cts       := flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,stitch)
 layout_inputs.route     := flow/route.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,cts) \
                            $(call layout_db,groute)
-layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,route)
+layout_inputs.eco       := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,route) $(FLOW_SETTINGS_HOOK)
 
 LAYOUT_STAGES += cts route eco
 
@@ -65,10 +65,13 @@ LAYOUT_STAGES += cts route eco
 ECO_SPEF_DIR := $(LAYOUT_BUILD)/eco_parasitics/parasitics
 ECO_SPEF     := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 
-layout_inputs.eco_signoff := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco) $(ECO_SPEF)
+layout_inputs.eco_signoff := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco) $(ECO_SPEF) $(FLOW_SETTINGS_HOOK)
 layout_script.eco_signoff := flow/eco.tcl
-layout_env.eco            := ECO_ROUND=1
-layout_env.eco_signoff    := ECO_ROUND=2 SIGNOFF_SPEF_DIR=$(ECO_SPEF_DIR)
+# A build may give the rounds a settings hook (FLOW_SETTINGS_HOOK), as
+# release 3.2's strip revision does.
+eco_hook := $(if $(FLOW_SETTINGS_HOOK),ECO_SETTINGS_HOOK=$(FLOW_SETTINGS_HOOK))
+layout_env.eco            := ECO_ROUND=1 $(eco_hook)
+layout_env.eco_signoff    := ECO_ROUND=2 SIGNOFF_SPEF_DIR=$(ECO_SPEF_DIR) $(eco_hook)
 
 LAYOUT_STAGES += eco_signoff
 
@@ -78,10 +81,10 @@ LAYOUT_STAGES += eco_signoff
 ECO_FINAL_SPEF_DIR := $(LAYOUT_BUILD)/eco_final_parasitics/parasitics
 ECO_FINAL_SPEF     := $(ECO_FINAL_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_FINAL_SPEF_DIR)/fast_1p32V_m40C.spef
 
-layout_inputs.eco_final := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco_signoff) \
+layout_inputs.eco_final := flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco_signoff) $(FLOW_SETTINGS_HOOK) \
                            $(ECO_FINAL_SPEF)
 layout_script.eco_final := flow/eco.tcl
-layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR)
+layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR) $(eco_hook)
 
 LAYOUT_STAGES += eco_final
 
