@@ -262,7 +262,7 @@ ifeq ($(VARIANT),strip)
 	@test -f build/zsc/base/release_3.2/zsc.odb \
 	    || { echo "the base revision is made first (make release-finish VARIANT=base)" >&2; exit 1; }
 	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.2 LAYOUT_BUILD=$(RELEASE_BUILD) \
-	    LAYOUT_FINAL=$(RELEASE_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml
+	    LAYOUT_FINAL=$(RELEASE_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml FLOW_SETTINGS_HOOK=tools/eco_settings.tcl
 else
 	$(MAKE) eco-synth
 	$(MAKE) finish VARIANT=base LAYOUT_NETLIST=$(ECO_SYNTH_DIR)/zsc.v LAYOUT_BUILD=$(RELEASE_BUILD) \

@@ -520,7 +520,7 @@ the same review.
      - Medium
      - Release 3.1: a record queue of 9 items whose pointers wrap at 9,
        with a count register that leaves out the head item. Release 3.2's
-       queue of 16 items (Q5) also holds scattered seed 20.
+       queue of 20 items (Q5) also holds scattered seed 20.
      - ``make sim-record-loss`` on seeds 0, 1 and 18, which fails on
        release 3.0's RTL and is a fault of sign-off's configurations. The
        120 frames at the link budget (``make sim-record-envelope`` and
@@ -566,17 +566,19 @@ the same review.
        the last row's end-of-row mark and the trailer take two of the three
        free slots, and a held or next frame is omitted.
      - High
-     - Release 3.2: a record queue of 16 items. Run records and end-of-row
+     - Release 3.2: a record queue of 20 items. Run records and end-of-row
        marks are limited to 9 items, head included, by a count of their
        own, so that frame start items and trailers neither take their room
-       nor lose theirs, and a frame start needs three free slots
-       (specification, sections 5.3, 9 and 9.1).
+       nor lose theirs, and a frame start may find up to 17 items, which a
+       frame's last word and a burst of three never pass (specification,
+       sections 5.3, 9 and 9.1). A first form of 16 items omitted burst
+       frames after runs of seven pixels in the last rows.
      - ``fault_9_*``: the next frame after a burst and late records, after
        a burst and one record a word, a record dropped after a burst with
        and without an idle cycle, held and next frames after runs every
-       four columns, and a sweep of 384 cases (6 last-row patterns, bursts
-       of 0 to 3, 8 gaps, 2 next-frame patterns). All fail on release
-       3.1's RTL (``make review-cases-3.1``).
+       four columns, and a sweep of 640 cases (10 last-row patterns,
+       bursts of 0 to 3, 8 gaps, 2 next-frame patterns). All fail on
+       release 3.1's RTL (``make review-cases-3.1``).
      - closed
    * - Q6
      - A frame lost in a flush burst counts in ``STAT_FRAMES`` and

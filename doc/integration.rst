@@ -827,3 +827,34 @@ cells that legalization moved beside new and resized cells. Sign-off's
 placement check lists the removed and moved cells by name
 (``signoff/eco_except_base.toml`` and ``signoff/eco_except_strip.toml``),
 and run 014 gives their counts.
+
+10.5 Release 3.2
+----------------
+
+Release 3.2 corrects three faults of release 3.1's RTL (the record queue
+at frame boundaries, the pulse ID of a lost frame and the configuration
+acknowledge at a fabric reset; specification, sections 5.3, 5.8, 9 and
+9.1) and pairs each synchronizer's stages in the scan chains (section 8).
+Its RTL is release 3.1's with three more patches in ``eco/``. No port, pin,
+clock or reset changes, and every pin stands where release 1.0 put it.
+
+The record queue grows from 9 to 20 items, which needs 235 flip-flops and
+some 3,500 gates in the run builder. The change was first made on release
+3.1's routed layouts as for release 3.1 (``make eco-finish``, in
+``tools/eco.mk``), but it did not close: with the final RTL the base
+revision's change ended 2.0 to 2.6 ns short of the 7.69 ns period on the
+queue's level and write pointer paths, whose new gates the routed repair
+left at their smallest sizes, and the strip revision's change of a 16-item
+queue ended 7.9 ns short. Release 3.2 is therefore a new layout of the
+patched RTL's synthesis by the flow of this tree (``make
+release-finish``): the base revision by every stage from the floorplan,
+and the strip revision by the strip stages from the base revision's
+release 3.2 layout, as release 3.0's were made. The scripts of the change
+of release 3.1's layouts stay in the tree and run at commit d72bee1; they
+are no part of the build or of CI.
+
+After the flow's three ECO rounds, a last stage (``flow/eco_ports.tcl``)
+sizes up the buffers of any input port path that misses setup on
+sign-off's extraction and repairs hold again. In the base revision it took
+one scan input path from -0.08 ns to met. The strip stages now also remove
+hold delay cells from a reset tree before they build it again.

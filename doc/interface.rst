@@ -168,7 +168,9 @@ was complete (all 24 words accepted) before the abort. If c rows of an
 aborted frame are complete, rows 0 to c-2 keep their records and index
 entries. Row c-1 was in judgment, and any of its records that had closed
 may still be sent. These are a leading part, in column order, of the
-records that the whole row would have given. Row c-1 and all later rows
+records that the whole row would have given. A record of that row that
+found no room before the abort counts in ``STAT_DROPPED``. One that had
+room is discarded uncounted. Row c-1 and all later rows
 get the invalid code in the trailer, so with c at 0 all entries are the
 invalid code. The aborted frame keeps its frame number, its frame start
 records and its trailer, and it ends with the aborting word. A frame cut by a pixel-domain reset has no trailer.
@@ -220,7 +222,10 @@ transfer. The cases at a rising edge are listed below.
 ``ln_valid`` does not depend on ``ln_ready`` in the same cycle. Once a word
 is offered it stays on ``ln_data`` with ``ln_valid`` at 1 until it is
 transferred, and ``ln_valid`` falls only after a transfer or in reset. A
-lane can transfer a word in each cycle. ``ln_data`` is 0 after reset until
+lane can transfer a word in each cycle. A ready lane whose words are
+waiting sends one in every cycle, except that it pauses for at most 5
+cycles after a trailer's header and after its last entry (2 after the
+header). ``ln_data`` is 0 after reset until
 the first word is offered. Lanes are independent, and a lane that stays not
 ready holds up no other lane.
 
@@ -337,16 +342,18 @@ ports, because the lane's next record is a frame start record.
 
 A frame is omitted whole when the run builder has no room for its start.
 Its four frame start records and its trailer count five in
-``STAT_OMITTED``, and its run records are neither sent nor counted. Inside
-the traffic envelope, and after any burst of frames aborted in row 0, no
-frame that reaches row 1 is omitted in this way.
+``STAT_OMITTED``, and its run records are neither sent nor counted. No
+frame that reaches row 1 is omitted in this way, whatever the rows of the
+frame before and with or without a burst of frames aborted in row 0, and
+no frame held during a flush pass (section 4.2) is either.
 
 A lane reads the trailer's entries from the frame's index table when it
 reaches the trailer. Frames use the two tables alternately, so frame F+2
 writes into the table of frame F. If frame F+2 has written an entry that the
 trailer of F has not yet read, that entry and all later ones are sent as
-the invalid code, and ``STAT_ABANDONED`` counts one. The trailer keeps its
-length. No frame is dropped because a table is busy.
+the invalid code, and ``STAT_ABANDONED`` counts one. An entry sent as the
+invalid code without a read never abandons the trailer. The trailer keeps
+its length. No frame is dropped because a table is busy.
 
 6 Register port
 ===============
@@ -446,7 +453,9 @@ below.
                     the status bank is loaded first (see below).
    2     clk_ahb    The configuration registers are copied into the holding bank, the
                     status bank into the status registers, and the acknowledge toggles.
-   3     clk_pix    The holding bank is loaded, and the snapshot is complete.
+   3     clk_pix    Once the synchronized acknowledge has equalled the request at two
+                    successive edges, the holding bank is loaded, and the snapshot is
+                    complete.
    4     clk_pix    The snapshot is in force from the next frame whose row 0 has not yet
                     started to be judged (see below).
    ====  =========  ====================================================================
@@ -461,6 +470,10 @@ takes the snapshot in force when it leaves the threshold stage's queue.
 The status bank is loaded once for each frame, at the first request after
 the frame is done, and only when no later frame's input has ended by then.
 It describes that frame: its frame count, volume, threshold and pulse ID.
+A lost frame reports the volume and threshold of the last judged frame.
+The pulse ID is that of the highest-numbered frame that ``STAT_FRAMES``
+counts, so after a burst in which frames are lost it is the last lost
+frame's, although the held frames before it are judged later.
 ``STAT_FRAMING``, ``STAT_ANNOUNCED`` and the last announced ID in
 ``STAT_PULSE`` are the values captured in the cycle of the frame's last or
 aborting word, so events of the next frame's first cycles, such as an
@@ -473,14 +486,18 @@ burst of aborted frames, the earlier frame gets no bank of its own, and
 the later frame's bank reports both. A pixel-domain reset clears the status
 bank, so the exchange at reset exit sets all status registers to 0. Status
 registers change only when the bank has been loaded and an exchange is
-served, so with no frames they do not change. A fabric-domain reset sets
+served, so with no frames they do not change. Unless a later frame's input
+has ended, a frame's status is in the status registers at most 73
+``clk_pix`` cycles and 6 ``clk_ahb`` cycles after its last or aborting
+word. A fabric-domain reset sets
 them to 0, and the exchange that the fabric side serves within 4
 ``clk_ahb`` cycles after the reset ends reloads the last status, once the
 pixel domain has made an exchange since its own reset.
 
 All status registers change together, at the edge of the status copy.
 Software that reads several of them reads ``STAT_FRAMES`` first and last,
-and reads the set again if the two values differ.
+and reads the set again if the two values differ. A set read across a
+reset of either domain may mix values from before and after it.
 
 6.5 Threshold of a frame
 ------------------------
@@ -506,7 +523,8 @@ force for F by the rules below, taken from the top.
    ======================================================  ===============================================
 
 A frame lost before judging (section 4.2) counts as aborted, so the frame
-after it keeps the threshold of the last frame that was judged. The step is
+after it keeps the threshold of the last frame that was judged, and the
+``LOOP_EN`` row reads that frame's ``LOOP_EN``. The step is
 computed without overflow. The clamp raises a result below
 ``THR_MIN`` to ``THR_MIN`` and then lowers a result above ``THR_MAX`` to
 ``THR_MAX``, so ``THR_MAX`` wins if the two limits cross. ``THR_GLOBAL`` and
@@ -522,7 +540,9 @@ other function in the block and does not depend on ``rst_ahb_n``.
 
 In ``shift`` all flip-flops are in eight scan chains and all clock gates
 are open. Chains 0 to 6 are on ``clk_pix`` and chain 7 is on
-``clk_ahb``. The macros are outside the chains. In ``func``, ``scan_in`` is
+``clk_ahb``. The two stages of each synchronizer lie next to each other in
+their chain, first stage first, and never at a chain end. The macros are
+outside the chains. In ``func``, ``scan_in`` is
 ignored and ``scan_out`` is not checked.
 
 8 Requests that meet
@@ -708,19 +728,46 @@ reset never stalls the other domain.
 9.1 Changes
 -----------
 
-Release 3.0 adds a 130 MHz speed grade. Its RTL is that of release 2.0, so
-nothing seen at the ports or registers changes, and its pins are those of
-release 1.0. Every latency in cycles stays as given here. At 7.69 ns a
-frame of 4,608 cycles takes 35.4 us, and back-to-back frames run at 28.2
-kHz. The same part also serves the 120 MHz grade. The record queue's
-no-loss envelope is stated more narrowly than before (specification,
-section 9): a burst of more than five run records in the queue drops one
-record, counted in ``STAT_DROPPED``, which scattered hits at the link
-budget cause in 3 of 20 frames.
+Release 3.2 corrects the faults of release 3.1 listed below. Its RTL is
+release 3.1's with three patches, its layouts are changes of release 3.1's,
+and its pins are those of release 1.0. Every latency in cycles stays as
+given here, but for the one more ``clk_pix`` cycle that an exchange takes
+to complete (section 6.4, step 3).
 
-Release 2.0 corrects the four faults that release 1.2 listed, with a new
-synthesis and layout of both revisions. Its pins are those of release 1.0.
-The changes are listed below.
+.. list-table:: Changes in release 3.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Release 3.2
+   * - Frame omitted after a burst of frames aborted in row 0, or after
+       rows beyond the rate limits (sections 4.2 and 5.4)
+     - Never omitted. Release 3.1 could omit the next frame, or a held
+       one, when the record queue still held the frame before's last
+       items.
+   * - Record dropped after a burst of frames aborted in row 0 (section
+       5.4)
+     - None inside the traffic envelope. Release 3.1 could drop a record
+       of the next frame's row 0.
+   * - ``STAT_PULSE[15:0]`` after a lost frame (section 6.4)
+     - The lost frame's pulse ID. Release 3.1 gave that of the last held
+       frame.
+   * - ``rst_ahb_n`` while an exchange waits (section 8.2)
+     - Never completes the exchange. In release 3.1 a reset that cleared
+       the two acknowledge bits on either side of a pixel edge could
+       complete it with a holding bank that no serve had copied.
+
+The scan chains of release 3.2 keep both stages of each synchronizer
+together, first stage first and away from the chain ends (section 7).
+
+Release 3.1 enlarged the record queue, so that no clustered, scattered or
+blob frame at the link budget loses a record. Release 3.0 added the 130 MHz
+speed grade. At 7.69 ns a frame of 4,608 cycles takes 35.4 us, and
+back-to-back frames run at 28.2 kHz. The same part also serves the 120 MHz
+grade.
+
+Release 2.0 corrected the four faults that release 1.2 listed, with a new
+synthesis and layout of both revisions. The changes are listed below.
 
 .. list-table:: Changes in release 2.0
    :header-rows: 1
@@ -759,5 +806,6 @@ Release 1.2 corrected the clamp of section 6.5 when ``THR_MIN`` is above
 9.2 Known faults
 ----------------
 
-Release 2.0 has no known fault. The testbenches of the faults that release
-1.2 listed are kept in ``tests/cases/review`` and pass.
+Release 3.2 has no known fault. The testbenches of the faults that
+releases 1.2 and 3.1 listed are kept in ``tests/cases/review`` and pass,
+and ``tb/zsc_config_cdc_tb.sv`` covers the exchange at a fabric reset.

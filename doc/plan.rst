@@ -347,28 +347,40 @@ whole, counted in the dropped-record counter, and marked in its row's index
 entry. The ring and queue sizes and the envelope in which no record is
 dropped are derived in section 9.
 
-From release 3.1 the record queue holds 9 items, and its read and write
-pointers wrap at 9. Its count register holds the items behind the queue's
-head, and a flag tells whether the head holds an item. Admission reads the
-count register alone: a run record is admitted while the count, the frame
-start item of the same cycle and the records admitted before it in that
-cycle leave at least four of the nine slots free. A nonempty queue
-therefore admits as a queue of nine items that keeps three slots free of
-run records. The admission
-logic is the same function of the count register as in release 3.0, which
-held 8 items with the head counted, so release 3.1 changes only the
-queue's storage, pointers, count and head flag.
-The record count of a cycle is the last result of admission, so the slots
-of the end-of-row mark and the trailer, and the next write pointer, are
+The record queue holds 20 items, and its read and write pointers wrap at
+20. A held count gives the items behind the queue's head, a flag tells
+whether the head holds an item, and a record count gives the run records
+and end-of-row marks in the queue, head included. Admission reads a fourth
+register, the level: the record count less 4, capped at 5, or the items
+less 12, whichever is higher, and 0 when both are lower. A run record is
+admitted while the level, the frame start item of the same cycle, the
+records admitted before it in that cycle and itself stay within 5, and a
+frame start item while the level is at most 5. Once a cycle's records are
+in, the queue therefore holds at most 9 run records and end-of-row marks
+(8 in a cycle with a frame start item) and at most 17 items, so that the
+cycle's end-of-row mark and trailer always find a slot. A frame start item
+needs at most 17 items held, which leaves slots for it, a trailer and an
+end-of-row mark. The record count's cap keeps run records from ever
+refusing a frame start item, and frame start items and trailers do not
+count against the run records' room. A frame's last word therefore leaves
+at most 11 items (9 run records and end-of-row marks, row 191's mark and
+the trailer), and three frames aborted in row 0 and the next frame's start
+find their slots after it even if the dealer takes nothing meanwhile. The level is formed ahead of time for
+each number of records pushed in the cycle and each kind of pop (none, a
+frame start item or trailer, a run record or end-of-row mark), and the
+record count of the cycle, the dealer's pop and the kind of the head item
+only select among these, because they come last. The slots of the
+end-of-row mark and the trailer, and the next write pointer, are likewise
 selected among the slots at each offset from the write pointer, which are
 formed from the pointer alone ahead of admission.
 
 A frame's pulse ID and threshold wait in a frame start queue of four entries
 until the copy engine writes its frame start records. A frame whose start
-finds that queue full, or fewer than three free slots in the record queue
-(the head counted), is omitted whole, counted as five omitted records, and its run records are
-skipped uncounted. Section 9.1 shows that this cannot happen after a burst
-of frames aborted in row 0.
+finds that queue full, or more than 17 items in the record queue, is
+omitted whole, counted as five omitted records, and its run records are
+skipped uncounted. Section 9.1 shows that this does not happen after any
+rows of the frame before, with or without a burst of frames aborted in
+row 0.
 
 5.4 Index builder and index tables
 ----------------------------------
@@ -437,10 +449,14 @@ writes in the same cycle: a reader lets its slot pass when port A writes the
 line in which its fetch starts or the next line. The read line is captured beside
 the macros, rotated by the alignment crossbar to the lane FIFO's write
 position and written into the lane FIFO, which holds ``LANE_FIFO_DEPTH``
-words (16). From a reader's fetch to the first fetched word on ``ln_data``
+words (8). From a reader's fetch to the first fetched word on ``ln_data``
 takes at most 7 cycles when the lane is ready and its FIFO is empty. A lane
 that is ready and has words waiting in its region sends one word in every
-cycle, whatever the other lanes do, so a stalled lane blocks no other lane.
+cycle, whatever the other lanes do, except that it pauses for at most 5
+cycles after a trailer's header and after its last entry (2 after the
+header), while the lane's first entry is read from the index table and
+while the reader returns to the region. A stalled lane therefore blocks no
+other lane.
 
 Each lane sends its records in the order in which they were dealt to it.
 Frame F's trailer is dealt after its last run record and before frame F+1's
@@ -493,11 +509,15 @@ a request whenever the synchronized code is not 00 and differs from its
 acknowledge: it copies the configuration registers into the holding bank,
 copies the pixel domain's status bank into the status registers, and takes
 the code as its acknowledge. Both codes reset to 00, which is never a
-request, so a fabric reset cannot answer a waiting request. Each bit
-crosses through a two-flop synchronizer, and the single-bit step keeps each
-crossing a toggle. The pixel domain loads the holding bank once the
-synchronized acknowledge equals its request, and only while it is waiting
-for its own request. It applies the new configuration from the next frame
+request. Each bit crosses through a two-flop synchronizer, and the
+single-bit step keeps each crossing a toggle. The pixel domain loads the
+holding bank once the synchronized acknowledge has equalled its request at
+two successive edges, and only while it is waiting for its own request. A
+fabric reset clears an acknowledge of 11 in one step, and because the two
+bits may be cleared on either side of a pixel edge, the synchronized code
+can read 01 or 10 for one cycle on its way to 00. The second edge keeps
+that value from answering a waiting request, so a fabric reset cannot
+answer one. It applies the new configuration from the next frame
 boundary on, so a frame never mixes two configurations. A snapshot that has
 not completed when the next frame's row 0 starts to be judged leaves the
 previous configuration in force for that frame.
@@ -667,58 +687,77 @@ reset to 0.
 9 Sizes of the run builder
 ==========================
 
-The word ring holds 128 words, the record queue holds 9 items (8 up to
-release 3.0) and the frame start queue holds 4 entries. The ring and the
-queue are set by the
+The word ring holds 128 words, the record queue holds 20 items and the
+frame start queue holds 4 entries. The ring and the queue are set by the
 record-rate model (``model/record_rate.py``), which follows the run builder
-and the dealer at their built rates and registers. A judged word enters
-every cycle, and a record takes two header words and its values in the ring.
-The header is written when the record closes, so the ring must hold the
-whole open record (up to 34 words) while the closed records before it wait
-for the copy engine. The dealer takes one queue item per cycle. The queue's
-count is a register, so an item pushed in one cycle reaches the dealer in
-the next cycle at the earliest and counts against the queue until then, and
-a record's first words leave the ring four cycles after it closes. The
-dealer holds a run record, a frame start or a trailer while three dealt
-items wait. The copy engine moves at most eight words of one record per
-cycle, so a record of n words leaves the ring after ceil(n / 8) cycles, five
-for a record of 32 values, and it spends four cycles on a frame's start
-records and one on a trailer header. The frame start item enters the queue
-with row 0's first word and the trailer with row 191's last. The queue keeps
-3 slots free of run records, so that an end-of-row mark, a frame start item
-and a trailer always find one. Within one judged word, records are admitted
-in column order, and the first record that finds no room is dropped
-together with every later record of that word.
+and the dealer at their built rates and registers, and by the frame-boundary
+cases of section 9.1. A judged word enters every cycle, and a record takes
+two header words and its values in the ring. The header is written when the
+record closes, so the ring must hold the whole open record (up to 34 words)
+while the closed records before it wait for the copy engine. The dealer
+takes one queue item per cycle. An item pushed in one cycle reaches the
+dealer in the next cycle at the earliest and counts against the queue until
+then, and a record's first words leave the ring four cycles after it
+closes. The dealer holds a run record, a frame start or a trailer while
+three dealt items wait. The copy engine moves at most eight words of one
+record per cycle, so a record of n words leaves the ring after ceil(n / 8)
+cycles, five for a record of 32 values, and it spends four cycles on a
+frame's start records and one on a trailer header. Within one judged word,
+records are admitted in column order, and the first record that finds no
+room is dropped together with every later record of that word.
+
+Items reach the queue at fixed distances from the port words that complete
+them, as listed below. A record closes when the judged word and its
+lookahead word show the run's end, so a run that ends on a word's last
+pixel closes with the next word. Edges are counted from the edge that
+accepts the completing word at the ports, with words back to back.
+
+.. table:: Queue push of each item
+
+   ====================================  ======================================  =====
+   Item                                  Completing port word                    Edge
+   ====================================  ======================================  =====
+   Record closing in word i < 23, row r  Word i + 1 of row r + 1                 9
+   Record closing in word 23, row r      Word 23 of row r + 1                    10
+   End-of-row mark of row r < 191        Word 23 of row r + 1                    10
+   Record of row 191 closing in word i   The frame's last word                   11 + i
+   End-of-row mark of row 191, trailer   The frame's last word                   34
+   Frame start item                      Word 1 of row 1 (34 after ``px_sof``)   9
+   ====================================  ======================================  =====
 
 With ``--trace`` the model prints for one frame, cycle by cycle, the ring
-words and queue items, the records admitted, queued and dropped and the
-words copied. The frame has hits in a range of rows or from a hit map. The
-format is that of a probe of the RTL that prints the same from the run
-builder and the dealer. The two agree in every cycle on ten fully kept rows
-in mid-frame, on five at a frame's end, on the scattered-hit frames of
-seeds 0, 1, 2 and 18 and on the band of 160 columns.
+words and queue items, the run records and end-of-row marks held, the
+records admitted, queued and dropped and the words copied. The frame has
+hits in a range of rows or from a hit map. The format is that of a probe of
+the RTL (``tb/zsc_trace_tb.sv``) that prints the same from the run builder
+and the dealer, and ``make model-trace`` compares the two. They agree in
+every cycle on rows 91 to 98 and 188 to 191 fully kept, on the
+scattered-hit frames of seeds 0, 1, 2, 18 and 20 and on the band of 160
+columns.
 
 The model gives the records dropped in one frame for the chosen sizes and
 their neighbors, as listed below. It assumes that the lanes keep up, so
-that the dealer accepts every record.
+that the dealer accepts every record. The sizes are ring words and queue
+items, 128/9 with the count of release 3.1 and 128/20 with the level of
+section 5.3.
 
 .. table:: Dropped records per frame against ring words and queue items
 
-   ========================================  ======  =====  =====  =====  =====
-   Pattern                                   Volume  64/8   128/4  128/8  256/8
-   ========================================  ======  =====  =====  =====  =====
-   Clusters at the link budget (3 seeds)     15,917  0      258    0      0
-   Scattered hits at the link budget         15,412  1      1,151  1      1
-   Solid blobs under the link budget         15,345  25     83     0      0
-   Long runs of 96 pixels                    1,055   9      9      0      0
-   Runs every four columns, 11 rows          3,026   234    397    234    234
-   Runs every four columns, all rows         46,466  4,799  7,008  4,799  4,799
-   Fully kept rows, 11 rows                  2,630   33     0      0      0
-   Band of 160 kept columns, rows 90 to 99   2,086   20     1      1      0
-   Fully kept rows 90 to 99                  2,426   30     10     10     6
-   Fully kept rows 187 to 191 (fault_8)      1,406   15     4      4      0
-   Fully kept rows, all rows                 39,554  576    229    229    225
-   ========================================  ======  =====  =====  =====  =====
+   ========================================  ======  =====  =====  =====  =====  =====  ======
+   Pattern                                   Volume  64/8   128/4  128/8  256/8  128/9  128/20
+   ========================================  ======  =====  =====  =====  =====  =====  ======
+   Clusters at the link budget (3 seeds)     15,917  0      258    0      0      0      0
+   Scattered hits at the link budget         15,412  1      1,151  1      1      0      0
+   Solid blobs under the link budget         15,345  25     83     0      0      0      0
+   Long runs of 96 pixels                    1,055   9      9      0      0      0      0
+   Runs every four columns, 11 rows          3,026   234    397    234    234    223    190
+   Runs every four columns, all rows         46,466  4,799  7,008  4,799  4,799  4,798  4,795
+   Fully kept rows, 11 rows                  2,630   33     0      0      0      0      0
+   Band of 160 kept columns, rows 90 to 99   2,086   20     1      1      0      1      1
+   Fully kept rows 90 to 99                  2,426   30     10     10     6      10     10
+   Fully kept rows 187 to 191                1,406   15     4      4      0      4      4
+   Fully kept rows, all rows                 39,554  576    229    229    225    229    229
+   ========================================  ======  =====  =====  =====  =====  =====  ======
 
 Volume is in words, trailer included. A row with several seeds gives the
 largest figure of its three seeds in each column and the volume of its
@@ -727,22 +766,44 @@ each with empty rows around it. Those named by their rows are kept from
 hits in all but their first and last row, as a testbench makes them, the
 band from hits in columns 1 to 158.
 
-No record is dropped while two conditions hold. First, the judged stream,
-taken over any window of a few rows, needs at most one queue item and at
-most one copy-engine cycle per cycle, a record of n words taking
-ceil(n / 8) copy cycles. Second, no burst leaves more than five run records
-in the queue: in any k >= 2 consecutive cycles, the records and end-of-row
-marks pushed in the first k - 1 cycles, with the records that close in the
-last, number at most k + 3. The clustered and blob frames at the link
-budget meet both conditions in the model (20 seeds of each, ``--seeds
-20``), and so does the testbench's ``budget`` run. Scattered hits at the
-link budget break the second one in 3 of 20 frames (seeds 0, 1 and 18), and
-one record is dropped in each. In seed 0, for example, two records close in
-each of the three cycles from row 20's last word to row 21's second, with
-row 20's end-of-row mark. In the third cycle the queue holds four items, so
-only the first of its two records fits. In all three frames the RTL drops
-the same record in the same cycle. Other patterns break the first condition and drop records
-with any ring and queue size:
+No record is dropped while two conditions hold, each item counted in the
+cycle in which the table above pushes it. First, over every window of 48
+cycles (two rows), the stream needs at most 48 queue items and at most 48
+copy-engine cycles. A run record of n words counts one item and
+ceil(n / 8) copy cycles, an end-of-row mark one item, a frame start item
+one item and four copy cycles, and a trailer one item and one copy cycle,
+so each frame of a flush burst counts two items and five copy cycles.
+Second, in any k >= 2 consecutive cycles, the run records and end-of-row
+marks pushed in the first k - 1 cycles, with the run records that close in
+the last, number at most k + 7 (k + 6 when the last cycle pushes a frame
+start item), and the items of every kind pushed in the first k - 1 cycles,
+with those records, number at most k + 15. Both bounds follow from the
+level of section 5.3: the dealer takes at most k - 2 of the items pushed
+in the first k - 1 cycles before the last cycle starts, and the last
+cycle's records find room while 9 run records and end-of-row marks and 17
+items are not passed.
+
+Every clustered, scattered and blob frame at the link budget of seeds 0 to
+39 meets both conditions, and the model and the RTL (``make
+sim-record-envelope`` and ``sim-record-envelope-further``) drop no record
+of them, as listed below. Occupancy counts the queue's items at the start
+of a cycle, and the last column the run records and end-of-row marks.
+
+.. table:: Record queue on frames at the link budget
+
+   ===================  ==========  =======  ==================  ==================
+   Frames               Records     Dropped  Highest occupancy   Highest records
+   ===================  ==========  =======  ==================  ==================
+   Clustered, 0 to 19   25,891      0        4 of 20             4 of 9
+   Scattered, 0 to 19   52,682      0        5 of 20             5 of 9
+   Blob, 0 to 19        14,783      0        3 of 20             3 of 9
+   Clustered, 20 to 39  25,801      0        4 of 20             4 of 9
+   Scattered, 20 to 39  52,902      0        6 of 20             6 of 9
+   Blob, 20 to 39       14,938      0        4 of 20             3 of 9
+   ===================  ==========  =======  ==================  ==================
+
+Other patterns break the first condition and drop records with any ring and
+queue size. They are the rate limits of the design:
 
 - Runs every four columns (three kept pixels and one gap) give two records
   per judged word, against one item per cycle at the dealer. About half of
@@ -750,153 +811,76 @@ with any ring and queue size:
 - Fully kept rows give six records of 34 words, 30 copy cycles in a row of
   24 cycles (8.5 ring words per cycle against 6.8 that the copy engine
   moves), so that records are dropped while such rows follow each other:
-  the first in the second such row, and then about one a row.
+  the first in the second such row, and then about one a row. Five such
+  rows at a frame's end drop 4 of their 30 records
+  (``fault_8_late_drops_status``), the same as in mid-frame.
 - A band of 160 kept columns gives five records of 34 words, 25 copy cycles
   a row, at 7.1 ring words per cycle. A ring of 128 words takes that for
-  seven rows, and the band of ten rows, 2,086 words, drops one record in
-  its eighth. A larger ring only delays the drops.
-
-Release 3.0's sizes therefore held only within these two conditions, and
-not for every hit pattern within ``LINK_BUDGET``. The scattered-hit drops
-come from the queue's register, which the earlier model left out, and the
-band passed the earlier bound of eight ring words per cycle, which the copy
-engine does not reach with records of 34 words. A frame that the occupancy
-loop has kept within the link budget must reach the link whole, so release
-3.1 sizes the record queue again for no drop in any of the 60 clustered,
-scattered and blob frames at the link budget (seeds 0 to 19 of each).
-
-The candidates below were compared, each synthesized at 7.69 ns from the
-patched RTL with release 3.0's script. Counts and areas are those of the
-synthesis report, against 45,398 cells and 2,406,742 um2 (macros included)
-for release 3.0's RTL. The ECO synthesizes the chosen change with the
-choices that release 3.0's run made for its unchanged operators, and that
-netlist has 45,758 cells and 2,410,516 um2 (+360 cells, +3,773 um2).
-
-.. table:: Candidate changes of the record queue
-
-   ===========================================  ======  ========  ===============================
-   Change                                       Cells   Area um2  Frames at the budget with drops
-   ===========================================  ======  ========  ===============================
-   9 items, pointers wrap at 9, head counted    +486    +5,641    0 of 60
-   9 items, count behind the head (chosen)      +253    +6,145    0 of 60
-   10 items, pointers wrap at 10                +598    +7,368    0 of 60
-   16 items, pointers wrap at 16                +1,472  +19,184   0 of 60
-   End-of-row mark on the row's last record     +179    +459      1 of 60 (scattered seed 1)
-   Dealer's pop of the cycle counted as free    +94     +1,271    0 of 60
-   ===========================================  ======  ========  ===============================
-
-The end-of-row mark rides on the row's last record only where that record
-closes in the row's last word. Scattered seed 1 drops its record in mid-row
-(row 67, word 12) after a burst of closing records with no mark among
-them, so that change does not reach the figure. Counting the item that the
-dealer takes in the same cycle as free reaches it with no new register, but
-the dealer's pop comes from registers of the packer about 1.4 mm east of
-the run builder's admission logic, which is the block's tightest path at
-7.69 ns, so it was not taken. A queue whose count register leaves out the
-head keeps release 3.0's admission logic as the same function of the same
-register bits, so the late change touches only the queue. It would admit one
-record fewer than a queue of 9 items that counts its head only while the
-queue is empty and six records (or a frame start and five records) close
-in one cycle, which cannot occur: a judged word holds five segments at
-most, and the neighborhood keeps runs at least two pixels wide. None of the candidates
-fits the spare cells within reach of the queue (section 10.7): the chosen
-one needs 21 flip-flops and some 800 gates beside the queue, where the
-clusters within 150 um of it hold a few tens of gates, so release 3.1 is an
-all-layer change (integration notes, section 10).
-
-The chosen queue gives the figures below, from ``model/record_rate.py
---envelope 128/9/head``. Seeds 20 to 39 were chosen after the queue was
-sized, and their result is given as it came. Occupancy counts the queue's
-items at the start of a cycle.
-
-.. table:: Record queue of release 3.1 on frames at the link budget
-
-   ===================  ==========  =======  =================  ==================
-   Frames               Records     Dropped  Frames with drops  Highest occupancy
-   ===================  ==========  =======  =================  ==================
-   Clustered, 0 to 19   25,891      0        0                  4 of 9
-   Scattered, 0 to 19   52,682      0        0                  5 of 9
-   Blob, 0 to 19        14,783      0        0                  3 of 9
-   Clustered, 20 to 39  25,801      0        0                  4 of 9
-   Scattered, 20 to 39  52,902      2        1 (seed 20)        5 of 9
-   Blob, 20 to 39       14,938      0        0                  4 of 9
-   ===================  ==========  =======  =================  ==================
-
-With release 3.0's queue the first 60 frames drop 3 records (scattered
-seeds 0, 1 and 18), with a highest occupancy of 4 of 8. Scattered seed 20
-drops two records at row 48, word 7, where three records close while the
-queue holds five items, so that two find no room. A queue of 10 items holds
-that frame too. The no-loss envelope of release 3.1 is the two conditions
-above with the second one widened by one item: in any k >= 2 consecutive
-cycles, the records and end-of-row marks pushed in the first k - 1 cycles,
-with the records that close in the last, number at most k + 4. Every
-clustered, scattered and blob frame at the link budget of seeds 0 to 19
-meets it. The patterns listed above that break the first condition (runs
-every four columns, fully kept rows in a row, wide bands) drop records with
-any queue size, and they remain the rate limits of the design.
+  seven rows, and the band of ten rows drops one record in its eighth. A
+  larger ring only delays the drops.
 
 Every dropped record is counted in ``STAT_DROPPED`` and marked by the drop
-bit of its row's index entry (the ``limit`` run). Five fully kept rows at a
-frame's end drop 4 of their 30 records (``fault_8_late_drops_status``),
-where the table gave no drop for 11 fully kept rows. The cause is the
-pattern and not the frame end. The 11 rows of the table stand 19 rows
-apart, and each row's records leave the ring before the next such row
-comes, while the rows of ``fault_8`` follow each other. On the same input
-the model drops 4 records too, and 10 of 60 for ten such rows in mid-frame,
-both before and after its correction, and the corrected model drops the
-very records that the RTL drops. The frame end adds nothing: the flush pass
-judges row 191 at one word per cycle right after row 190, and the trailer
-enters the queue with row 191's last record, in a reserved slot. Before it
-was corrected, the model differed from the RTL in every frame. Its dealer
-took a queue item in the cycle of its push, a cycle before the RTL's
-registered count allows, and it left out the frame start and trailer items.
-The first differing cycle is row 0's second word, where the frame start
-item holds a queue slot in the RTL only. In the kept rows, the first is row
-187's first word (1 queue item against 0). The ring follows at row 187's
-eighth word (60 words against 52), and the first drop falls at row 188's
-word 20 in the RTL against row 189's word 0 in the model. The count over
-the five rows was the same, but the lower queue count hid the drops of
-scattered hits (design review W4).
+bit of its row's index entry.
 
-9.1 Bursts of aborted frames
-----------------------------
+9.1 Frame boundaries
+--------------------
 
 A frame aborted in row 0 costs the judge slot one cycle, but the copy engine
 four cycles for its frame start records and one for its trailer, and two
-record queue items. Outside a flush pass such frames reach the run builder
-one per cycle at most, and the next frame that reaches row 1 follows the
-last of them by at least 24 cycles, the length of its own row 0. During
-those cycles the copy engine frees about five frames' worth of queue
-entries, so the queues are empty again before that frame's start.
+record queue items, which it pushes in one cycle. Outside a flush pass such
+frames reach the run builder one per cycle at most, and the next frame that
+reaches row 1 follows the last of them by at least 24 cycles, the length of
+its own row 0.
 
 The largest burst comes from a flush pass. Frames aborted in row 0 in the
 24 cycles after a complete frame's last word wait in the threshold stage's
-queue and are released back to back when the flush ends, in the cycles just
-before the next frame's start, while the copy engine is still sending the
-complete frame's last records and trailer. The burst is therefore the
-threshold queue's depth, and the frame start queue must hold that burst
-and the frame after it.
+queue, which holds three, and are released back to back when the flush
+ends, in the cycles just before the next frame's start, while the copy
+engine may still be sending the complete frame's last records and trailer.
+The next frame's row 0 records then queue behind up to 19 copy cycles of
+frame start records and trailers. A fourth frame aborted in one flush is
+counted as lost.
 
-Simulation of this case (``fault_4_burst_of_three_aborts`` and bursts of 0
-to 60 aborts with hits in rows 189 to 191) gave the sizes below, where a
-failure is the next frame omitted.
+The queue's sizes come from this case. Run records and end-of-row marks
+are limited by their own count, so the burst's items never take their
+room, and frame start items need only free slots, which the cap of the
+record count keeps them from being refused for. With 9 run records and
+end-of-row marks at most, a frame's last word leaves at most 11 items. The
+three frames of a burst (two items each) bring them to 17, which the next
+frame's start may still find, and that start to 18 of the 20 slots, with
+no item taken by the dealer meanwhile. The
+testbench ``fault_9_flush_burst_sweep`` runs 640 cases: a complete frame
+whose last rows hold no hit, four records, one record every two words, one
+record a word, runs every four columns, fully kept rows, or runs of seven
+pixels with one-pixel gaps (at two column offsets, in two or five rows),
+then a burst of 0 to 3 frames aborted in row 0, 0 to 20 idle cycles and a
+next frame with one hit or with one record every two words in rows 0
+and 1. No frame is omitted, and no record is dropped unless the last rows
+lie beyond the rate limits, where the next frame's row 0 shares their
+window. The queue held at most 16 items and 10 run records and end-of-row
+marks. The sizes below were compared on the same cases, with the level's
+two bases moved accordingly.
 
-.. table:: Burst that each size takes, without omitting the next frame
+.. table:: Record queue sizes on the frame-boundary cases
 
-   ===================  ==================  ===============  ================
-   Threshold queue      Frame start queue   Record queue     Result
-   ===================  ==================  ===============  ================
-   4 (release 1.2)      2                   8                fails at 2
-   4                    4                   8                fails at 4
-   4                    5                   16               holds 4
-   3                    4                   8                holds 3
-   ===================  ==================  ===============  ================
+   ===========  =====  =============  ============================================
+   Record room  Items  Cases omitted  Cases dropping a record inside the envelope
+   ===========  =====  =============  ============================================
+   8            20     0              2
+   9            16     48             8
+   9            18     0              0
+   9 (chosen)   20     0              0
+   10           20     0              0
+   ===========  =====  =============  ============================================
 
-A record queue of 16 items adds about 24,000 um2 of cells, which would move
-the outline (section 11.1), so the threshold queue holds three frames, the
-frame start queue four, and the record queue stays at 8 (9 from release
-3.1, whose frame start rule reads the count as release 3.0's did). A fourth aborted
-frame in one flush is counted as lost.
+A queue of 18 items passes these cases only because the dealer takes some
+items during the burst, and a record room of 10 leaves 12 items at a
+frame's last word, 19 with the burst and the next start, so neither keeps
+the start's slot without that. The chosen sizes keep it for any rows of
+the frame before.
+
+The synthesis of the patched RTL at 7.69 ns has 48,694 cells and 2,447,554
+um2, macros included.
 
 10 Floorplan and clocking
 =========================
@@ -1004,8 +988,11 @@ enable on ``scan_en``. After placement the flip-flops of the design, the
 spare flip-flops of section 10.7 aside, are stitched into eight chains by
 location, in vertical stripes 40 um wide walked north and south in
 turn from west to east, and each clock's stripes are cut into chains of equal
-length, as listed below. Both stages of a synchronizer lie next to each other
-in a chain, first stage first, and never at a chain end. ``scan_en`` reaches
+length, as listed below (chain 3 holds one flip-flop fewer). Both stages of
+a synchronizer lie next to each other in a chain, first stage first, and
+never at a chain end. The stitch stage finds the four synchronizers by
+their names, fails unless it finds exactly four pairs, and checks the
+chains again after repair. ``scan_en`` reaches
 the flip-flops through a buffer tree of fanout 8 at most.
 
 .. table:: Scan chains
@@ -1013,8 +1000,8 @@ the flip-flops through a buffer tree of fanout 8 at most.
    ======  =========  ======  ===================
    Chains  Clock      Length  Ports
    ======  =========  ======  ===================
-   0 to 6  clk_pix    1,365   ``scan_in[k]``, ``scan_out[k]``
-   7       clk_ahb    1,171   ``scan_in[7]``, ``scan_out[7]``
+   0 to 6  clk_pix    1,394   ``scan_in[k]``, ``scan_out[k]``
+   7       clk_ahb    1,174   ``scan_in[7]``, ``scan_out[7]``
    ======  =========  ======  ===================
 
 10.6 Strip revision

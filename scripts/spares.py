@@ -325,6 +325,24 @@ def sites(layout_path, output, count=None, dense_count=None):
         chosen, waiting = cover(candidates, gate_reach, [True] * len(candidates), [])
         if waiting:
             sys.exit("%d registers have no cluster site within reach" % len(waiting))
+    # The greedy cover can leave clusters whose registers all lie within reach
+    # of others. Where it needs more than exist, those are dropped, the ones
+    # that alone reach the fewest registers first.
+    if count is not None and len(chosen) > count:
+        reach_sets = {}
+        for index in chosen:
+            cx, cy = candidates[index]
+            reach_sets[index] = {k for k in range(len(registers))
+                                 if math.hypot(cx - registers[k][1], cy - registers[k][2]) <= gate_reach[k]}
+        for index in sorted(chosen, key=lambda k: len(reach_sets[k])):
+            if len(chosen) <= count:
+                break
+            others = set()
+            for other in chosen:
+                if other != index:
+                    others |= reach_sets[other]
+            if reach_sets[index] <= others:
+                chosen.remove(index)
     if count is not None:
         if len(chosen) > count:
             sys.exit("the cover needs %d clusters, %d exist" % (len(chosen), count))
