@@ -88,14 +88,14 @@ layout_env.eco_final    := ECO_ROUND=3 SIGNOFF_SPEF_DIR=$(ECO_FINAL_SPEF_DIR) $(
 
 LAYOUT_STAGES += eco_final
 
-# The port repair runs on the sign-off command's extraction of the third
+# The last repair runs on the sign-off command's extraction of the third
 # round's layout.
 ECO_PORTS_SPEF_DIR := $(LAYOUT_BUILD)/eco_ports_parasitics/parasitics
 ECO_PORTS_SPEF     := $(ECO_PORTS_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_PORTS_SPEF_DIR)/fast_1p32V_m40C.spef
 
 layout_inputs.eco_ports := flow/eco_ports.tcl flow/settings.tcl $(LAYOUT_SDC_ALL) $(call layout_db,eco_final) \
-                           $(ECO_PORTS_SPEF)
-layout_env.eco_ports    := SIGNOFF_SPEF_DIR=$(ECO_PORTS_SPEF_DIR)
+                           $(ECO_PORTS_SPEF) $(FLOW_SETTINGS_HOOK)
+layout_env.eco_ports    := SIGNOFF_SPEF_DIR=$(ECO_PORTS_SPEF_DIR) $(eco_hook)
 
 LAYOUT_STAGES += eco_ports
 
