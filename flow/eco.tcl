@@ -27,6 +27,11 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_SETTINGS_HOOK)]} { source $::env(ECO_SETTINGS_HOOK) }
+
+# A build's settings may leave setup to the last stage and keep unchanged
+# cells where they stand (see the repair below).
+if {![info exists repair_setup_in_rounds]} { set repair_setup_in_rounds 1 }
+if {![info exists lock_unchanged_cells]} { set lock_unchanged_cells 0 }
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
@@ -86,13 +91,32 @@ global_route -start_incremental
 hold_spare_flops
 repair_design -slew_margin 15 -cap_margin 15
 if {$round < 3} {
-    repair_timing -setup -setup_margin $setup_margin
+    if {$repair_setup_in_rounds} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
     repair_timing -hold -hold_margin $round_hold_margin
 }
 release_spare_flops
 puts $report [format "%-22s %d" "macro input buffers" [drive_macro_inputs]]
+
+# Legalization that shifts neighbours to make room touches their nets, and
+# the rerouted nets then read slower on sign-off's extraction than the
+# round's own. With the cells that the repair left alone locked, only new
+# and resized cells move.
+set locked {}
+if {$lock_unchanged_cells} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+        if {[lrange [dict get $before $name] 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} { continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+puts $report [format "%-22s %d" "cells locked" [llength $locked]]
 
 set after [cell_states]
 set touched {}

@@ -1,16 +1,21 @@
 # ============================================================================
 # eco_ports.tcl
-# Last repair of input port paths on the routed design
+# Last setup and clock slew repair on the routed design
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# The flow's rounds leave port paths that sign-off reads a few tens of
-# picoseconds short: a scan input reached its first flop through a buf_1 on
-# 68 fF of wire, behind a hold buffer of the second round. On sign-off's
-# extraction of the last round, each buffer on an input port's path that
-# misses setup at the slow corner takes the strongest size, hold buffers
-# aside, and hold is then repaired as in the second round.
+# The flow's rounds leave paths that sign-off reads short: a scan input
+# reached its first flop through a buf_1 on 68 fF of wire, behind a hold
+# buffer of the second round, and the third round's slew repair strings
+# buf_1 and buf_2 cells along long macro output nets. On sign-off's
+# extraction of the last round, each buffer on a path that misses setup at
+# the slow corner takes the strongest size, hold buffers aside.
+#
+# Setup repair in the rounds may also move a register a few hundred microns
+# towards its data and away from its clock leaf buffer. A leaf buffer whose
+# sinks see more slew than the clock limit below takes the next size up
+# until they don't. Hold is then repaired as in the second round.
 set stage eco_ports
 set strong_buffer sg13g2_buf_8
 
@@ -18,6 +23,8 @@ load_stage_corners eco_final
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_SETTINGS_HOOK)]} { source $::env(ECO_SETTINGS_HOOK) }
+if {![info exists lock_unchanged_cells]} { set lock_unchanged_cells 0 }
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
@@ -26,25 +33,11 @@ set report [open $report_dir/$stage.txt w]
 
 read_spef -corner slow $::env(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
-report_corner_timing $report "before the port repair"
+report_corner_timing $report "before the last repair"
 
 # ----------------------------------------------------------------------------
-# Buffers of the missing port paths
+# Buffers of the missing paths
 # ----------------------------------------------------------------------------
-
-set weak {}
-set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner slow \
-              -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
-foreach end $ends {
-    foreach pin [[$end path] pins] {
-        if {[$pin is_top_level_port]} { continue }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [[$inst getMaster] getName]
-        if {[string match hold* [$inst getName]]} { continue }
-        if {[regexp {^sg13g2_buf_[124]$} $master]} { dict set weak [$inst getName] $inst }
-    }
-}
-puts $report [format "%-26s %8d" "port paths that miss" [llength $ends]]
 
 proc cell_nets {inst} {
     set nets {}
@@ -55,15 +48,6 @@ proc cell_nets {inst} {
     return $nets
 }
 
-remove_fill
-global_route -start_incremental
-set touched {}
-dict for {name inst} $weak {
-    replace_cell $name $strong_buffer
-    foreach net [cell_nets $inst] { dict set touched $net 1 }
-}
-puts $report [format "%-26s %8d" "buffers sized up" [dict size $weak]]
-
 proc cell_states {} {
     set states {}
     foreach inst [$::block getInsts] {
@@ -73,9 +57,106 @@ proc cell_states {} {
     return $states
 }
 
+# Weak buffers on the worst path of each end that misses setup
+proc weak_path_buffers {} {
+    set weak {}
+    set ends [find_timing_paths -path_delay max -corner slow \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port]} { continue }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match hold* [$inst getName]]} { continue }
+            if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+                dict set weak [$inst getName] $inst
+            }
+        }
+    }
+    return [list [llength $ends] $weak]
+}
+
+remove_fill
+global_route -start_incremental
+set touched {}
 set before [cell_states]
+
+# A buffer sized up slows the path that drives it, so the search runs again
+# until no weak buffer is left on a missing path.
+set sized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    lassign [weak_path_buffers] missing weak
+    if {$pass == 1} {
+        puts $report [format "%-26s %8d" "paths that miss" $missing]
+    }
+    if {[dict size $weak] == 0} { break }
+    dict for {name inst} $weak {
+        replace_cell $name $strong_buffer
+        foreach net [cell_nets $inst] { dict set touched $net 1 }
+        incr sized
+    }
+}
+puts $report [format "%-26s %8d" "buffers sized up" $sized]
+
+# ----------------------------------------------------------------------------
+# Clock leaf buffers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 150 ps at the typical corner. The slow
+# corner's slew is about 1.65 times the typical one here.
+set clock_slew_limit 0.20
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Macro clock pins have limits of their own and are left as they are.
+set leaf_drivers {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { continue }
+    if {[get_property $pin slew_max] <= $clock_slew_limit} { continue }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] $net
+}
+set clock_sized 0
+dict for {name net} $leaf_drivers {
+    set inst [$block findInst $name]
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0} { continue }
+    while {[worst_sink_slew $net] > $clock_slew_limit && $size < [llength $clock_sizes] - 1} {
+        incr size
+        replace_cell $name [lindex $clock_sizes $size]
+    }
+    foreach net_name [cell_nets $inst] { dict set touched $net_name 1 }
+    incr clock_sized
+}
+puts $report [format "%-26s %8d" "clock buffers sized up" $clock_sized]
+
+# ----------------------------------------------------------------------------
+# Hold repair and routing
+# ----------------------------------------------------------------------------
+
 repair_timing -hold -hold_margin 0.03
+
+# As in the rounds, a build may keep the cells that no repair changed
+# where they stand.
+set locked {}
+if {$lock_unchanged_cells} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+        if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Nets of the cells that hold repair or legalization added, changed or moved
@@ -117,5 +198,5 @@ puts $report [format "%-26s %8d" "antennas" [check_antennas -report_file $report
 save_stage $stage
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
-report_corner_timing $report "after the port repair"
+report_corner_timing $report "after the last repair"
 close $report

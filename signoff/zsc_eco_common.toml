@@ -19,15 +19,15 @@ says    = "records dropped"
 # drops the first record of a frame that follows a flush burst.
 [[fault]]
 patch   = "tests/cases/eco_admission_left_out.patch"
-command = "make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault"
-says    = "fault_9_burst_drops_record"
+command = "make eco-rtl review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault"
+says    = "frame 4: expected 24 run records, observed 23"
 
 # Without the pulse ID patch a lost frame reports the last held frame's
 # pulse ID.
 [[fault]]
 patch   = "tests/cases/eco_pulse_left_out.patch"
-command = "make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault"
-says    = "fault_10_lost_frame_pulse_id"
+command = "make eco-rtl review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault"
+says    = "STAT_PULSE[15:0] expected"
 
 # Without the confirmed acknowledge a fabric reset's half-cleared code
 # completes a waiting request.
