@@ -729,8 +729,8 @@ reset never stalls the other domain.
 -----------
 
 Release 3.2 corrects the faults of release 3.1 listed below. Its RTL is
-release 3.1's with three patches, its layouts are changes of release 3.1's,
-and its pins are those of release 1.0. Every latency in cycles stays as
+release 3.1's with three patches, both revisions are laid out again from
+it, and its pins are those of release 1.0. Every latency in cycles stays as
 given here, but for the one more ``clk_pix`` cycle that an exchange takes
 to complete (section 6.4, step 3).
 
