@@ -839,22 +839,22 @@ Its RTL is release 3.1's with three more patches in ``eco/``. No port, pin,
 clock or reset changes, and every pin stands where release 1.0 put it.
 
 The record queue grows from 9 to 20 items, which needs 235 flip-flops and
-some 3,500 gates in the run builder. The change was first made on release
-3.1's routed layouts as for release 3.1 (``make eco-finish``, in
-``tools/eco.mk``), but it did not close: with the final RTL the base
-revision's change ended 2.0 to 2.6 ns short of the 7.69 ns period on the
-queue's level and write pointer paths, whose new gates the routed repair
-left at their smallest sizes, and the strip revision's change of a 16-item
-queue ended 7.9 ns short. Release 3.2 is therefore a new layout of the
-patched RTL's synthesis by the flow of this tree (``make
+some 3,500 gates in the run builder. That change does not fit an ECO of
+release 3.1's routed layouts, so both revisions are laid out again from
+the patched RTL's synthesis by the flow of this tree (``make
 release-finish``): the base revision by every stage from the floorplan,
 and the strip revision by the strip stages from the base revision's
-release 3.2 layout, as release 3.0's were made. The scripts of the change
-of release 3.1's layouts stay in the tree and run at commit d72bee1; they
-are no part of the build or of CI.
+release 3.2 layout. The scripts of the ECO of release 3.1's layouts stay
+in the tree and run at commit d72bee1. They are no part of the build or of
+CI.
 
-After the flow's three ECO rounds, a last stage (``flow/eco_ports.tcl``)
-sizes up the buffers of any input port path that misses setup on
-sign-off's extraction and repairs hold again. In the base revision it took
-one scan input path from -0.08 ns to met. The strip stages now also remove
-hold delay cells from a reset tree before they build it again.
+After the three ECO rounds, a last stage (``flow/eco_ports.tcl``) works on
+sign-off's extraction of the third round. It sizes up the buffers on each
+path that misses setup at the slow corner, and each clock leaf buffer
+whose registers see more than 0.20 ns of clock slew there, since setup
+repair may move a register away from its leaf, and then repairs hold
+again. The strip revision's rounds repair slew, load and hold alone, with
+every cell that no repair changed locked in place during legalization
+(``tools/eco_settings.tcl``), because its routed layout already meets
+setup on sign-off's extraction. The strip stages also remove hold delay
+cells from a reset tree before they build it again.
