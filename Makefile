@@ -102,7 +102,9 @@ SYNC_DEF  ?= $(LAYOUT_BUILD)/stitch/zsc.def
 SYNC_CASE ?= tests/cases/sync_pair_fault.txt
 SYNC_OUT  := $(LAYOUT_BUILD)/checks
 
-check-sync-pairs: $(call layout_db,stitch)
+# A layout named by SYNC_DEF is checked as it stands, and only the default
+# one is built first.
+check-sync-pairs: $(if $(filter $(LAYOUT_BUILD)/stitch/zsc.def,$(SYNC_DEF)),$(call layout_db,stitch),$(SYNC_DEF))
 	@mkdir -p $(SYNC_OUT)
 	DEF_FILE=$(SYNC_DEF) BUILD_DIR=$(LAYOUT_BUILD) \
 	    openroad -threads $(LAYOUT_THREADS) -no_splash -exit scripts/check_sync_pairs.tcl \

@@ -39,13 +39,14 @@ proc pass_loads {net} {
 
 # Next scan input, or the scan_out buffer's input. Repair puts buffers and
 # inverter pairs into a hop, so only a pin at the net's own polarity counts.
+# Hold repair may turn the scan_out buffer into a delay cell.
 proc next_scan_pin {net} {
     foreach {pin inverted} [pass_loads $net] {
         if {$inverted} { continue }
         set name [[$pin getMTerm] getName]
         if {$name eq "SCD"} { return $pin }
         set inst [$pin getInst]
-        if {$name eq "A" && [regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        if {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL" && [string match scan_out* [$output getName]]} { return $pin }
         }
