@@ -36,6 +36,8 @@ ideal clocks until the clock tree exists.
    013  Release 3.0, strip, 130 MHz    sign-off      +0.057     0.000      +0.054  3 edges   0     1,249,675 (routed)
    014  Release 3.1 ECO, base, 130     sign-off      +0.007     0.000      +0.087  1 edge    0     1,268,697 (routed)
    014  Release 3.1 ECO, strip, 130    sign-off      +0.030     0.000      +0.050  12 edges  0     1,291,044 (routed)
+   015  Release 3.2, base, 130 MHz     sign-off      +0.014     0.000      +0.082  102       0     1,297,416 (routed)
+   015  Release 3.2, strip, 130 MHz    sign-off      +0.134     0.000      +0.065  114       0     1,297,231 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
@@ -54,13 +56,16 @@ Run 014's rows are at 7.69 ns, and its overflow is that of the change's
 incremental global route. At 8.33 ns the same layouts give +0.647 ns
 (base) and +0.670 ns (strip).
 
-The pictures ``zsc_routed.png``, ``zsc_strip_routed.png``,
-``zsc_spares.png``, ``zsc_strip_spares.png``, ``zsc_placed.png`` and the
-congestion maps show release 3.0 (run 013), ``zsc_eco.png`` and
-``zsc_strip_eco.png`` release 3.1 with the change's cells marked (run
-014), and ``zsc_metal.png`` and
-``zsc_strip_metal.png`` the nets that release 1.2's patches changed (run
-011).
+Run 015's rows are at 7.69 ns, and its overflow is that of global route
+after the clock tree, in gcell edges. At 8.33 ns the same layouts give
++0.654 ns (base) and +0.774 ns (strip).
+
+The pictures ``zsc_routed.png`` and ``zsc_strip_routed.png`` show release
+3.2 (run 015). ``zsc_spares.png``, ``zsc_strip_spares.png``,
+``zsc_placed.png`` and the congestion maps show release 3.0 (run 013),
+``zsc_eco.png`` and ``zsc_strip_eco.png`` release 3.1 with the change's
+cells marked (run 014), and ``zsc_metal.png`` and ``zsc_strip_metal.png``
+the nets that release 1.2's patches changed (run 011).
 
 The folders below hold sums and pin maps of released builds, against which
 later builds are held. Those of earlier runs stand in the history at the
@@ -71,6 +76,8 @@ commits of their records.
    ===============  ==============================================================
    Folder           Contents
    ===============  ==============================================================
+   ``release_3.2``  Sums of the patched RTL's netlist, both final DEFs and their
+                    hand-off views (run 015)
    ``release_3.1``  Sums of the patched RTL's netlist, both changed DEFs and their
                     hand-off views (run 014)
    ``release_3.0``  Sums of release 3.0's netlist, final DEFs and hand-off views
