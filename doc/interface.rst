@@ -170,10 +170,11 @@ entries. Row c-1 was in judgment, and any of its records that had closed
 may still be sent. These are a leading part, in column order, of the
 records that the whole row would have given. A record of that row that
 found no room before the abort counts in ``STAT_DROPPED``. One that had
-room is discarded uncounted. Row c-1 and all later rows
-get the invalid code in the trailer, so with c at 0 all entries are the
-invalid code. The aborted frame keeps its frame number, its frame start
-records and its trailer, and it ends with the aborting word. A frame cut by a pixel-domain reset has no trailer.
+room is discarded uncounted. Row c-1 and all later rows get the invalid
+code in the trailer, so with c at 0 all entries are the invalid code. The
+aborted frame keeps its frame number, its frame start records and its
+trailer, and it ends with the aborting word. A frame cut by a pixel-domain
+reset has no trailer.
 
 A frame aborted in row 0 within the 24 cycles that follow a complete
 frame's last word waits until that frame's row 191 has been judged. Three
@@ -225,8 +226,7 @@ transferred, and ``ln_valid`` falls only after a transfer or in reset. A
 lane can transfer a word in each cycle. A ready lane whose words are
 waiting sends one in every cycle, except that it pauses for at most 5
 cycles after a trailer's header and after its last entry (2 after the
-header). ``ln_data`` is 0 after reset until
-the first word is offered. Lanes are independent, and a lane that stays not
+header). ``ln_data`` is 0 after reset until the first word is offered. Lanes are independent, and a lane that stays not
 ready holds up no other lane.
 
 5.2 Record formats
@@ -489,10 +489,10 @@ registers change only when the bank has been loaded and an exchange is
 served, so with no frames they do not change. Unless a later frame's input
 has ended, a frame's status is in the status registers at most 73
 ``clk_pix`` cycles and 6 ``clk_ahb`` cycles after its last or aborting
-word. A fabric-domain reset sets
-them to 0, and the exchange that the fabric side serves within 4
-``clk_ahb`` cycles after the reset ends reloads the last status, once the
-pixel domain has made an exchange since its own reset.
+word. A fabric-domain reset sets them to 0, and the exchange that the
+fabric side serves within 4 ``clk_ahb`` cycles after the reset ends
+reloads the last status, once the pixel domain has made an exchange since
+its own reset.
 
 All status registers change together, at the edge of the status copy.
 Software that reads several of them reads ``STAT_FRAMES`` first and last,

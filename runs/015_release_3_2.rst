@@ -37,8 +37,17 @@ edges, one more ``clk_pix`` cycle than before.
    ``fault_9_*`` (7 testbenches)        fail                    pass
    ``fault_10_lost_frame_pulse_id``     fail                    pass
    ``make sim-config-cdc``              fail                    pass
-   ``make check-sync-pairs``            fails on a broken pair  passes on every chain
+   ``make check-sync-pairs``            fails                   passes
    ===================================  ======================  ======================
+
+On release 3.1's base layout the pair check fails with the line below,
+and it also rejects a copy of each release 3.2 layout with one pair
+broken (``tests/cases/sync_pair_fault.txt``).
+
+.. code-block:: text
+
+   FAIL scan chain 1 has u_index_builder/wr_data\[27\]$_DFF_P_ after
+        u_config_cdc.g_acknowledge\[0\].u_sync_acknowledge.meta$_DFF_PN0_, not its second stage
 
 The sign-off command's fault entries plant a patch that leaves each RTL
 change out and see the matching test fail. The first run of this release
