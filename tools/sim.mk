@@ -472,7 +472,11 @@ review-cases-3.1-run:
 	echo "review cases on release 3.1: $$passed passed, $$failed failed, $$unexpected unexpected"; \
 	[ $$unexpected -eq 0 ]
 
-# The fault testbenches that must pass, on a finished netlist at gate level
+# The fault testbenches that must pass, on a finished netlist at gate level.
+# The 640 cases of the flush burst sweep take about 620 s there on one
+# thread (run 015), so the gate-level limit is larger than the RTL's.
+REVIEW_GATES_TIMEOUT ?= 1800
+
 review-gates: $(REVIEW_INPUTS) $(REVIEW_MISSES) $(SIM_NETLIST)
 	@mkdir -p $(REVIEW_BUILD)/gates
 	@sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(REVIEW_BUILD)/models.f
@@ -482,11 +486,13 @@ review-gates: $(REVIEW_INPUTS) $(REVIEW_MISSES) $(SIM_NETLIST)
 	  name=$$(basename $$test .sv); \
 	  echo "$$listed" | grep -qx $$name && continue; \
 	  log=$(REVIEW_BUILD)/gates/$$name.log; \
-	  timeout $(REVIEW_TIMEOUT) poppy sim $(REVIEW_FLAGS:$(REVIEW_BUILD)/cache=$(REVIEW_BUILD)/gates/cache) \
+	  timeout $(REVIEW_GATES_TIMEOUT) poppy sim $(REVIEW_FLAGS:$(REVIEW_BUILD)/cache=$(REVIEW_BUILD)/gates/cache) \
 	    -nospecify --seed 1 -f $(REVIEW_BUILD)/models.f +incdir+$(REVIEW_DIR) $(SIM_NETLIST) $$test > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
 	    passed=$$((passed + 1)); printf '%-36s PASS\n' $$name; \
+	  elif [ $$status -eq 124 ]; then \
+	    failed=$$((failed + 1)); printf '%-36s FAIL (timed out after %s s)\n' $$name $(REVIEW_GATES_TIMEOUT); \
 	  else \
 	    failed=$$((failed + 1)); printf '%-36s FAIL (exit %s)  %s\n' $$name $$status "$$(grep -m 1 -i 'fail\|error' $$log)"; \
 	  fi; \
