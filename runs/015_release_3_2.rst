@@ -229,6 +229,52 @@ Hold repair had made ``scan_out[0]``'s port buffer a delay cell
 (``sg13g2_dlygate4sd2_1``), which the chain walk did not take for a port
 buffer. It does now, and the check passed on both revisions.
 
+Release run from a clean clone
+==============================
+
+The release run was made on a newly installed machine, in a clone of
+commit 39bea6b with an empty ``build/``. ``make release-3.1`` rebuilt
+releases 3.0 and 3.1 from their commits (07:17 to 07:41), and their
+netlists and final DEFs matched all six recorded sums. ``make
+release-finish`` then laid out the base (07:28 to 07:41) and the strip
+(07:41 to 07:58), and the patched RTL's netlist and both final DEFs
+matched ``runs/release_3.2/SHA256SUMS`` byte for byte. ``make signoff
+SIGNOFF_ARGS=--record`` (07:59 to 10:52) found those stages up to date:
+
+.. code-block:: text
+
+   SIGNOFF PASS zsc_eco_130-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF PASS zsc_eco-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF PASS zsc_eco_130_strip: 30 passed; not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS zsc_eco_strip: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The clone holds no locked limits beside it, so the lock check had nothing
+to compare there; it passed in the working checkout's runs above. Every
+setup, hold, power, IR drop, skew, frame rate and mutant figure of the
+four reports equals the one in the tables above. The scan chains, the
+pair check, the views' timing (8.1 ps and 3.2 ps), the equivalence of the
+two revisions, the pin comparisons and the release 3.1 runs of the
+crossing testbench and the review cases gave the results above. Of the 40
+view files in ``runs/release_3.2/VIEWS.SHA256SUMS``, 38 matched. The two
+GDS files did not; each carries its write time in its library and cell
+headers, and the old files were not at hand to compare without it.
+
+The run ended with exit 2. On both revisions the gate-level review cases
+passed 16 and timed out on ``fault_9_flush_burst_sweep`` at the 300 s
+limit that they shared with the RTL runs:
+
+.. code-block:: text
+
+   fault_9_flush_burst_sweep            FAIL (exit 124)
+   review cases on build/zsc/base/release_3.2/zsc.v: 16 passed, 1 failed
+
+Its 640 cases took 623 s on the base's final netlist with a longer
+limit, and passed. The gate-level runs now have a limit of 1800 s and
+name a time-out as one (commit ab4e183). With a limit of 2 s, that run
+failed 16 of its 17 cases as timed out. ``make eco-own`` at commit
+ab4e183 then passed on both revisions, with 17 of 17 review cases on
+each final netlist.
+
 Not met or not run
 ==================
 
