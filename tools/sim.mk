@@ -22,7 +22,7 @@ POPPY_FLAGS := --top zsc_tb --threads 1 --build-threads $(SIM_THREADS) --cache $
 
 PACKER_DEPTHS := 8 16 24
 
-.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-cases-3.1 review-gates sim-config-cdc sim-config-cdc-3.1 \
+.PHONY: cases sim sim-poppy sim-packer sim-probe sim-gates review-cases review-cases-1.1 review-cases-1.2 review-cases-3.1 review-cases-3.2 review-gates sim-config-cdc sim-config-cdc-3.1 \
         sim-record-loss sim-record-loss-3.0 model-trace
 
 # ----------------------------------------------------------------------------
@@ -200,7 +200,7 @@ sim-config-cdc-3.1: $(CONFIG_CDC_TB) $(SIM_LIST)
 # ----------------------------------------------------------------------------
 
 # Each frame runs in the trace testbench on the patched copy and in the
-# record-rate model with release 3.2's queue, and the TRACE lines of the two
+# record-rate model with release 3.3's queue, and the TRACE lines of the two
 # must match line for line. A frame FIRST-LAST has every pixel of those rows
 # hit, and any other frame reads its hit map from scripts/trace_maps.py.
 MODEL_TRACE_BUILD   ?= build/model_trace
@@ -213,8 +213,8 @@ MODEL_TRACE_FLAGS   := --top zsc_trace_tb --threads 1 --build-threads $(SIM_THRE
                        --cache $(MODEL_TRACE_BUILD)/cache --seed 1
 
 # Release 3.1 drops two records of scattered seed 20 at row 48, word 7,
-# which release 3.2 keeps. Its other frames trace as release 3.2's do, so
-# they would not show a bad input.
+# which releases 3.2 and 3.3 keep. Its other frames trace as release 3.3's
+# do, so they would not show a bad input.
 MODEL_TRACE_BAD     ?= scattered_20
 
 $(MODEL_TRACE_MAPS)/%.hex: scripts/trace_maps.py $(MODEL_TRACE_MODEL)
@@ -234,7 +234,7 @@ model_trace_run = \
   timeout $(MODEL_TRACE_TIMEOUT) poppy sim $(MODEL_TRACE_FLAGS) -f $(MODEL_TRACE_BUILD)/models.f \
     +incdir+$(REVIEW_DIR) $2 $$sources $(MODEL_TRACE_TB) $$stimulus > $$base.log 2>&1; \
   status=$$?; \
-  python3 -B $(MODEL_TRACE_MODEL) --trace $$input --release 3.2 > $$base.model 2>&1; \
+  python3 -B $(MODEL_TRACE_MODEL) --trace $$input --release 3.3 > $$base.model 2>&1; \
   model_status=$$?; \
   grep '^TRACE' $$base.log > $$base.rtl; \
   grep '^TRACE' $$base.model > $$base.expected; \
@@ -265,18 +265,18 @@ MODEL_TRACE_HEX := $(foreach frame,$(sort $(MODEL_TRACE_FRAMES) $(MODEL_TRACE_BA
 model-trace: $(MODEL_TRACE_TB) $(MODEL_TRACE_MODEL) $(SIM_LIST) $(MODEL_TRACE_HEX)
 	@$(MAKE) --no-print-directory eco-rtl || exit 1
 	@$(MAKE) --no-print-directory eco31-rtl || exit 1
-	@mkdir -p $(MODEL_TRACE_BUILD)/release_3.2 $(MODEL_TRACE_BUILD)/release_3.1 && \
+	@mkdir -p $(MODEL_TRACE_BUILD)/release_3.3 $(MODEL_TRACE_BUILD)/release_3.1 && \
 	sed '/zsc_tb\.sv/d' $(SIM_LIST) > $(MODEL_TRACE_BUILD)/models.f || exit 1; \
 	agreed=0; failed=0; start=$$SECONDS; \
 	for frame in $(MODEL_TRACE_FRAMES); do \
-	  $(call model_trace_run,$(ECO_RTL_DIR),,$(MODEL_TRACE_BUILD)/release_3.2); \
+	  $(call model_trace_run,$(ECO_RTL_DIR),,$(MODEL_TRACE_BUILD)/release_3.3); \
 	  printf '%-18s %-6s %s\n' $$frame $$result "$$detail"; \
 	  [ $$result = AGREE ] && agreed=$$((agreed + 1)) || failed=$$((failed + 1)); \
 	done; \
 	frame=$(MODEL_TRACE_BAD); \
 	$(call model_trace_run,$(RELEASE31_RTL_DIR),+define+COUNT_BEHIND_HEAD,$(MODEL_TRACE_BUILD)/release_3.1); \
 	printf '%-18s %-6s %s\n' "$$frame (3.1)" $$result "$$detail"; \
-	[ $$result = DIFFER ] || { echo "UNEXPECTED: release 3.1 must differ from the model's release 3.2 trace"; failed=$$((failed + 1)); }; \
+	[ $$result = DIFFER ] || { echo "UNEXPECTED: release 3.1 must differ from the model's release 3.3 trace"; failed=$$((failed + 1)); }; \
 	echo "model trace: $$agreed of $(words $(MODEL_TRACE_FRAMES)) frames agree, $$failed unexpected, $$((SECONDS - start)) s"; \
 	[ $$failed -eq 0 ]
 
@@ -309,8 +309,9 @@ sim-gates: $(SIM_NETLIST) tb/zsc_tb.sv $(SIM_LIST)
 # ----------------------------------------------------------------------------
 
 # Each fault testbench runs on the RTL in RTL_DIR. A testbench passes with
-# exit 0 and a PASS line, and fails with exit 1 and a FAIL line. Any other
-# ending, such as a build error, a crash or a timeout, counts as unexpected.
+# exit 0 and a PASS line, and fails with exit 1 and a FAIL line or a failed
+# assertion of the design. Any other ending, such as a build error, a crash
+# or a timeout, counts as unexpected.
 # The testbenches named in misses.txt must fail and all others must pass.
 RTL_DIR        ?= rtl
 REVIEW_DIR     := tests/cases/review
@@ -339,6 +340,8 @@ review_run = \
     result=ERROR; detail="timed out after $(REVIEW_TIMEOUT) s, see $$log"; \
   elif [ $$status -eq 1 ] && grep -q '^FAIL' $$log; then \
     result=FAIL; detail=$$(grep -m 1 '^FAIL' $$log); \
+  elif [ $$status -eq 1 ] && grep -q '^ERROR: .*: zsc_[a-z_]*: ' $$log; then \
+    result=FAIL; detail=$$(grep -m 1 '^ERROR: .*: zsc_[a-z_]*: ' $$log); \
   elif [ $$status -eq 0 ] && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log; then \
     result=PASS; detail=""; \
   else \
@@ -435,13 +438,15 @@ review-cases-1.2: $(REVIEW_INPUTS) $(REVIEW_RTL12)
 
 # Release 3.2 mends the faults whose testbenches fixed_3.2.txt lists. Each
 # of them must fail on release 3.1's copy of the RTL with a FAIL line, and
-# every other must pass there.
+# every other must pass there, except the testbenches of release 3.3's
+# faults, which are judged on release 3.2's copy.
 REVIEW_FIXED32 := $(REVIEW_DIR)/fixed_3.2.txt
+REVIEW_FIXED33 := $(REVIEW_DIR)/fixed_3.3.txt
 
 # RELEASE31_RTL_DIR is set only after this file is read and its copy is
 # made by a second make, so the run itself is a third make, which sees the
 # copy's files.
-review-cases-3.1: $(REVIEW_INPUTS) $(REVIEW_FIXED32)
+review-cases-3.1: $(REVIEW_INPUTS) $(REVIEW_FIXED32) $(REVIEW_FIXED33)
 	@$(MAKE) --no-print-directory eco31-rtl || exit 1
 	@$(MAKE) --no-print-directory review-cases-3.1-run
 
@@ -449,6 +454,7 @@ review-cases-3.1: $(REVIEW_INPUTS) $(REVIEW_FIXED32)
 review-cases-3.1-run:
 	@$(call review_models,$(REVIEW_BUILD)/release_3.1,$(RELEASE31_RTL_DIR))
 	@fixed=$$(grep -v '^#' $(REVIEW_FIXED32) | awk 'NF { print $$1 }'); \
+	later=$$(grep -v '^#' $(REVIEW_FIXED33) | awk 'NF { print $$1 }'); \
 	[ -n "$$fixed" ] || { echo "$(REVIEW_FIXED32) lists no testbench"; exit 1; }; \
 	passed=0; failed=0; unexpected=0; \
 	for name in $$fixed; do \
@@ -457,6 +463,7 @@ review-cases-3.1-run:
 	  unexpected=$$((unexpected + 1)); \
 	done; \
 	for test in $(REVIEW_TESTS); do \
+	  echo "$$later" | grep -qx $$(basename $$test .sv) && continue; \
 	  $(call review_run,$(RELEASE31_RTL_DIR),$(REVIEW_BUILD)/release_3.1); \
 	  mended=""; \
 	  echo "$$fixed" | grep -qx $$name && mended="fixed in 3.2"; \
@@ -470,6 +477,40 @@ review-cases-3.1-run:
 	  $(call review_line,$$name $$result,$$mended,$$note,$$detail); \
 	done; \
 	echo "review cases on release 3.1: $$passed passed, $$failed failed, $$unexpected unexpected"; \
+	[ $$unexpected -eq 0 ]
+
+# Release 3.3 mends the faults whose testbenches fixed_3.3.txt lists. Each
+# of them must fail on release 3.2's copy of the RTL, and every other must
+# pass there.
+review-cases-3.2: $(REVIEW_INPUTS) $(REVIEW_FIXED33)
+	@$(MAKE) --no-print-directory eco32-rtl || exit 1
+	@$(MAKE) --no-print-directory review-cases-3.2-run
+
+.PHONY: review-cases-3.2-run
+review-cases-3.2-run:
+	@$(call review_models,$(REVIEW_BUILD)/release_3.2,$(RELEASE32_RTL_DIR))
+	@fixed=$$(grep -v '^#' $(REVIEW_FIXED33) | awk 'NF { print $$1 }'); \
+	[ -n "$$fixed" ] || { echo "$(REVIEW_FIXED33) lists no testbench"; exit 1; }; \
+	passed=0; failed=0; unexpected=0; \
+	for name in $$fixed; do \
+	  [ -f $(REVIEW_DIR)/$$name.sv ] && continue; \
+	  printf '%-36s fixed in release 3.3 without a testbench\n' $$name; \
+	  unexpected=$$((unexpected + 1)); \
+	done; \
+	for test in $(REVIEW_TESTS); do \
+	  $(call review_run,$(RELEASE32_RTL_DIR),$(REVIEW_BUILD)/release_3.2); \
+	  mended=""; \
+	  echo "$$fixed" | grep -qx $$name && mended="fixed in 3.3"; \
+	  case "$$result,$$mended" in \
+	    FAIL,"fixed in 3.3") failed=$$((failed + 1)); note="" ;; \
+	    PASS,)               passed=$$((passed + 1)); note="" ;; \
+	    PASS,"fixed in 3.3") unexpected=$$((unexpected + 1)); note="UNEXPECTED: passes on release 3.2" ;; \
+	    FAIL,)               unexpected=$$((unexpected + 1)); note="UNEXPECTED: fails on release 3.2" ;; \
+	    *)                   unexpected=$$((unexpected + 1)); note="UNEXPECTED: $$detail"; detail="" ;; \
+	  esac; \
+	  $(call review_line,$$name $$result,$$mended,$$note,$$detail); \
+	done; \
+	echo "review cases on release 3.2: $$passed passed, $$failed failed, $$unexpected unexpected"; \
 	[ $$unexpected -eq 0 ]
 
 # The fault testbenches that must pass, on a finished netlist at gate level.
