@@ -244,7 +244,8 @@ def sites(layout_path, output, count=None, dense_count=None):
     margin = SITE_MARGIN_UM
     step_rows = max(1, int(round(SITE_STEP_UM / 3.78)))
     kept_ys = set(sorted({y for _, y, _ in layout.rows})[::step_rows])
-    # A cluster takes up to two rows either side of its site.
+    # A cluster takes up to three rows either side of its site, since its
+    # cells are packed row by row and a dense cluster can fill six or seven.
     row_spans = collections.defaultdict(list)
     for row_x0, row_y, row_x1 in layout.rows:
         row_spans[round(row_y, 2)].append((row_x0, row_x1))
@@ -253,7 +254,7 @@ def sites(layout_path, output, count=None, dense_count=None):
     def rows_around(x, y):
         return all(any(x0 <= x - margin and x + margin <= x1
                        for x0, x1 in row_spans.get(round(y + k * row_height, 2), ()))
-                   for k in range(-2, 3))
+                   for k in range(-3, 4))
 
     candidates = []
     for row_x0, row_y, row_x1 in layout.rows:
