@@ -68,7 +68,7 @@ design_130.json: design.json scripts/grade_design.py
 check-function: design_130.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The same groups on release 3.2's patched copy of the RTL
+# The same groups on release 3.3's patched copy of the RTL
 .PHONY: eco-check-function
 eco-check-function: design_eco_130.json eco-rtl
 	$(SIGNOFF) run signoff/zsc_eco_130.toml --only lock,design,bench,coverage,mutants \
@@ -130,31 +130,38 @@ ci:
 	bash scripts/ci_checks.sh
 
 # ----------------------------------------------------------------------------
-# Release 3.2: patched copy of the frozen RTL
+# Release 3.3: patched copy of the frozen RTL
 # ----------------------------------------------------------------------------
 
 # Release 3.0's RTL stays as it is. The functional changes of releases 3.1
-# and 3.2 are patches in eco/, applied in order to a copy of rtl/ in
+# to 3.3 are patches in eco/, applied in order to a copy of rtl/ in
 # ECO_RTL_DIR, from which the change's synthesis, testbenches and sign-off
-# read. RELEASE31_RTL_DIR holds release 3.1's copy, on which the tests of
-# release 3.2's faults must fail.
+# read. RELEASE31_RTL_DIR and RELEASE32_RTL_DIR hold the copies of releases
+# 3.1 and 3.2, on which the tests of the faults that the next release mends
+# must fail.
 RELEASE31_PATCHES := eco/record_queue.patch
-ECO_PATCHES := $(RELEASE31_PATCHES) eco/frame_admission.patch eco/lost_frame_pulse.patch \
-               eco/acknowledge_reset.patch
+RELEASE32_PATCHES := $(RELEASE31_PATCHES) eco/frame_admission.patch eco/lost_frame_pulse.patch \
+                     eco/acknowledge_reset.patch
+ECO_PATCHES := $(RELEASE32_PATCHES) eco/record_room.patch eco/judged_frames.patch
 ECO_BUILD   := build/eco
 ECO_RTL_DIR := $(ECO_BUILD)/rtl
 ECO_RTL     := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
 RELEASE31_RTL_DIR := build/eco31/rtl
+RELEASE32_RTL_DIR := build/eco32/rtl
 
-.PHONY: eco-rtl eco31-rtl eco-force
+.PHONY: eco-rtl eco31-rtl eco32-rtl eco-force
 eco-rtl: $(ECO_RTL_DIR)/patched.sha256
 eco31-rtl: $(RELEASE31_RTL_DIR)/patched.sha256
+eco32-rtl: $(RELEASE32_RTL_DIR)/patched.sha256
 eco-force:
+
+# Patches of the copy in build/NAME
+copy_patches = $(or $(if $(filter eco31,$1),$(RELEASE31_PATCHES)),$(if $(filter eco32,$1),$(RELEASE32_PATCHES)),$(ECO_PATCHES))
 
 # The sources and patches of a copy, whose sums change only with them
 build/%/rtl.sha256: eco-force
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.sv $(if $(filter build/eco31/%,$@),$(RELEASE31_PATCHES),$(ECO_PATCHES)) > $@.new
+	@sha256sum rtl/*.sv $(call copy_patches,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A patch that does not apply cleanly stops the build.
@@ -162,7 +169,7 @@ build/%/rtl/patched.sha256: build/%/rtl.sha256
 	rm -rf build/$*/source build/$*/rtl
 	mkdir -p build/$*/source
 	cp -r rtl build/$*/source/
-	for patch in $(if $(filter eco31,$*),$(RELEASE31_PATCHES),$(ECO_PATCHES)); do \
+	for patch in $(call copy_patches,$*); do \
 	    patch -p1 --forward --batch -d build/$*/source < $$patch || exit 1; done
 	mv build/$*/source/rtl build/$*/rtl
 	rm -rf build/$*/source
@@ -177,11 +184,12 @@ $(ECO_RTL): $(ECO_RTL_DIR)/patched.sha256
 # Release 3.1, rebuilt from its own commit
 # ----------------------------------------------------------------------------
 
-# Release 3.2 changes release 3.1's routed layouts, which release 3.1's flow
-# built with its own stitch stage. The whole tree of release 3.1's commit
-# is taken from the repository's history into a folder with its own build/,
-# where its Makefile finishes both revisions of release 3.0 and changes
-# them into release 3.1's. Their netlists and final DEFs must match the
+# Release 3.3's synthesis follows the choices of release 3.1's, and the
+# synchronizer pair check must fail on release 3.1's layouts, which release
+# 3.1's flow built with its own stitch stage. The whole tree of release
+# 3.1's commit is taken from the repository's history into a folder with
+# its own build/, where its Makefile finishes both revisions of release 3.0
+# and changes them into release 3.1's. Their netlists and final DEFs must match the
 # sums of releases 3.0 (run 013) and 3.1 (run 014). The tree is taken again
 # only for another commit, so that its stages rebuild only what changed.
 RELEASE31_COMMIT := e643c37975c2ee30838b4d5eb92f8f406fc66366
@@ -245,25 +253,26 @@ eco-patch: $(ECO_PATCH)
 include tools/eco.mk
 
 # ----------------------------------------------------------------------------
-# Release 3.2 layouts
+# Release 3.3 layouts
 # ----------------------------------------------------------------------------
 
-# Release 3.2 is a new layout of the patched RTL's synthesis, made by this
+# Release 3.3 is a new layout of the patched RTL's synthesis, made by this
 # tree's flow: the base revision by every stage from the floorplan on, in
-# build/zsc/base32, and the strip revision by the strip stages from the
-# base revision's release 3.2 layout, in build/zsc/strip32, as release 3.0's
-# were made. Their extractions for the ECO rounds are sign-off's under the
-# revision's release 3.2 configuration. The ECO of release 3.1's layouts
-# (tools/eco.mk) did not close and is no part of the build.
-RELEASE_FINAL = build/zsc/$(VARIANT)/release_3.2
-RELEASE_BUILD = build/zsc/$(VARIANT)32
+# build/zsc/base33, and the strip revision by the strip stages from the
+# base revision's release 3.3 layout, in build/zsc/strip33, as releases
+# 3.0 and 3.2 were made. Their extractions for the ECO rounds are
+# sign-off's under the revision's release 3.3 configuration. The ECO of
+# release 3.1's layouts (tools/eco.mk) did not close and is no part of the
+# build.
+RELEASE_FINAL = build/zsc/$(VARIANT)/release_3.3
+RELEASE_BUILD = build/zsc/$(VARIANT)33
 
 .PHONY: release-finish
 release-finish:
 ifeq ($(VARIANT),strip)
-	@test -f build/zsc/base/release_3.2/zsc.odb \
+	@test -f build/zsc/base/release_3.3/zsc.odb \
 	    || { echo "the base revision is made first (make release-finish VARIANT=base)" >&2; exit 1; }
-	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.2 LAYOUT_BUILD=$(RELEASE_BUILD) \
+	$(MAKE) finish VARIANT=strip BASE_FINAL=build/zsc/base/release_3.3 LAYOUT_BUILD=$(RELEASE_BUILD) \
 	    LAYOUT_FINAL=$(RELEASE_FINAL) CONFIG=signoff/zsc_eco_130_strip.toml FLOW_SETTINGS_HOOK=tools/eco_settings.tcl
 else
 	$(MAKE) eco-synth
@@ -276,7 +285,7 @@ endif
 # make check-eco-except holds it to the layout just built.
 ECO_EXCEPT := signoff/eco_except_$(VARIANT).toml
 
-# Picture of a revision's release 3.2 layout with the change's cells marked
+# Picture of a revision's ECO layout of release 3.1 with the change's cells marked
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)/zsc.odb
 	@mkdir -p $(ECO_STAGE)/reports
@@ -500,8 +509,9 @@ views-tables:
 
 .PHONY: signoff signoff-revision signoff-grade signoff-own path-classes
 
-# Release 3.1 is rebuilt from its commit, both revisions are changed into
-# release 3.2 and signed off at both grades, each with its own checks and
+# Release 3.1 is rebuilt from its commit, whose synthesis choices release
+# 3.3's synthesis follows, both revisions of release 3.3 are laid out and
+# signed off at both grades, each with its own checks and
 # its views checked at chip level, and the checks between the two revisions
 # follow. Each step runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_ARGS passes options such as --record.
@@ -516,14 +526,14 @@ signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 3.2
+# Sign-off of release 3.3
 # ----------------------------------------------------------------------------
 
 .PHONY: eco-signoff-revision eco-signoff-grade eco-own eco-checks
 
 ECO_CONFIG       = signoff/zsc_eco$(if $(filter 130,$(GRADE)),_130)$(if $(filter strip,$(VARIANT)),_strip).toml
 ECO_SIGNOFF_NAME = $(if $(filter 130,$(GRADE)),zsc_eco_130,zsc_eco)$(if $(filter strip,$(VARIANT)),_strip,-base)
-ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.2
+ECO_VIEWS        = build/zsc/$(VARIANT)/views_3.3
 
 # Each revision's layout is made, signed off at both grades, checked by the
 # project's own scripts, and its views are written and checked at chip
@@ -537,7 +547,7 @@ eco-signoff-revision:
 	$(MAKE) eco-own VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) views VARIANT=$(VARIANT) VIEWS_SOURCE=$(RELEASE_FINAL) LAYOUT_VIEWS=$(ECO_VIEWS) \
 	    && $(MAKE) check-views VARIANT=$(VARIANT) CHECK_VIEWS_DIR=$(ECO_VIEWS) CHECK_VIEWS_FINAL=$(RELEASE_FINAL) \
-	       CHECK_VIEWS_OUT=build/views_check_3.2/$(VARIANT) || status=1; \
+	       CHECK_VIEWS_OUT=build/views_check_3.3/$(VARIANT) || status=1; \
 	exit $$status
 
 eco-signoff-grade:
@@ -547,13 +557,13 @@ eco-signoff-grade:
 # the base revision's stitch stage, since the strip keeps its chains.
 eco-own:
 	status=0; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/zsc.v SCAN_REPORT=build/zsc/base32/reports/scan.txt \
-	    SCAN_BUILD=build/scan_3.2/$(VARIANT) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/zsc.v SCAN_REPORT=build/zsc/base33/reports/scan.txt \
+	    SCAN_BUILD=build/scan_3.3/$(VARIANT) || status=1; \
 	$(MAKE) check-sync-pairs VARIANT=$(VARIANT) SYNC_DEF=$(RELEASE_FINAL)/zsc.def || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(RELEASE_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.2/$(VARIANT) || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(RELEASE_FINAL)/zsc.v XCHECK_BUILD=build/xcheck_3.3/$(VARIANT) || status=1; \
 	$(MAKE) check-clocks CHECK_FINAL=$(RELEASE_FINAL) || status=1; \
-	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_3.2_$(VARIANT) || status=1; \
-	$(MAKE) review-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.2_$(VARIANT) || status=1; \
+	$(MAKE) sim-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v SIM_BUILD=build/sim_3.3_$(VARIANT) || status=1; \
+	$(MAKE) review-gates SIM_NETLIST=$(RELEASE_FINAL)/zsc.v REVIEW_BUILD=build/sim_review_3.3_$(VARIANT) || status=1; \
 	exit $$status
 
 # Checks of the patched RTL and between the two changed revisions
@@ -561,14 +571,14 @@ eco-checks:
 	status=0; \
 	$(MAKE) sim-record-loss sim-record-loss-3.0 sim-record-envelope sim-record-envelope-further || status=1; \
 	$(MAKE) sim-config-cdc sim-config-cdc-3.1 || status=1; \
-	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.2 || status=1; \
-	$(MAKE) review-cases-3.1 || status=1; \
-	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.2/rtl || status=1; \
-	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.2/zsc.v \
-	    EQ_REV_NETLIST=build/zsc/strip/release_3.2/zsc.v EQ_REV_DIR=build/zsc/equiv_revisions_3.2 || status=1; \
-	$(MAKE) check-pins PINS_BASE_DEF=build/zsc/base/release_3.2/zsc.def \
-	    PINS_STRIP_DEF=build/zsc/strip/release_3.2/zsc.def PINS_REPORT=build/zsc/checks/pins_3.2.txt || status=1; \
-	$(MAKE) check-pins-release PINS_STAGE=release_3.2 || status=1; \
+	$(MAKE) review-cases RTL_DIR=$(ECO_RTL_DIR) REVIEW_BUILD=build/sim_review_3.3 || status=1; \
+	$(MAKE) review-cases-3.1 review-cases-3.2 || status=1; \
+	$(MAKE) xcheck-rtl xcheck-fault XCHECK_RTL="$(ECO_RTL)" XCHECK_BUILD=build/xcheck_3.3/rtl || status=1; \
+	$(MAKE) equiv-revisions EQ_REV_GOLDEN=build/zsc/base/release_3.3/zsc.v \
+	    EQ_REV_NETLIST=build/zsc/strip/release_3.3/zsc.v EQ_REV_DIR=build/zsc/equiv_revisions_3.3 || status=1; \
+	$(MAKE) check-pins PINS_BASE_DEF=build/zsc/base/release_3.3/zsc.def \
+	    PINS_STRIP_DEF=build/zsc/strip/release_3.3/zsc.def PINS_REPORT=build/zsc/checks/pins_3.3.txt || status=1; \
+	$(MAKE) check-pins-release PINS_STAGE=release_3.3 || status=1; \
 	exit $$status
 
 signoff-revision:

@@ -35,17 +35,18 @@ builder and the dealer, so the two can be compared line by line.
 
 A size is RING/QUEUE for a queue that counts its head (release 3.0),
 RING/QUEUE/head for the count behind the head (release 3.1) and
-RING/QUEUE/rooms for release 3.2's queue. Its admission reads a level, the
-higher of the run records and end-of-row marks held (head included) above
-4, capped at 5, and of the items held above 12, as release 3.1 read its
-count: a run record is admitted while the level, the frame start of the
-cycle, the records admitted before it in the cycle and itself stay within
-5, and a frame start while the level is at most 5. So at most 9 records
-and marks and 17 items are held once a cycle's records are in, and a frame
-start needs at most 17 items held. --release 3.2 traces that queue, of 20
-items unless --queue says
-otherwise, and its trace lines also give the records and marks held as the
-cycle starts.
+RING/QUEUE/rooms for the queue of releases 3.2 and 3.3. Its admission
+reads a level, the higher of the run records and end-of-row marks held
+(head included) above the record room less 5, capped at 5, and of the items
+held above the queue's items less 8, as release 3.1 read its count: a run
+record is admitted while the level, the frame start of the cycle, the
+records admitted before it in the cycle and itself stay within 5, and a
+frame start while the level is at most 5. The record room is the queue's
+items less 11, so that a frame's last word, three frames aborted in row 0
+and the next frame's start always find slots: 9 of 20 items in release 3.2
+and 21 of 32 in release 3.3. --release 3.2 and 3.3 trace that queue, of 20
+or 32 items unless --queue says otherwise, and their trace lines also give
+the records and marks held as the cycle starts.
 """
 
 import argparse
@@ -60,10 +61,9 @@ TRAILER_WORDS = 386
 DEALT_STALL = 3
 QUEUE_RESERVE = 3
 INFO_DEPTH = 4
-RECORD_BASE = 4
 LEVEL_LIMIT = 5
-ITEM_BASE = 12
-RECORD_ROOM = RECORD_BASE + LEVEL_LIMIT
+ITEM_SPARE = 8
+ROOM_SPARE = 11
 
 
 # ----------------------------------------------------------------------------
@@ -238,9 +238,9 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
     row 191's last word. The record queue's count is a register, so an item
     reaches the dealer's first stage in the cycle after its push at the
     earliest, and it counts against the queue until that stage takes it.
-    With record_room, release 3.2's rule applies in place of head_apart, and
-    held, a list, takes the run records and end-of-row marks queued at the
-    start of each cycle.
+    With record_room, the rule of releases 3.2 and 3.3 applies in place of
+    head_apart, and held, a list, takes the run records and end-of-row marks
+    queued at the start of each cycle.
     """
     rows = records_of(keep)
     queue = []          # items: [kind, words], kind 'run', 'mark', 'start' or 'trailer'
@@ -269,7 +269,9 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
         counted = max(queue_count - 1, 0) if head_apart and record_room is None else queue_count
         reserve = QUEUE_RESERVE + int(head_apart)
         records_held = sum(1 for kind, _ in queue if kind in ('run', 'mark'))
-        level = max(min(max(records_held - RECORD_BASE, 0), LEVEL_LIMIT), max(queue_count - ITEM_BASE, 0))
+        record_base = (record_room or 0) - LEVEL_LIMIT
+        item_base = queue_depth - ITEM_SPARE - LEVEL_LIMIT
+        level = max(min(max(records_held - record_base, 0), LEVEL_LIMIT), max(queue_count - item_base, 0))
         if occupancy is not None:
             occupancy.append(queue_count)
         if held is not None:
@@ -429,7 +431,7 @@ def trace_main(spec, ring_words, queue_depth, count):
         keep = hit_map(spec)
         name = f"hits from {spec}"
     lines = []
-    total, dropped = simulate(keep, ring_words, queue_depth, lines, **queue_rule(count))
+    total, dropped = simulate(keep, ring_words, queue_depth, lines, **queue_rule(count, queue_depth))
     for line in lines:
         print(line)
     print(f"{name}, ring {ring_words} words, queue {queue_depth} items: "
@@ -449,7 +451,7 @@ def scattered_at(budget, seed):
 
 
 def parse_size(text):
-    """RING/QUEUE, RING/QUEUE/head for release 3.1 or RING/QUEUE/rooms for 3.2."""
+    """RING/QUEUE, RING/QUEUE/head for release 3.1 or RING/QUEUE/rooms from 3.2."""
     parts = text.split("/")
     count = parts[2] if len(parts) > 2 else ""
     if len(parts) not in (2, 3) or count not in ("", "head", "rooms"):
@@ -457,9 +459,14 @@ def parse_size(text):
     return int(parts[0]), int(parts[1]), count
 
 
-def queue_rule(count):
+def record_room(queue_depth):
+    """Run records and end-of-row marks that the level admits in a queue of this depth."""
+    return queue_depth - ROOM_SPARE
+
+
+def queue_rule(count, queue_depth):
     """Arguments of simulate() for the queue count of a size."""
-    return {"head_apart": count == "head", "record_room": RECORD_ROOM if count == "rooms" else None}
+    return {"head_apart": count == "head", "record_room": record_room(queue_depth) if count == "rooms" else None}
 
 
 def envelope_main(first_seed, seeds, size):
@@ -470,7 +477,7 @@ def envelope_main(first_seed, seeds, size):
              ("scattered", lambda seed: scattered_at(LINK_BUDGET, seed)),
              ("blob", lambda seed: blobs(seed, LINK_BUDGET * 0.96))]
     notes = {"": "", "head": ", count behind the head",
-             "rooms": f", record room of {RECORD_ROOM} with the head counted"}
+             "rooms": f", record room of {record_room(queue_depth)} with the head counted"}
     print(f"seeds {first_seed} to {first_seed + seeds - 1}, ring {ring_words} words, "
           f"queue {queue_depth} items{notes[count]}")
     print(f"{'kind':10s} {'frames':>6s} {'records':>8s} {'dropped':>8s} {'frames with drops':>18s} "
@@ -481,7 +488,7 @@ def envelope_main(first_seed, seeds, size):
             occupancy = []
             held = []
             total, lost = simulate(make(seed), ring_words, queue_depth, None, occupancy=occupancy,
-                                   held=held, **queue_rule(count))
+                                   held=held, **queue_rule(count, queue_depth))
             records += total
             dropped += lost
             with_drops += int(lost > 0)
@@ -489,7 +496,7 @@ def envelope_main(first_seed, seeds, size):
             most_held = max(most_held, max(held))
         line = f"{kind:10s} {seeds:6d} {records:8d} {dropped:8d} {with_drops:18d} {highest:>12d} of {queue_depth}"
         if rooms:
-            line += f" {most_held:>20d} of {RECORD_ROOM}"
+            line += f" {most_held:>20d} of {record_room(queue_depth)}"
         print(line)
     return 0
 
@@ -500,23 +507,25 @@ def main():
                         help="per-cycle trace of one frame with hits in rows FIRST to LAST, "
                              "or with the hits of a map file (192 x 24 hex bytes)")
     parser.add_argument("--ring", type=int, default=128, help="ring words of the trace")
-    parser.add_argument("--queue", type=int, help="queue items of the trace, 16 for release 3.2 and 9 otherwise")
-    parser.add_argument("--release", choices=["3.0", "3.1", "3.2"], default="3.1",
+    parser.add_argument("--queue", type=int,
+                        help="queue items of the trace, 20 for release 3.2, 32 for 3.3 and 9 otherwise")
+    parser.add_argument("--release", choices=["3.0", "3.1", "3.2", "3.3"], default="3.1",
                         help="count of the queue in the trace: 3.0 counts the head item, 3.1 does not, "
-                             "3.2 counts every item and keeps the record room")
+                             "3.2 and 3.3 count every item and keep the record room")
     parser.add_argument("--sizes", default="64/8,128/4,128/8,256/8,128/9/head",
                         help="ring words / queue items of the table's columns, /head for the count "
-                             "of release 3.1, /rooms for the record room of release 3.2")
+                             "of release 3.1, /rooms for the record room from release 3.2")
     parser.add_argument("--seeds", type=int, default=3,
                         help="seeds of the clustered, scattered and blob patterns")
     parser.add_argument("--envelope", metavar="SIZE",
                         help="drops and highest queue occupancy per kind of frame at the link budget "
-                             "for one size, such as 128/9/head or 128/20/rooms")
+                             "for one size, such as 128/9/head or 128/32/rooms")
     parser.add_argument("--first-seed", type=int, default=0, help="first seed of --envelope")
     args = parser.parse_args()
     if args.trace:
-        counts = {"3.0": "", "3.1": "head", "3.2": "rooms"}
-        queue_depth = args.queue if args.queue is not None else (20 if args.release == "3.2" else 9)
+        counts = {"3.0": "", "3.1": "head", "3.2": "rooms", "3.3": "rooms"}
+        depths = {"3.2": 20, "3.3": 32}
+        queue_depth = args.queue if args.queue is not None else depths.get(args.release, 9)
         return trace_main(args.trace, args.ring, queue_depth, counts[args.release])
     if args.envelope:
         return envelope_main(args.first_seed, args.seeds, parse_size(args.envelope))
@@ -542,12 +551,12 @@ def main():
     for name, keep in cases:
         cells = []
         for ring_words, queue_depth, count in sizes:
-            total, dropped = simulate(keep, ring_words, queue_depth, None, **queue_rule(count))
+            total, dropped = simulate(keep, ring_words, queue_depth, None, **queue_rule(count, queue_depth))
             cells.append(f"{dropped:>7d}")
         print(f"{name:46s} {volume(keep):>7d} " + " ".join(cells))
     legend = "h: count behind the head"
     if any(count == "rooms" for _, _, count in sizes):
-        legend += f", r: record room of {RECORD_ROOM} with the head counted"
+        legend += ", r: record room of the queue's items less 11, with the head counted"
     print(f"records dropped per frame for ring words / queue items ({legend})")
     return 0
 

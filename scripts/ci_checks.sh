@@ -52,11 +52,12 @@ step scan make scan-check
 # reset it must find
 step xcheck make xcheck
 
-# Fault testbenches on release 3.1's RTL, where those of the faults that
-# release 3.2 mends must fail
+# Fault testbenches on the RTL of releases 3.1 and 3.2, where those of the
+# faults that the next release mends must fail
 step review-3.1 make review-cases-3.1
+step review-3.2 make review-cases-3.2
 
-# Release 3.2's patched RTL: the sign-off groups on its sources, the
+# Release 3.3's patched RTL: the sign-off groups on its sources, the
 # record-loss testbench, which release 3.0's RTL must fail, the 120 frames at
 # the link budget, the crossing reset, which release 3.1's RTL must fail,
 # and the fault testbenches against the listed misses
@@ -64,7 +65,7 @@ step eco-function make eco-check-function
 step record-loss make sim-record-loss sim-record-loss-3.0 sim-record-envelope sim-record-envelope-further
 step config-cdc make sim-config-cdc sim-config-cdc-3.1
 step model-trace make model-trace
-step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.2
+step eco-review make review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_3.3
 
 echo
 if [ "$failed" -gt 0 ]; then

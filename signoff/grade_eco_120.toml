@@ -1,6 +1,6 @@
 # ============================================================================
 # grade_eco_120.toml
-# Modes and patched design of release 3.2 at 120 MHz
+# Modes and patched design of release 3.3 at 120 MHz
 # ============================================================================
 
 # The design description names the patched copy of the RTL, which make

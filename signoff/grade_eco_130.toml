@@ -1,6 +1,6 @@
 # ============================================================================
 # grade_eco_130.toml
-# Modes and patched design of release 3.2 at 130 MHz
+# Modes and patched design of release 3.3 at 130 MHz
 # ============================================================================
 
 # The design description names the patched copy of the RTL, which make

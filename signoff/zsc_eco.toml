@@ -1,6 +1,6 @@
 # ============================================================================
 # zsc_eco.toml
-# Sign-off of release 3.2, base revision, at 120 MHz
+# Sign-off of release 3.3, base revision, at 120 MHz
 # ============================================================================
 
 include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml",
@@ -8,7 +8,7 @@ include = ["signoff/zsc.limits.toml", "signoff/power_sources.toml", "signoff/zsc
 name    = "zsc_eco-base"
 
 [vars]
-layout = "build/zsc/base/release_3.2"
+layout = "build/zsc/base/release_3.3"
 
 # The equivalence proof compares the patched layout with the synthesis of
 # the patched RTL.

@@ -1,6 +1,6 @@
 # ============================================================================
 # zsc_eco_130.toml
-# Sign-off of release 3.2, base revision, at 130 MHz
+# Sign-off of release 3.3, base revision, at 130 MHz
 # ============================================================================
 
 include = ["signoff/zsc_130.limits.toml", "signoff/power_sources.toml", "signoff/zsc_common.toml",
@@ -8,7 +8,7 @@ include = ["signoff/zsc_130.limits.toml", "signoff/power_sources.toml", "signoff
 name    = "zsc_eco_130-base"
 
 [vars]
-layout = "build/zsc/base/release_3.2"
+layout = "build/zsc/base/release_3.3"
 
 # The equivalence proof compares the patched layout with the synthesis of
 # the patched RTL.

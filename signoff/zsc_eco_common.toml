@@ -1,6 +1,6 @@
 # ============================================================================
 # zsc_eco_common.toml
-# Sign-off settings shared by the four release 3.2 runs
+# Sign-off settings shared by the four release 3.3 runs
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -35,3 +35,17 @@ says    = "STAT_PULSE[15:0] expected"
 patch   = "tests/cases/eco_acknowledge_left_out.patch"
 command = "make sim-config-cdc"
 says    = "that no serve of it copied"
+
+# Without release 3.3's record room the record queue is release 3.2's,
+# which drops records of the next frame's row 0 after held frames.
+[[fault]]
+patch   = "tests/cases/eco_room_left_out.patch"
+command = "make eco-rtl review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault REVIEW_TESTS=tests/cases/review/fault_11_held_frames_drop_records.sv"
+says    = "cases lost records inside the envelope"
+
+# Without release 3.3's count the frames in judgment wrap at eight, and the
+# count's assertion fails on one-word frames back to back.
+[[fault]]
+patch   = "tests/cases/eco_judged_left_out.patch"
+command = "make eco-rtl review-cases RTL_DIR=build/eco/rtl REVIEW_BUILD=build/sim_review_fault REVIEW_TESTS=tests/cases/review/fault_12_one_word_frames.sv"
+says    = "frames in judgment overflow"

@@ -1,6 +1,6 @@
 # ============================================================================
 # zsc_eco_strip.toml
-# Sign-off of release 3.2, strip revision, at 120 MHz
+# Sign-off of release 3.3, strip revision, at 120 MHz
 # ============================================================================
 
 include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signoff/zsc_common.toml",
@@ -8,7 +8,7 @@ include = ["signoff/zsc.limits.toml", "signoff/power_sources_strip.toml", "signo
 name    = "zsc_eco_strip"
 
 [vars]
-layout = "build/zsc/strip/release_3.2"
+layout = "build/zsc/strip/release_3.3"
 
 # The equivalence proof compares the layout with the synthesis of the
 # patched RTL.
@@ -17,9 +17,9 @@ synth = "build/eco/synth/zsc.v"
 def   = "$layout/zsc.def"
 gds   = "$layout/zsc.gds"
 
-# The strip revision is made from the base revision's release 3.2 layout.
+# The strip revision is made from the base revision's release 3.3 layout.
 [frozen]
-start  = "build/zsc/base/release_3.2/zsc.def"
+start  = "build/zsc/base/release_3.3/zsc.def"
 keep   = ["logic", "ports", "pin_order"]
 reason = "The strip revision starts from the signed-off base layout. Cells may be resized, buffered or moved, and the lane pins follow the new east edge, but the logic, the ports and the order of the pins on each edge stay as signed off."
 
