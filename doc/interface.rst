@@ -728,11 +728,34 @@ reset never stalls the other domain.
 9.1 Changes
 -----------
 
-Release 3.2 corrects the faults of release 3.1 listed below. Its RTL is
-release 3.1's with three patches, both revisions are laid out again from
-it, and its pins are those of release 1.0. Every latency in cycles stays as
-given here, but for the one more ``clk_pix`` cycle that an exchange takes
-to complete (section 6.4, step 3).
+Release 3.3 corrects the two faults of release 3.2 listed below. Its RTL is
+release 3.2's with two patches, both revisions are laid out again from it,
+and its pins are those of release 1.0. Every latency in cycles stays as in
+release 3.2.
+
+.. list-table:: Changes in release 3.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Release 3.3
+   * - Record dropped after frames aborted in row 0 or held during a flush
+       pass (sections 4.2 and 5.4)
+     - None inside the traffic envelope. Release 3.2 could drop records of
+       the next frame's row 0 while the frame start records of those frames
+       and of the next frame were being written, after one to three held
+       frames, after aborts outside a flush, and, for records that reach
+       the queue two a cycle, after a complete frame alone.
+   * - One-word frames back to back (sections 4.1 and 4.2)
+     - Accepted in any number. Release 3.2 failed an assertion of its
+       threshold stage in simulation after eight of them, though its ports
+       behaved as specified.
+
+Release 3.2 corrected the faults of release 3.1 listed below. Its RTL was
+release 3.1's with three patches, and both revisions were laid out again
+from it. Every latency in cycles stayed as in release 3.1, but for the one
+more ``clk_pix`` cycle that an exchange takes to complete (section 6.4,
+step 3).
 
 .. list-table:: Changes in release 3.2
    :header-rows: 1
@@ -806,6 +829,7 @@ Release 1.2 corrected the clamp of section 6.5 when ``THR_MIN`` is above
 9.2 Known faults
 ----------------
 
-Release 3.2 has no known fault. The testbenches of the faults that
-releases 1.2 and 3.1 listed are kept in ``tests/cases/review`` and pass,
-and ``tb/zsc_config_cdc_tb.sv`` covers the exchange at a fabric reset.
+Release 3.3 has no known fault. The testbenches of the faults that
+releases 1.2, 3.1 and 3.2 listed are kept in ``tests/cases/review`` and
+pass, and ``tb/zsc_config_cdc_tb.sv`` covers the exchange at a fabric
+reset.

@@ -347,25 +347,32 @@ whole, counted in the dropped-record counter, and marked in its row's index
 entry. The ring and queue sizes and the envelope in which no record is
 dropped are derived in section 9.
 
-The record queue holds 20 items, and its read and write pointers wrap at
-20. A held count gives the items behind the queue's head, a flag tells
-whether the head holds an item, and a record count gives the run records
-and end-of-row marks in the queue, head included. Admission reads a fourth
-register, the level: the record count less 4, capped at 5, or the items
-less 12, whichever is higher, and 0 when both are lower. A run record is
-admitted while the level, the frame start item of the same cycle, the
-records admitted before it in that cycle and itself stay within 5, and a
-frame start item while the level is at most 5. Once a cycle's records are
-in, the queue therefore holds at most 9 run records and end-of-row marks
-(8 in a cycle with a frame start item) and at most 17 items, so that the
-cycle's end-of-row mark and trailer always find a slot. A frame start item
-needs at most 17 items held, which leaves slots for it, a trailer and an
-end-of-row mark. The record count's cap keeps run records from ever
-refusing a frame start item, and frame start items and trailers do not
-count against the run records' room. A frame's last word therefore leaves
-at most 11 items (9 run records and end-of-row marks, row 191's mark and
-the trailer), and three frames aborted in row 0 and the next frame's start
-find their slots after it even if the dealer takes nothing meanwhile. The level is formed ahead of time for
+The record queue holds 32 items. A held count gives the items behind the
+queue's head, a flag tells whether the head holds an item, and a record
+count gives the run records and end-of-row marks in the queue, head
+included. Admission reads a fourth register, the level: the record count
+less 16, capped at 5, or the items less 24, whichever is higher, and 0 when
+both are lower. A run record is admitted while the level, the frame start
+item of the same cycle, the records admitted before it in that cycle and
+itself stay within 5, and a frame start item while the level is at most 5.
+Once a cycle's records are in, the queue therefore holds at most 21 run
+records and end-of-row marks (20 in a cycle with a frame start item) and at
+most 29 items, so that the cycle's end-of-row mark and trailer always find
+a slot. A frame start item needs at most 29 items held, which leaves slots
+for it, a trailer and an end-of-row mark. The record count's cap keeps run
+records from ever refusing a frame start item, and frame start items and
+trailers do not count against the run records' room. A frame's last word
+therefore leaves at most 23 items (21 run records and end-of-row marks, row
+191's mark and the trailer), and three frames aborted in row 0 and the next
+frame's start find their slots after it even if the dealer takes nothing
+meanwhile.
+
+The record room of 21 holds 9 records for a dealer that takes an item in
+every cycle, and 12 for the cycles in which the dealer waits while the copy
+engine writes frame start records. The copy engine spends four cycles on a
+frame's start records, three more than the dealer's one for the item, and a
+flush burst brings up to four frame start items, those of three held frames
+and of the next frame (section 9.1). The level is formed ahead of time for
 each number of records pushed in the cycle and each kind of pop (none, a
 frame start item or trailer, a run record or end-of-row mark), and the
 record count of the cycle, the dealer's pop and the kind of the head item
@@ -376,7 +383,7 @@ formed from the pointer alone ahead of admission.
 
 A frame's pulse ID and threshold wait in a frame start queue of four entries
 until the copy engine writes its frame start records. A frame whose start
-finds that queue full, or more than 17 items in the record queue, is
+finds that queue full, or more than 29 items in the record queue, is
 omitted whole, counted as five omitted records, and its run records are
 skipped uncounted. Section 9.1 shows that this does not happen after any
 rows of the frame before, with or without a burst of frames aborted in
@@ -687,7 +694,7 @@ reset to 0.
 9 Sizes of the run builder
 ==========================
 
-The word ring holds 128 words, the record queue holds 20 items and the
+The word ring holds 128 words, the record queue holds 32 items and the
 frame start queue holds 4 entries. The ring and the queue are set by the
 record-rate model (``model/record_rate.py``), which follows the run builder
 and the dealer at their built rates and registers, and by the frame-boundary
@@ -738,26 +745,26 @@ columns.
 The model gives the records dropped in one frame for the chosen sizes and
 their neighbors, as listed below. It assumes that the lanes keep up, so
 that the dealer accepts every record. The sizes are ring words and queue
-items, 128/9 with the count of release 3.1 and 128/20 with the level of
-section 5.3.
+items, 128/9 with the count of release 3.1, and 128/20 and 128/32 with the
+level of section 5.3, whose record rooms are 9 and 21.
 
 .. table:: Dropped records per frame against ring words and queue items
 
-   ========================================  ======  =====  =====  =====  =====  =====  ======
-   Pattern                                   Volume  64/8   128/4  128/8  256/8  128/9  128/20
-   ========================================  ======  =====  =====  =====  =====  =====  ======
-   Clusters at the link budget (3 seeds)     15,917  0      258    0      0      0      0
-   Scattered hits at the link budget         15,412  1      1,151  1      1      0      0
-   Solid blobs under the link budget         15,345  25     83     0      0      0      0
-   Long runs of 96 pixels                    1,055   9      9      0      0      0      0
-   Runs every four columns, 11 rows          3,026   234    397    234    234    223    190
-   Runs every four columns, all rows         46,466  4,799  7,008  4,799  4,799  4,798  4,795
-   Fully kept rows, 11 rows                  2,630   33     0      0      0      0      0
-   Band of 160 kept columns, rows 90 to 99   2,086   20     1      1      0      1      1
-   Fully kept rows 90 to 99                  2,426   30     10     10     6      10     10
-   Fully kept rows 187 to 191                1,406   15     4      4      0      4      4
-   Fully kept rows, all rows                 39,554  576    229    229    225    229    229
-   ========================================  ======  =====  =====  =====  =====  =====  ======
+   ========================================  ======  =====  =====  =====  =====  =====  ======  ======
+   Pattern                                   Volume  64/8   128/4  128/8  256/8  128/9  128/20  128/32
+   ========================================  ======  =====  =====  =====  =====  =====  ======  ======
+   Clusters at the link budget (3 seeds)     15,917  0      258    0      0      0      0       0
+   Scattered hits at the link budget         15,412  1      1,151  1      1      0      0       0
+   Solid blobs under the link budget         15,345  25     83     0      0      0      0       0
+   Long runs of 96 pixels                    1,055   9      9      0      0      0      0       0
+   Runs every four columns, 11 rows          3,026   234    397    234    234    223    190     58
+   Runs every four columns, all rows         46,466  4,799  7,008  4,799  4,799  4,798  4,795   4,783
+   Fully kept rows, 11 rows                  2,630   33     0      0      0      0      0       0
+   Band of 160 kept columns, rows 90 to 99   2,086   20     1      1      0      1      1       1
+   Fully kept rows 90 to 99                  2,426   30     10     10     6      10     10      10
+   Fully kept rows 187 to 191                1,406   15     4      4      0      4      4       4
+   Fully kept rows, all rows                 39,554  576    229    229    225    229    229     229
+   ========================================  ======  =====  =====  =====  =====  =====  ======  ======
 
 Volume is in words, trailer included. A row with several seeds gives the
 largest figure of its three seeds in each column and the volume of its
@@ -778,10 +785,15 @@ marks pushed in the first k - 1 cycles, with the run records that close in
 the last, number at most k + 7 (k + 6 when the last cycle pushes a frame
 start item), and the items of every kind pushed in the first k - 1 cycles,
 with those records, number at most k + 15. Both bounds follow from the
-level of section 5.3: the dealer takes at most k - 2 of the items pushed
-in the first k - 1 cycles before the last cycle starts, and the last
-cycle's records find room while 9 run records and end-of-row marks and 17
-items are not passed.
+level of section 5.3. While the queue holds items, the dealer takes one in
+every cycle from the second on, except in the cycles in which it waits for
+the copy engine's frame start records, three for each frame start item.
+Before the last cycle starts it has therefore taken k - 2 of the items
+pushed in the first k - 1 cycles, less three for each frame start item
+among them, and at most four frame start items fall into such a span (a
+flush burst's three held frames and the next frame, section 9.1). The last
+cycle's records then find room, since at most 9 + 12 = 21 run records and
+end-of-row marks and 17 + 12 = 29 items are held.
 
 Every clustered, scattered and blob frame at the link budget of seeds 0 to
 39 meets both conditions, and the model and the RTL (``make
@@ -794,12 +806,12 @@ of a cycle, and the last column the run records and end-of-row marks.
    ===================  ==========  =======  ==================  ==================
    Frames               Records     Dropped  Highest occupancy   Highest records
    ===================  ==========  =======  ==================  ==================
-   Clustered, 0 to 19   25,891      0        4 of 20             4 of 9
-   Scattered, 0 to 19   52,682      0        5 of 20             5 of 9
-   Blob, 0 to 19        14,783      0        3 of 20             3 of 9
-   Clustered, 20 to 39  25,801      0        4 of 20             4 of 9
-   Scattered, 20 to 39  52,902      0        6 of 20             6 of 9
-   Blob, 20 to 39       14,938      0        4 of 20             3 of 9
+   Clustered, 0 to 19   25,891      0        4 of 32             4 of 21
+   Scattered, 0 to 19   52,682      0        5 of 32             5 of 21
+   Blob, 0 to 19        14,783      0        3 of 32             3 of 21
+   Clustered, 20 to 39  25,801      0        4 of 32             4 of 21
+   Scattered, 20 to 39  52,902      0        6 of 32             6 of 21
+   Blob, 20 to 39       14,938      0        4 of 32             3 of 21
    ===================  ==========  =======  ==================  ==================
 
 Other patterns break the first condition and drop records with any ring and
@@ -837,49 +849,67 @@ The largest burst comes from a flush pass. Frames aborted in row 0 in the
 queue, which holds three, and are released back to back when the flush
 ends, in the cycles just before the next frame's start, while the copy
 engine may still be sending the complete frame's last records and trailer.
-The next frame's row 0 records then queue behind up to 19 copy cycles of
-frame start records and trailers. A fourth frame aborted in one flush is
-counted as lost.
+The next frame's row 0 records then queue behind up to 20 copy cycles of
+frame start records and trailers: the complete frame's trailer, three held
+frames' start records and trailers, and the next frame's start records. A
+fourth frame aborted in one flush is counted as lost.
 
 The queue's sizes come from this case. Run records and end-of-row marks
 are limited by their own count, so the burst's items never take their
 room, and frame start items need only free slots, which the cap of the
-record count keeps them from being refused for. With 9 run records and
-end-of-row marks at most, a frame's last word leaves at most 11 items. The
-three frames of a burst (two items each) bring them to 17, which the next
-frame's start may still find, and that start to 18 of the 20 slots, with
-no item taken by the dealer meanwhile. The
-testbench ``fault_9_flush_burst_sweep`` runs 640 cases: a complete frame
-whose last rows hold no hit, four records, one record every two words, one
-record a word, runs every four columns, fully kept rows, or runs of seven
-pixels with one-pixel gaps (at two column offsets, in two or five rows),
-then a burst of 0 to 3 frames aborted in row 0, 0 to 20 idle cycles and a
-next frame with one hit or with one record every two words in rows 0
-and 1. No frame is omitted, and no record is dropped unless the last rows
-lie beyond the rate limits, where the next frame's row 0 shares their
-window. The queue held at most 16 items and 10 run records and end-of-row
-marks. The sizes below were compared on the same cases, with the level's
-two bases moved accordingly.
+record count keeps them from being refused for. With 21 run records and
+end-of-row marks at most, a frame's last word leaves at most 23 items. The
+three frames of a burst (two items each) bring them to 29, which the next
+frame's start may still find, and that start to 30 of the 32 slots, with
+no item taken by the dealer meanwhile. While the copy engine writes the
+four frames' start records, the dealer waits 12 cycles beyond one a
+cycle, and the next frame's records of row 0 take that many places more
+than the 9 that a dealer taking one item a cycle needs.
+
+Two testbenches run the frame boundaries. ``fault_9_flush_burst_sweep``
+runs 640 cases: a complete frame whose last rows hold no hit, four
+records, one record every two words, one record a word, runs every four
+columns, fully kept rows, or runs of seven pixels with one-pixel gaps (at
+two column offsets, in two or five rows), then a burst of 0 to 3 frames
+aborted in row 0, 0 to 20 idle cycles and a next frame with one hit or
+with one record every two words in rows 0 and 1. No frame is omitted, and
+no record is dropped unless the last rows lie beyond the rate limits,
+where the next frame's row 0 shares their window.
+``fault_11_held_frames_drop_records`` runs 546 cases: a complete frame
+with no hit, 0 to 3 held frames, 0 to 2 idle cycles and a next frame with
+n records in each of rows 0 and 1, for every n that the first condition
+allows (2n at most 43 less 5 for each held frame). The records hold three
+or six values, one a word, or three values two a word in the first seven
+words and one a word after them, which brings them to the queue as fast as
+the second condition allows. No record is dropped. The sizes below were
+compared on the same cases, with the level's two bases moved accordingly.
 
 .. table:: Record queue sizes on the frame-boundary cases
 
-   ===========  =====  =============  ============================================
-   Record room  Items  Cases omitted  Cases dropping a record inside the envelope
-   ===========  =====  =============  ============================================
-   8            20     0              2
-   9            16     48             8
-   9            18     0              0
-   9 (chosen)   20     0              0
-   10           20     0              0
-   ===========  =====  =============  ============================================
+   ============  =====  ==============================  ===================================
+   Record room   Items  ``fault_9_flush_burst_sweep``   ``fault_11_held_frames_drop_records``
+   ============  =====  ==============================  ===================================
+   9             20     passes                          139 of 546 cases drop records
+   13            24     passes                          18 of 546 cases drop records
+   17            28     passes                          passes
+   19            30     passes                          passes
+   21 (chosen)   32     passes                          passes
+   ============  =====  ==============================  ===================================
 
-A queue of 18 items passes these cases only because the dealer takes some
-items during the burst, and a record room of 10 leaves 12 items at a
-frame's last word, 19 with the burst and the next start, so neither keeps
-the start's slot without that. The chosen sizes keep it for any rows of
-the frame before.
+A record room of 17 passes these cases because the dealer takes some items
+during the burst. The chosen room keeps 12 places for the four frame start
+items' waits whatever the dealer takes, and the items' bases keep the next
+frame's start slot for any rows of the frame before.
 
-The synthesis of the patched RTL at 7.69 ns has 48,694 cells and 2,447,554
+Frames aborted in row 0 outside a flush pass push their items while no
+record of the next frame is pushed, since its first records come with its
+row 1. ``fault_11_aborts_outside_flush`` runs bursts of 1 to 8 such frames,
+one a cycle, before a next frame of the same three patterns, in 202 cases,
+and no record is dropped. A burst of five or more fills the frame start
+queue, so its fifth frame and those after it are omitted whole, as section
+5.3 states.
+
+The synthesis of the patched RTL at 7.69 ns has 50,556 cells and 2,472,457
 um2, macros included.
 
 10 Floorplan and clocking

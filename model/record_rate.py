@@ -62,7 +62,6 @@ DEALT_STALL = 3
 QUEUE_RESERVE = 3
 INFO_DEPTH = 4
 LEVEL_LIMIT = 5
-ITEM_SPARE = 8
 ROOM_SPARE = 11
 
 
@@ -270,7 +269,7 @@ def simulate(keep, ring_words, queue_depth, trace=None, head_apart=False, occupa
         reserve = QUEUE_RESERVE + int(head_apart)
         records_held = sum(1 for kind, _ in queue if kind in ('run', 'mark'))
         record_base = (record_room or 0) - LEVEL_LIMIT
-        item_base = queue_depth - ITEM_SPARE - LEVEL_LIMIT
+        item_base = queue_depth - QUEUE_RESERVE - LEVEL_LIMIT
         level = max(min(max(records_held - record_base, 0), LEVEL_LIMIT), max(queue_count - item_base, 0))
         if occupancy is not None:
             occupancy.append(queue_count)

@@ -12,7 +12,9 @@ module tb;
   // Row 0 of the next frame
   localparam int NEXT_THREE    = 0;
   localparam int NEXT_SIX      = 1;
-  localparam int NEXT_PATTERNS = 2;
+  localparam int NEXT_PAIRS    = 2;
+  localparam int NEXT_PATTERNS = 3;
+  localparam int PAIR_WORDS    = 7;
 
   int next_pattern;
   int next_frame;
@@ -21,13 +23,21 @@ module tb;
   // Hits in row 0 keep rows 0 and 1, one record in each of the first
   // next_hits words of both rows. A record holds three values (five words)
   // or, with two hits, six values (eight words), one copy cycle either way.
+  // The pairs pattern has two records of three values in each of the first
+  // seven words, so that records reach the queue two a cycle for as long as
+  // the envelope's second condition allows.
   function automatic logic [15:0] pixel_value(input int frame, input int row, input int column);
     bit hit;
     hit = 1'b0;
     if (frame == next_frame && row == 0 && column / 8 < next_hits) begin
-      hit = (column % 8 == 1) || (next_pattern == NEXT_SIX && column % 8 == 4);
+      hit = (column % 8 == 1) || (next_pattern == NEXT_SIX && column % 8 == 4)
+            || (next_pattern == NEXT_PAIRS && column / 8 < PAIR_WORDS && column % 8 == 5);
     end
     return hit ? 16'h7FFF : 16'h01FF;
+  endfunction
+
+  function automatic int row_records(input int pattern, input int hits);
+    return (pattern == NEXT_PAIRS) ? hits + ((hits < PAIR_WORDS) ? hits : PAIR_WORDS) : hits;
   endfunction
 
   function automatic int runs_sent(input int frame);
@@ -47,7 +57,9 @@ module tb;
   // in the cycles after its last word, which the flush holds, then by 0 to
   // 2 idle cycles and the next frame. With n records in each of its rows 0
   // and 1, the 48 cycles from the complete frame's trailer hold 2n + 5b + 5
-  // copy cycles, so n runs up to the largest with 2n <= 43 - 5b.
+  // copy cycles, so n runs up to the largest with 2n <= 43 - 5b. The
+  // records reach the queue as row 1 arrives, which meets the second
+  // condition.
   initial begin
     int cases;
     int failures;
@@ -58,7 +70,7 @@ module tb;
     for (int next = 0; next < NEXT_PATTERNS; next++) begin
       for (int burst = 0; burst <= 3; burst++) begin
         for (int gap = 0; gap <= 2; gap++) begin
-          for (int hits = 1; 2 * hits <= 43 - 5 * burst; hits++) begin
+          for (int hits = 1; 2 * row_records(next, hits) <= 43 - 5 * burst; hits++) begin
             logic [31:0] omitted;
             logic [31:0] dropped;
             int          expected;
@@ -68,8 +80,9 @@ module tb;
             next_pattern = next;
             next_frame   = burst + 1;
             next_hits    = hits;
-            name = $sformatf("%0d values, %0d held, %0d idle, %0d records a row",
-                             (next == NEXT_SIX) ? 6 : 3, burst, gap, hits);
+            name = $sformatf("%s, %0d held, %0d idle, %0d records a row",
+                             (next == NEXT_SIX) ? "6 values" : (next == NEXT_PAIRS) ? "pairs" : "3 values",
+                             burst, gap, row_records(next, hits));
             for (int k = 0; k < 4; k++) begin
               lane_words[k].delete();
               lane_cycles[k].delete();
@@ -95,7 +108,7 @@ module tb;
             build_model(next_frame, 16'h0200, offsets, 192);
             expected = model_records.size();
             sent     = runs_sent(next_frame);
-            if (expected != 2 * hits) fail($sformatf("%s: the model gives %0d records", name, expected));
+            if (expected != 2 * row_records(next, hits)) fail($sformatf("%s: the model gives %0d records", name, expected));
             if (sent != expected || dropped != 32'd0 || omitted != 32'd0) begin
               $display("MISS %s: sent %0d of %0d records, STAT_DROPPED %0d, STAT_OMITTED %0d",
                        name, sent, expected, dropped, omitted);
