@@ -367,12 +367,9 @@ therefore leaves at most 23 items (21 run records and end-of-row marks, row
 frame's start find their slots after it even if the dealer takes nothing
 meanwhile.
 
-The record room of 21 holds 9 records for a dealer that takes an item in
-every cycle, and 12 for the cycles in which the dealer waits while the copy
-engine writes frame start records. The copy engine spends four cycles on a
-frame's start records, three more than the dealer's one for the item, and a
-flush burst brings up to four frame start items, those of three held frames
-and of the next frame (section 9.1). The level is formed ahead of time for
+The record room of 21 takes the records that close while the dealer works
+through the frame start records and trailers of a flush burst (sections 9
+and 9.1). The level is formed ahead of time for
 each number of records pushed in the cycle and each kind of pop (none, a
 frame start item or trailer, a run record or end-of-row mark), and the
 record count of the cycle, the dealer's pop and the kind of the head item
@@ -381,11 +378,14 @@ end-of-row mark and the trailer, and the next write pointer, are likewise
 selected among the slots at each offset from the write pointer, which are
 formed from the pointer alone ahead of admission.
 
-A frame's pulse ID and threshold wait in a frame start queue of four entries
-until the copy engine writes its frame start records. A frame whose start
-finds that queue full, or more than 29 items in the record queue, is
-omitted whole, counted as five omitted records, and its run records are
-skipped uncounted. Section 9.1 shows that this does not happen after any
+A frame's pulse ID and threshold wait in a frame start queue of five entries
+until the copy engine writes its frame start records. A frame aborted in
+row 0 pushes its start item together with its trailer, and takes an entry
+only while two are free, so that the last entry always remains for a frame
+that reaches row 1, however many records wait ahead of the aborted frames'
+start items. A frame whose start finds no entry that it may take, or more
+than 29 items in the record queue, is omitted whole, counted as five
+omitted records, and its run records are skipped uncounted. Section 9.1 shows that this does not happen after any
 rows of the frame before, with or without a burst of frames aborted in
 row 0.
 
@@ -695,7 +695,7 @@ reset to 0.
 ==========================
 
 The word ring holds 128 words, the record queue holds 32 items and the
-frame start queue holds 4 entries. The ring and the queue are set by the
+frame start queue holds 5 entries. The ring and the queue are set by the
 record-rate model (``model/record_rate.py``), which follows the run builder
 and the dealer at their built rates and registers, and by the frame-boundary
 cases of section 9.1. A judged word enters every cycle, and a record takes
@@ -784,16 +784,22 @@ Second, in any k >= 2 consecutive cycles, the run records and end-of-row
 marks pushed in the first k - 1 cycles, with the run records that close in
 the last, number at most k + 7 (k + 6 when the last cycle pushes a frame
 start item), and the items of every kind pushed in the first k - 1 cycles,
-with those records, number at most k + 15. Both bounds follow from the
-level of section 5.3. While the queue holds items, the dealer takes one in
-every cycle from the second on, except in the cycles in which it waits for
-the copy engine's frame start records, three for each frame start item.
-Before the last cycle starts it has therefore taken k - 2 of the items
-pushed in the first k - 1 cycles, less three for each frame start item
-among them, and at most four frame start items fall into such a span (a
-flush burst's three held frames and the next frame, section 9.1). The last
-cycle's records then find room, since at most 9 + 12 = 21 run records and
-end-of-row marks and 17 + 12 = 29 items are held.
+with those records, number at most k + 15. A dealer that takes an item in
+every cycle takes k - 2 of the items pushed in the first k - 1 cycles
+before the last cycle starts, which leaves at most 9 run records and
+end-of-row marks and 17 items held. The dealer is slower while the copy
+engine writes a frame's start records (four cycles for one item) or a run
+record of more than eight words, and each frame start item or trailer that
+it takes ahead of the records is a cycle not spent on them. From the second
+condition alone, the records held therefore reach 9 + 4S + T, with S frame
+start items and T trailers ahead of them, 29 after a flush burst with three
+held frames, and the items 17 + 3S, also 29. The level of section 5.3
+keeps 29 items, which this bound meets, and 21 run records and end-of-row
+marks, which rests on the first condition as well: the burst's 20 copy
+cycles leave 28 of the window for records, and the next frame's records
+reach the queue only with its row 1. In the frame-boundary cases of
+section 9.1, which bring records as fast as the second condition allows,
+the record count reached at most 15 inside the envelope.
 
 Every clustered, scattered and blob frame at the link budget of seeds 0 to
 39 meets both conditions, and the model and the RTL (``make
@@ -862,9 +868,9 @@ end-of-row marks at most, a frame's last word leaves at most 23 items. The
 three frames of a burst (two items each) bring them to 29, which the next
 frame's start may still find, and that start to 30 of the 32 slots, with
 no item taken by the dealer meanwhile. While the copy engine writes the
-four frames' start records, the dealer waits 12 cycles beyond one a
-cycle, and the next frame's records of row 0 take that many places more
-than the 9 that a dealer taking one item a cycle needs.
+burst's start records and trailers, up to 20 cycles, the dealer takes none
+of the next frame's records, which close meanwhile as its row 1 arrives,
+and the record room of 21 holds them.
 
 Two testbenches run the frame boundaries. ``fault_9_flush_burst_sweep``
 runs 640 cases: a complete frame whose last rows hold no hit, four
@@ -896,18 +902,23 @@ compared on the same cases, with the level's two bases moved accordingly.
    21 (chosen)   32     passes                          passes
    ============  =====  ==============================  ===================================
 
-A record room of 17 passes these cases because the dealer takes some items
-during the burst. The chosen room keeps 12 places for the four frame start
-items' waits whatever the dealer takes, and the items' bases keep the next
-frame's start slot for any rows of the frame before.
+A record room of 17 passes these cases, in which the record count reached
+at most 15. The chosen room of 21 leaves a margin over them, and the
+items' bases keep the next frame's start slot for any rows of the frame
+before.
 
 Frames aborted in row 0 outside a flush pass push their items while no
 record of the next frame is pushed, since its first records come with its
 row 1. ``fault_11_aborts_outside_flush`` runs bursts of 1 to 8 such frames,
 one a cycle, before a next frame of the same three patterns, in 202 cases,
-and no record is dropped. A burst of five or more fills the frame start
-queue, so its fifth frame and those after it are omitted whole, as section
-5.3 states.
+and no record is dropped. A burst of five or more takes the four entries of
+the frame start queue that aborted frames may use, so its fifth frame and
+those after it are omitted whole unless the copy engine has freed an entry,
+as section 5.3 states. Behind rows beyond the rate limits, whose records
+fill the record room ahead of the aborted frames' start items, the next
+frame still finds the last entry
+(``fault_11_backlog_omits_next_frame`` and
+``fault_11_flush_abort_omits_next_frame``).
 
 The synthesis of the patched RTL at 7.69 ns has 50,556 cells and 2,472,457
 um2, macros included.
