@@ -20,7 +20,8 @@ as the specification now has it, and the test or run that covers it.
 Q1 to Q4 come from the change of release 3.1 and its review, and Q5 to Q8
 from a reading of release 3.1 against the interface document and the
 specification after its release, each shown by a failing testbench or
-layout.
+layout. T1 and T2 come from a reading of release 3.2 in the same way, and
+T3 and T4 from the review of release 3.3's change.
 Findings R1 to R12 come from the review of the plan and S1 to S4 from the
 later reading. F1 to F5 come from a review of the floorplan change of run
 006 (index tables under line buffer 1, the outline cut for 47% starting
@@ -618,6 +619,64 @@ the same review.
        copy that it must refuse, and on each revision's release 3.2
        layout.
      - closed
+   * - T1
+     - A complete frame with no hit, three frames aborted in row 0 during
+       its flush, then the next frame with one record in each of words 0
+       to 9 of rows 0 and 1. The copy engine spends 20 cycles on the
+       burst's start records and trailers, the dealer waits behind them,
+       and the ninth run record held refuses the record of row 0's word 9.
+       Smaller bursts and denser rows drop likewise, and records that come
+       two a cycle drop after a complete frame alone. All lie inside the
+       envelope.
+     - High
+     - Release 3.3: a record queue of 32 items with a record room of 21
+       (specification, sections 5.3, 9 and 9.1).
+     - ``fault_11_held_frames_drop_records``, 546 cases (0 to 3 held
+       frames, 0 to 2 idle cycles, three record patterns up to the first
+       condition's bound), and ``fault_11_aborts_outside_flush``, 202
+       cases. Both fail on release 3.2's RTL (``make review-cases-3.2``).
+     - closed
+   * - T2
+     - ``px_sof`` in 8 consecutive cycles after reset, then a word with
+       ``px_sor`` alone. Each frame aborted in row 0 stays in judgment for
+       about ten cycles, so up to 10 are in judgment, the 3-bit count
+       wraps, and the threshold stage's assertion stops the simulation.
+     - Low
+     - Release 3.3: the count has 4 bits, its assertions check 15 and 0,
+       and a third checks that the count of older frames at a loss fits
+       its 4 bits.
+     - ``fault_12_one_word_frames``, 7 to 40 one-word frames, which fails
+       on release 3.2's RTL.
+     - closed
+   * - T3
+     - With the record room of 21 and a frame start queue of four entries,
+       rows of runs every four columns fill the room, four frames aborted
+       in row 0 then take the four entries, and the copy engine frees the
+       first only in the cycle in which the next frame's start item
+       arrives. That frame reaches row 1 and is omitted whole. The same
+       follows a flush burst of three held frames and one later abort.
+     - High
+     - A frame start queue of five entries. A frame aborted in row 0 takes
+       an entry only while two are free, which keeps release 3.2's four for
+       such frames, and the run builder asserts that no other frame is
+       omitted (specification, section 5.3).
+     - ``fault_11_backlog_omits_next_frame`` (6 of 18 cases failed on the
+       change as first written) and ``fault_11_flush_abort_omits_next_frame``
+       (failed on it). Both pass on releases 3.2 and 3.3.
+     - closed
+   * - T4
+     - The specification derived the record room as 9 plus three cycles
+       for each of four frame start items. The frame start items and
+       trailers that the dealer takes are not run records, so the second
+       condition alone bounds the records held by 9 + 4S + T, 29 after a
+       flush burst, not 21.
+     - Low
+     - The specification states that bound, and rests the room of 21 on
+       the first condition and the frame-boundary cases, in which the
+       record count peaks at 15 (section 9).
+     - ``fault_11_held_frames_drop_records`` at record rooms of 9, 13, 17,
+       19 and 21 (section 9.1).
+     - closed
 
 The change of release 3.1 was reviewed once, by a reviewer who had only the
 requirements, the specification and the patch. It worked, step by step and
@@ -628,6 +687,14 @@ nearly full queue, a burst of frames aborted in row 0 after a flush, and a
 pixel-domain reset in mid-burst near the pointers' wrap. It found every
 case to hold, and every slot index below 9. Q2 to Q4 are its notes. Q2 was
 also seen in the first layout change.
+
+The change of release 3.3 was reviewed once under the same terms, with the
+two patches, the patched RTL and release 3.2's. The reviewer worked the
+widths of every count, slot and pointer at 32 items, the slots at a
+frame's last word followed by three held frames and the next start, and
+the count of frames in judgment under long runs of ``px_sof``, and found
+them to hold. T3 and T4 are its findings, each shown by a testbench or by
+the arithmetic above.
 
 Of V1 to V5, only V2 fitted the spare field, and it was made in metal in
 release 1.2. V1, V3, V4 and V5 needed tens to hundreds of flip-flops in one

@@ -920,7 +920,7 @@ frame still finds the last entry
 (``fault_11_backlog_omits_next_frame`` and
 ``fault_11_flush_abort_omits_next_frame``).
 
-The synthesis of the patched RTL at 7.69 ns has 50,556 cells and 2,472,457
+The synthesis of the patched RTL at 7.69 ns has 50,969 cells and 2,478,169
 um2, macros included.
 
 10 Floorplan and clocking
