@@ -104,7 +104,10 @@ puts $report [format "%-26s %8d" "buffers sized up" $sized]
 # Sign-off holds clock pins to 150 ps at the typical corner. The slow
 # corner's slew is about 1.65 times the typical one here.
 set clock_slew_limit 0.20
-set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_sizes {
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
 
 proc worst_sink_slew {net} {
     set worst 0.0
@@ -114,7 +117,8 @@ proc worst_sink_slew {net} {
     return $worst
 }
 
-# Macro clock pins have limits of their own and are left as they are.
+# Macro clock pins have limits of their own and are left as they are. A
+# leaf behind a clock gate may be an inverter, which keeps its kind.
 set leaf_drivers {}
 foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { continue }
@@ -126,11 +130,15 @@ foreach pin [all_registers -clock_pins] {
 set clock_sized 0
 dict for {name net} $leaf_drivers {
     set inst [$block findInst $name]
-    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    set sizes {}
+    foreach family $clock_sizes {
+        if {[[$inst getMaster] getName] in $family} { set sizes $family }
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
     if {$size < 0} { continue }
-    while {[worst_sink_slew $net] > $clock_slew_limit && $size < [llength $clock_sizes] - 1} {
+    while {[worst_sink_slew $net] > $clock_slew_limit && $size < [llength $sizes] - 1} {
         incr size
-        replace_cell $name [lindex $clock_sizes $size]
+        replace_cell $name [lindex $sizes $size]
     }
     foreach net_name [cell_nets $inst] { dict set touched $net_name 1 }
     incr clock_sized
