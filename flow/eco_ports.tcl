@@ -24,7 +24,6 @@ set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_SETTINGS_HOOK)]} { source $::env(ECO_SETTINGS_HOOK) }
-if {![info exists lock_unchanged_cells]} { set lock_unchanged_cells 0 }
 set_routing_layers -signal $signal_layers
 
 set block [ord::get_db_block]
@@ -149,19 +148,36 @@ puts $report [format "%-26s %8d" "clock buffers sized up" $clock_sized]
 # Hold repair and routing
 # ----------------------------------------------------------------------------
 
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
 repair_timing -hold -hold_margin 0.03
 
-# As in the rounds, a build may keep the cells that no repair changed
-# where they stand.
+# Hold repair may also move cells that it leaves as they are. They go back
+# to their places, because such a move once took a gate of the word ring
+# 210 um from its register, and the path missed setup by 0.83 ns.
+set put_back 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { continue }
+    lassign [dict get $places $name] location orient
+    if {[$inst getLocation] eq $location} { continue }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    incr put_back
+}
+puts $report [format "%-26s %8d" "cells put back" $put_back]
+
+# Cells that this stage did not change keep their places, so that only
+# sized and new cells move.
 set locked {}
-if {$lock_unchanged_cells} {
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
-        if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
