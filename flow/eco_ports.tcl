@@ -154,13 +154,13 @@ foreach inst [$block getInsts] {
 }
 repair_timing -hold -hold_margin 0.03
 
-# Hold repair may also move cells that it leaves as they are. They go back
-# to their places, because such a move once took a gate of the word ring
-# 210 um from its register, and the path missed setup by 0.83 ns.
+# Hold repair may also move the cells that stood before it, sized or not.
+# They go back to their places, because such moves once took a gate of the
+# word ring and a clock leaf buffer some 200 um from their registers.
 set put_back 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { continue }
+    if {![dict exists $places $name]} { continue }
     lassign [dict get $places $name] location orient
     if {[$inst getLocation] eq $location} { continue }
     $inst setOrient $orient
