@@ -10,12 +10,14 @@ source [file join [file dirname [info script]] settings.tcl]
 # buffer of the second round, and the third round's slew repair strings
 # buf_1 and buf_2 cells along long macro output nets. On sign-off's
 # extraction of the last round, each buffer on a path that misses setup at
-# the slow corner takes the strongest size, hold buffers aside.
+# the slow corner takes the strongest size that fits beside it, hold
+# buffers aside.
 #
 # Setup repair in the rounds may also move a register a few hundred microns
-# towards its data and away from its clock leaf buffer. A leaf buffer whose
-# sinks see more slew than the clock limit below takes the next size up
-# until they don't. Hold is then repaired as in the second round.
+# towards its data and away from its clock leaf buffer. Where the sinks of
+# a leaf see more slew than the clock limit below, a sink far from the leaf
+# moves to a leaf near it, and a leaf without such sinks takes the next size
+# that fits beside it until they don't. Hold is then repaired as in the second round.
 set stage eco_ports
 set strong_buffer sg13g2_buf_8
 
@@ -35,7 +37,7 @@ read_spef -corner fast $::env(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
 report_corner_timing $report "before the last repair"
 
 # ----------------------------------------------------------------------------
-# Buffers of the missing paths
+# Cells and paths
 # ----------------------------------------------------------------------------
 
 proc cell_nets {inst} {
@@ -79,21 +81,103 @@ global_route -start_incremental
 set touched {}
 set before [cell_states]
 
+# ----------------------------------------------------------------------------
+# Sizing in place
+# ----------------------------------------------------------------------------
+
+# Where the rows are full, legalization carries a larger cell to the
+# nearest gap that fits it, which in the strip was 1,100 um away. A cell is
+# therefore sized up only as far as the free sites beside it in its row
+# allow, and shifted along the row within them, so that it stays legal
+# where it stands.
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} { continue }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+
+proc row_of {inst} {
+    set box [$inst getBBox]
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+# The largest size of the list, up to index most, that fits beside the
+# cell; the cell takes it and its new place. Returns the index taken, or
+# the present one when no larger size fits.
+proc size_in_place {inst sizes most} {
+    set present [lsearch $sizes [[$inst getMaster] getName]]
+    set row [row_of $inst]
+    if {$row eq "NULL"} { return $present }
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set left  [[$row getBBox] xMin]
+    set right [[$row getBBox] xMax]
+    foreach cell [dict get $::row_cells $y] {
+        lassign $cell x0 x1 name
+        if {$name eq [$inst getName]} { continue }
+        if {$x1 <= [$box xMin]} { set left [expr {max($left, $x1)}] }
+        if {$x0 >= [$box xMax]} { set right [expr {min($right, $x0)}] }
+    }
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    for {set size $most} {$size > $present} {incr size -1} {
+        set width [[[ord::get_db] findMaster [lindex $sizes $size]] getWidth]
+        if {$right - $left < $width} { continue }
+        set x [expr {min(max([$box xMin], $left), $right - $width)}]
+        set x [expr {$origin + (($x - $origin) / $site) * $site}]
+        if {$x < $left} { incr x $site }
+        if {$x + $width > $right} { continue }
+        replace_cell [$inst getName] [lindex $sizes $size]
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        set cells {}
+        foreach cell [dict get $::row_cells $y] {
+            if {[lindex $cell 2] ne [$inst getName]} { lappend cells $cell }
+        }
+        lappend cells [list $x [expr {$x + $width}] [$inst getName]]
+        dict set ::row_cells $y $cells
+        return $size
+    }
+    return $present
+}
+
+# ----------------------------------------------------------------------------
+# Buffers of the missing paths
+# ----------------------------------------------------------------------------
+
 # A buffer sized up slows the path that drives it, so the search runs again
-# until no weak buffer is left on a missing path.
+# until no weak buffer is left on a missing path. Each buffer is tried once.
+set path_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set sized 0
+set no_room 0
+set tried {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     lassign [weak_path_buffers] missing weak
     if {$pass == 1} {
         puts $report [format "%-26s %8d" "paths that miss" $missing]
     }
-    if {[dict size $weak] == 0} { break }
+    set fresh 0
     dict for {name inst} $weak {
-        replace_cell $name $strong_buffer
-        foreach net [cell_nets $inst] { dict set touched $net 1 }
-        incr sized
+        if {[dict exists $tried $name]} { continue }
+        dict set tried $name 1
+        incr fresh
+        set present [lsearch $path_sizes [[$inst getMaster] getName]]
+        if {[size_in_place $inst $path_sizes [lsearch $path_sizes $strong_buffer]] > $present} {
+            foreach net [cell_nets $inst] { dict set touched $net 1 }
+            incr sized
+        } else {
+            incr no_room
+        }
     }
+    if {$fresh == 0} { break }
 }
+puts $report [format "%-26s %8d" "buffers without room" $no_room]
 puts $report [format "%-26s %8d" "buffers sized up" $sized]
 
 # ----------------------------------------------------------------------------
@@ -126,28 +210,197 @@ foreach pin [all_registers -clock_pins] {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] $net
 }
+
+# Setup repair in the rounds may carry a register far from the other sinks
+# of its leaf, whose long wire then slows the clock at every sink of the
+# leaf. A larger leaf cannot stay in place where the rows are full, and
+# legalization once carried such leaves 200 to 300 um away from all their
+# sinks. A sink farther than clock_far from its leaf therefore moves to the
+# nearest leaf of the same clock and polarity that lies within clock_far of
+# it and has room under the fanout limit, or else, with strays near it, to
+# a new leaf of the same cell, driven from the net that drives its old leaf
+# and placed among them. Only a leaf without strays is sized up.
+set clock_far   100.0
+set dbu         [$block getDbUnitsPerMicron]
+
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+
+proc input_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { return $term }
+    }
+    return NULL
+}
+
+# The net at the head of a leaf's chain of buffers and inverters (a port or
+# a clock gate's output), and the number of inverters on the way, mod 2
+proc clock_source {inst} {
+    set parity 0
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return [list [[[output_term $inst] getNet] getName] $parity]
+        }
+        set net [[input_term $inst] getNet]
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "NULL"} { return [list [$net getName] $parity] }
+        set inst $driver
+    }
+}
+
+# The data input of a new cell, which has no net yet
+proc input_term_of_master {inst} {
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { return $term }
+    }
+    error "[$inst getName] has no signal input"
+}
+
+proc sink_terms {net} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} { lappend terms $term }
+    }
+    return $terms
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::dbu}]
+}
+
+# Leaves of each clock source, with their room under the fanout limit
+set leaves_of {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} { continue }
+    dict lappend leaves_of [clock_source $inst] $inst
+}
+
 set clock_sized 0
+set sinks_moved 0
+set leaves_added 0
 dict for {name net} $leaf_drivers {
     set inst [$block findInst $name]
+    set leaf_net [[output_term $inst] getNet]
+    set strays {}
+    foreach term [sink_terms $leaf_net] {
+        if {[distance [[$term getInst] getLocation] [$inst getLocation]] > $clock_far} {
+            lappend strays $term
+        }
+    }
+    set source [clock_source $inst]
+    set kept {}
+    foreach term $strays {
+        set sink_place [[$term getInst] getLocation]
+        set best NULL
+        set best_distance $clock_far
+        foreach leaf [dict get $leaves_of $source] {
+            if {$leaf eq $inst} { continue }
+            if {[llength [sink_terms [[output_term $leaf] getNet]]] >= $cts_cluster} { continue }
+            set d [distance [$leaf getLocation] $sink_place]
+            if {$d < $best_distance} {
+                set best $leaf
+                set best_distance $d
+            }
+        }
+        if {$best eq "NULL"} {
+            lappend kept $term
+            continue
+        }
+        set target [[output_term $best] getNet]
+        $term disconnect
+        $term connect $target
+        dict set touched [$leaf_net getName] 1
+        dict set touched [$target getName] 1
+        incr sinks_moved
+        puts $report [format "%-26s %s to %s, %.0f um away" "clock sink moved" \
+            [[$term getInst] getName] [$best getName] $best_distance]
+    }
+    # Strays without a leaf near them go in groups to new leaves.
+    while {[llength $kept] > 0} {
+        set first [lindex $kept 0]
+        set group {}
+        set rest {}
+        foreach term $kept {
+            if {[llength $group] < $cts_cluster
+                && [distance [[$term getInst] getLocation] [[$first getInst] getLocation]] <= $cts_cluster_span} {
+                lappend group $term
+            } else {
+                lappend rest $term
+            }
+        }
+        set kept $rest
+        set sum_x 0
+        set sum_y 0
+        foreach term $group {
+            lassign [[$term getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set parent [[input_term $inst] getNet]
+        incr leaves_added
+        set new_leaf [odb::dbInst_create $block [$inst getMaster] ${name}_split$leaves_added]
+        set new_net [odb::dbNet_create $block [$leaf_net getName]_split$leaves_added]
+        $new_net setSigType CLOCK
+        [input_term_of_master $new_leaf] connect $parent
+        [output_term $new_leaf] connect $new_net
+        foreach term $group {
+            $term disconnect
+            $term connect $new_net
+        }
+        $new_leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $new_leaf setPlacementStatus PLACED
+        dict lappend leaves_of $source $new_leaf
+        dict set touched [$parent getName] 1
+        dict set touched [$leaf_net getName] 1
+        dict set touched [$new_net getName] 1
+        puts $report [format "%-26s %s, %d sinks, on %s" "clock leaf added" [$new_leaf getName] \
+            [llength $group] [$parent getName]]
+    }
+    if {[llength $strays] > 0} { continue }
+
     set sizes {}
     foreach family $clock_sizes {
         if {[[$inst getMaster] getName] in $family} { set sizes $family }
     }
     set size [lsearch $sizes [[$inst getMaster] getName]]
     if {$size < 0} { continue }
+    set first $size
     while {[worst_sink_slew $net] > $clock_slew_limit && $size < [llength $sizes] - 1} {
-        incr size
-        replace_cell $name [lindex $sizes $size]
+        set taken [size_in_place $inst $sizes [expr {$size + 1}]]
+        if {$taken <= $size} { break }
+        set size $taken
+    }
+    if {$size == $first} {
+        puts $report [format "%-26s %s" "clock leaf without room" $name]
+        continue
     }
     foreach net_name [cell_nets $inst] { dict set touched $net_name 1 }
     incr clock_sized
 }
+puts $report [format "%-26s %8d" "clock sinks moved" $sinks_moved]
+puts $report [format "%-26s %8d" "clock leaves added" $leaves_added]
 puts $report [format "%-26s %8d" "clock buffers sized up" $clock_sized]
 
 # ----------------------------------------------------------------------------
 # Hold repair and routing
 # ----------------------------------------------------------------------------
 
+# Sized cells stand legal in their rows, and only the new clock leaves
+# still need a place.
+set sized_states [cell_states]
 set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
@@ -169,19 +422,34 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "%-26s %8d" "cells put back" $put_back]
 
-# Cells that this stage did not change keep their places, so that only
-# sized and new cells move.
+# Cells that stood before this stage keep their places, sized ones too, so
+# that only new cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
-    if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+    if {[lrange [dict get $sized_states $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+
+# The farthest that legalization carried a cell from where it stood before
+# hold repair (a new leaf from the middle of its sinks)
+set farthest 0.0
+set farthest_name none
+dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set d [distance [lindex $place 0] [$inst getLocation]]
+    if {$d > $farthest} {
+        set farthest $d
+        set farthest_name $name
+    }
+}
+puts $report [format "%-26s %8.1f um, %s" "largest legalization move" $farthest $farthest_name]
 
 # Nets of the cells that hold repair or legalization added, changed or moved
 set after [cell_states]
