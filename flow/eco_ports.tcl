@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_ports.tcl
-# Last setup and clock slew repair on the routed design
+# Last setup, recovery and clock slew repair on the routed design
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -393,6 +393,119 @@ dict for {name net} $leaf_drivers {
 puts $report [format "%-26s %8d" "clock sinks moved" $sinks_moved]
 puts $report [format "%-26s %8d" "clock leaves added" $leaves_added]
 puts $report [format "%-26s %8d" "clock buffers sized up" $clock_sized]
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# The rounds' slew and load repair may reach a far register's reset pin
+# through a string of single-fanout buffers that legalization scattered
+# over a few hundred microns of full rows: in the strip, three trim
+# registers missed recovery by up to 0.2 ns behind 16 such buffers. A reset
+# pin that misses recovery at the slow corner therefore moves to the net of
+# the same reset tree (buffers only, so the same signal) that reaches it
+# earliest by estimate, the arrival at the net's driver plus reset_wire_delay
+# for each micron from the driver, where the driver keeps reset_spare of
+# slack and room under the fanout limit.
+set reset_wire_delay 0.001
+set reset_spare      0.3
+set fanout_limit     8
+
+proc driver_term {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+
+proc is_tree_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Nets of the buffer tree that carries the net's signal, from its root on
+proc tree_nets {net} {
+    while {1} {
+        set driver [driver_term $net]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { break }
+        set net [[input_term [$driver getInst]] getNet]
+    }
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach term [[lindex $nets $i] getITerms] {
+            if {[$term isOutputSignal] || ![is_tree_buffer [$term getInst]]} { continue }
+            set out [output_term [$term getInst]]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+    }
+    return $nets
+}
+
+set reset_moved 0
+set reset_ends {}
+foreach end [find_timing_paths -path_delay max -corner slow \
+                 -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [[$end path] pin]
+    if {[$pin is_top_level_port]} { continue }
+    if {[get_property [get_property $pin liberty_port] name] ne "RESET_B"} { continue }
+    lappend reset_ends $pin
+}
+foreach pin $reset_ends {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set name [$inst getName]
+    set term [$inst findITerm RESET_B]
+    set net [$term getNet]
+    set arrival [get_property $pin arrival_max]
+    set best NULL
+    set best_cost $arrival
+    foreach candidate [tree_nets $net] {
+        if {$candidate eq $net} { continue }
+        set driver [driver_term $candidate]
+        if {$driver eq "NULL"} { continue }
+        if {[llength [$candidate getITerms]] - 1 >= $fanout_limit} { continue }
+        set driver_pin [sta::db_to_sta_pin $driver]
+        if {[get_property $driver_pin slack_max] < $reset_spare} { continue }
+        set cost [expr {[get_property $driver_pin arrival_max]
+                        + $reset_wire_delay * [distance [[$driver getInst] getLocation] [$inst getLocation]]}]
+        if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best eq "NULL"} {
+        puts $report [format "%-26s %s" "reset pin without a net" $name]
+        continue
+    }
+    $term disconnect
+    $term connect $best
+    dict set touched [$net getName] 1
+    dict set touched [$best getName] 1
+    incr reset_moved
+    puts $report [format "%-26s %s to %s, %.2f ns by estimate, from %.2f" "reset pin moved" $name \
+        [$best getName] $best_cost $arrival]
+}
+puts $report [format "%-26s %8d" "reset pins moved" $reset_moved]
+
+# Buffers of the reset trees left without a load go, back along their chain.
+set unloaded_removed 0
+set left [dict keys $touched]
+while {[llength $left] > 0} {
+    set net [$block findNet [lindex $left 0]]
+    set left [lrange $left 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+    set driver [driver_term $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} { continue }
+    set inst [$driver getInst]
+    if {![is_tree_buffer $inst]} { continue }
+    set input [[input_term $inst] getNet]
+    set net_name [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset touched $net_name
+    dict set touched [$input getName] 1
+    lappend left [$input getName]
+    incr unloaded_removed
+}
+puts $report [format "%-26s %8d" "unloaded buffers removed" $unloaded_removed]
 
 # ----------------------------------------------------------------------------
 # Hold repair and routing
