@@ -406,10 +406,13 @@ puts $report [format "%-26s %8d" "clock buffers sized up" $clock_sized]
 # the same reset tree (buffers only, so the same signal) that reaches it
 # earliest by estimate, the arrival at the net's driver plus reset_wire_delay
 # for each micron from the driver, where the driver keeps reset_spare of
-# slack and room under the fanout limit.
+# slack and room under the fanout limit, and is a buf_8 or larger or can be
+# sized to one in place.
 set reset_wire_delay 0.001
 set reset_spare      0.3
 set fanout_limit     8
+set reset_sizes      {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_strong     3
 
 proc driver_term {net} {
     foreach term [$net getITerms] {
@@ -455,8 +458,7 @@ foreach pin $reset_ends {
     set term [$inst findITerm RESET_B]
     set net [$term getNet]
     set arrival [get_property $pin arrival_max]
-    set best NULL
-    set best_cost $arrival
+    set candidates {}
     foreach candidate [tree_nets $net] {
         if {$candidate eq $net} { continue }
         set driver [driver_term $candidate]
@@ -466,10 +468,27 @@ foreach pin $reset_ends {
         if {[get_property $driver_pin slack_max] < $reset_spare} { continue }
         set cost [expr {[get_property $driver_pin arrival_max]
                         + $reset_wire_delay * [distance [[$driver getInst] getLocation] [$inst getLocation]]}]
-        if {$cost < $best_cost} {
-            set best $candidate
-            set best_cost $cost
+        if {$cost < $arrival} { lappend candidates [list $cost $candidate] }
+    }
+    # The driver takes the long wire to the pin: it must be a buf_8 or
+    # larger, or become one in place, or slew breaks its limit (a buf_1
+    # and a buf_2 gave 1.3 ns at the slow corner, against 1 ns).
+    set best NULL
+    foreach pair [lsort -real -index 0 $candidates] {
+        lassign $pair cost candidate
+        set driver_inst [[driver_term $candidate] getInst]
+        set present [lsearch $reset_sizes [[$driver_inst getMaster] getName]]
+        if {$present < 0} { continue }
+        if {$present < $reset_strong} {
+            set sized_to [size_in_place $driver_inst $reset_sizes [expr {[llength $reset_sizes] - 1}]]
+            if {$sized_to > $present} {
+                foreach net_name [cell_nets $driver_inst] { dict set touched $net_name 1 }
+            }
+            if {$sized_to < $reset_strong} { continue }
         }
+        set best $candidate
+        set best_cost $cost
+        break
     }
     if {$best eq "NULL"} {
         puts $report [format "%-26s %s" "reset pin without a net" $name]
