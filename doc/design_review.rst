@@ -25,7 +25,7 @@ T3 and T4 from the review of release 3.3's change.
 Findings R1 to R12 come from the review of the plan and S1 to S4 from the
 later reading. F1 to F5 come from a review of the floorplan change of run
 006 (index tables under line buffer 1, the outline cut for 47% starting
-utilization, the strip revision's outline), by a reviewer who had only the
+utilization, the strip revision's outline), made with only the
 requirements and the specification. SP1 to SP10 come from a review of the
 spare field of release 1.1 (specification, sections 10.7 and 11.7) under
 the same terms. V1 to V5 come from a review of release 1.1's RTL against
@@ -678,23 +678,23 @@ the same review.
        19 and 21 (section 9.1).
      - closed
 
-The change of release 3.1 was reviewed once, by a reviewer who had only the
-requirements, the specification and the patch. It worked, step by step and
-with the queue's count, head flag and pointers, a burst of closing records
-at a row's end with the dealer stalled, a frame start inside such a burst,
-row 191's last word with its records, end-of-row mark and trailer on a
-nearly full queue, a burst of frames aborted in row 0 after a flush, and a
-pixel-domain reset in mid-burst near the pointers' wrap. It found every
-case to hold, and every slot index below 9. Q2 to Q4 are its notes. Q2 was
-also seen in the first layout change.
+The change of release 3.1 was reviewed once, from the requirements, the
+specification and the patch alone. The review worked, step by step and with
+the queue's count, head flag and pointers, a burst of closing records at a
+row's end with the dealer stalled, a frame start inside such a burst, row
+191's last word with its records, end-of-row mark and trailer on a nearly
+full queue, a burst of frames aborted in row 0 after a flush, and a pixel-
+domain reset in mid-burst near the pointers' wrap. It found every case to
+hold, and every slot index below 9. Q2 to Q4 are its notes. Q2 was also
+seen in the first layout change.
 
 The change of release 3.3 was reviewed once under the same terms, with the
-two patches, the patched RTL and release 3.2's. The reviewer worked the
-widths of every count, slot and pointer at 32 items, the slots at a
-frame's last word followed by three held frames and the next start, and
-the count of frames in judgment under long runs of ``px_sof``, and found
-them to hold. T3 and T4 are its findings, each shown by a testbench or by
-the arithmetic above.
+two patches, the patched RTL and release 3.2's. The review worked the
+widths of every count, slot and pointer at 32 items, the slots at a frame's
+last word followed by three held frames and the next start, and the count
+of frames in judgment under long runs of ``px_sof``, and found them to
+hold. T3 and T4 are its findings, each shown by a testbench or by the
+arithmetic above.
 
 Of V1 to V5, only V2 fitted the spare field, and it was made in metal in
 release 1.2. V1, V3, V4 and V5 needed tens to hundreds of flip-flops in one

@@ -850,11 +850,36 @@ CI.
 
 After the three ECO rounds, a last stage (``flow/eco_ports.tcl``) works on
 sign-off's extraction of the third round. It sizes up the buffers on each
-path that misses setup at the slow corner, and each clock leaf buffer
-whose registers see more than 0.20 ns of clock slew there, since setup
-repair may move a register away from its leaf, and then repairs hold
-again. The strip revision's rounds repair slew, load and hold alone, with
-every cell that no repair changed locked in place during legalization
-(``tools/eco_settings.tcl``), because its routed layout already meets
-setup on sign-off's extraction. The strip stages also remove hold delay
-cells from a reset tree before they build it again.
+path that misses setup at the slow corner, each only as far as the free
+sites beside it in its row allow, so that legalization moves no sized
+cell. A reset pin that misses recovery moves to the net of its reset tree
+that reaches it earliest by estimate, among nets driven by a ``buf_8`` or
+larger, and buffers left without a load are removed. Where the registers
+of a clock leaf see more than 0.20 ns of clock slew there, because setup
+repair moved one of them away from its leaf, a register more than 100 um
+from its leaf moves to the nearest leaf of the same clock within 100 um of
+it, or to a new leaf placed beside it, and a leaf without such registers
+is sized up within the free sites beside it. It then repairs hold again.
+Cells that its hold repair moves go back to their places, and every cell
+that stood before the stage is locked during legalization, so that only
+new cells move. The strip revision's rounds repair slew, load and hold
+alone, with every cell that no repair changed locked in place during
+legalization (``tools/eco_settings.tcl``), because its routed layout
+already meets setup on sign-off's extraction. The strip stages also remove
+hold delay cells from a reset tree before they build it again.
+
+10.6 Release 3.3
+----------------
+
+Release 3.3 corrects two faults of release 3.2's RTL (records of the frame
+after frames aborted in row 0, and the count of frames in judgment;
+specification, sections 5.3, 9 and 9.1). Its RTL is release 3.2's with two
+more patches in ``eco/``. No port, pin, clock or reset changes, and every
+pin stands where release 1.0 put it.
+
+The record queue grows from 20 to 32 items and the frame start queue from
+four entries to five, which adds about 2,300 cells to the synthesis and
+changes the queue's slots, pointers and level throughout. That change does
+not fit an ECO of release 3.2's routed layouts (run 016), so both
+revisions are laid out again from the patched RTL's synthesis by the flow
+of this tree (``make release-finish``), as release 3.2's were.

@@ -38,6 +38,8 @@ ideal clocks until the clock tree exists.
    014  Release 3.1 ECO, strip, 130    sign-off      +0.030     0.000      +0.050  12 edges  0     1,291,044 (routed)
    015  Release 3.2, base, 130 MHz     sign-off      +0.014     0.000      +0.082  102       0     1,297,416 (routed)
    015  Release 3.2, strip, 130 MHz    sign-off      +0.134     0.000      +0.065  114       0     1,297,231 (routed)
+   016  Release 3.3, base, 130 MHz     sign-off      +0.118     0.000      +0.070  8         0     1,343,037 (routed)
+   016  Release 3.3, strip, 130 MHz    sign-off      +0.083     0.000      +0.078  112       0     1,330,592 (routed)
    ===  =============================  ============  =========  =========  ======  ========  ====  ==================
 
 Run 001 gives slack at ideal clocks before repair; run 002 gives the placed
@@ -60,8 +62,12 @@ Run 015's rows are at 7.69 ns, and its overflow is that of global route
 after the clock tree, in gcell edges. At 8.33 ns the same layouts give
 +0.654 ns (base) and +0.774 ns (strip).
 
+Run 016's rows are at 7.69 ns, and its overflow is that of global route
+after the clock tree, in tracks of the router's final congestion report.
+At 8.33 ns the same layouts give +0.758 ns (base) and @S120@ ns (strip).
+
 The pictures ``zsc_routed.png`` and ``zsc_strip_routed.png`` show release
-3.2 (run 015). ``zsc_spares.png``, ``zsc_strip_spares.png``,
+3.3 (run 016). ``zsc_spares.png``, ``zsc_strip_spares.png``,
 ``zsc_placed.png`` and the congestion maps show release 3.0 (run 013),
 ``zsc_eco.png`` and ``zsc_strip_eco.png`` release 3.1 with the change's
 cells marked (run 014), and ``zsc_metal.png`` and ``zsc_strip_metal.png``
@@ -76,6 +82,8 @@ commits of their records.
    ===============  ==============================================================
    Folder           Contents
    ===============  ==============================================================
+   ``release_3.3``  Sums of the patched RTL's netlist, both final DEFs and their
+                    hand-off views (run 016)
    ``release_3.2``  Sums of the patched RTL's netlist, both final DEFs and their
                     hand-off views (run 015)
    ``release_3.1``  Sums of the patched RTL's netlist, both changed DEFs and their

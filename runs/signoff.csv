@@ -61,49 +61,49 @@ zsc_130_strip,timed_endpoints,51838
 zsc_130_strip,wire_length_um,4.78798e+06
 zsc_eco-base,bench_cycles,37967
 zsc_eco-base,bench_frame_rate_khz,26.05
-zsc_eco-base,cell_area_um2,1.29742e+06
+zsc_eco-base,cell_area_um2,1.34304e+06
 zsc_eco-base,core_area_um2,3.90519e+06
 zsc_eco-base,die_area_um2,4.00075e+06
 zsc_eco-base,excepted_endpoints,2584
 zsc_eco-base,exceptions,6
-zsc_eco-base,hold_slack_ns,0.082078
+zsc_eco-base,hold_slack_ns,0.070004
 zsc_eco-base,max_delays_ns,8.33
 zsc_eco-base,period_ns,8.33
-zsc_eco-base,power_mw,110.213
-zsc_eco-base,setup_slack_ns,0.653533
-zsc_eco-base,synth_cells,48680
-zsc_eco-base,timed_endpoints,52942
-zsc_eco-base,wire_length_um,5.00259e+06
+zsc_eco-base,power_mw,112.566
+zsc_eco-base,setup_slack_ns,0.758479
+zsc_eco-base,synth_cells,50955
+zsc_eco-base,timed_endpoints,53964
+zsc_eco-base,wire_length_um,5.09779e+06
 zsc_eco_130-base,bench_cycles,37972
 zsc_eco_130-base,bench_frame_rate_khz,28.22
-zsc_eco_130-base,cell_area_um2,1.29742e+06
+zsc_eco_130-base,cell_area_um2,1.34304e+06
 zsc_eco_130-base,core_area_um2,3.90519e+06
 zsc_eco_130-base,die_area_um2,4.00075e+06
 zsc_eco_130-base,excepted_endpoints,2584
 zsc_eco_130-base,exceptions,6
-zsc_eco_130-base,hold_slack_ns,0.082078
+zsc_eco_130-base,hold_slack_ns,0.070004
 zsc_eco_130-base,max_delays_ns,7.69
 zsc_eco_130-base,period_ns,7.69
-zsc_eco_130-base,power_mw,119.346
-zsc_eco_130-base,setup_slack_ns,0.013533
-zsc_eco_130-base,synth_cells,48680
-zsc_eco_130-base,timed_endpoints,52942
-zsc_eco_130-base,wire_length_um,5.00259e+06
+zsc_eco_130-base,power_mw,121.891
+zsc_eco_130-base,setup_slack_ns,0.118479
+zsc_eco_130-base,synth_cells,50955
+zsc_eco_130-base,timed_endpoints,53964
+zsc_eco_130-base,wire_length_um,5.09779e+06
 zsc_eco_130_strip,bench_cycles,37972
 zsc_eco_130_strip,bench_frame_rate_khz,28.22
-zsc_eco_130_strip,cell_area_um2,1.29723e+06
+zsc_eco_130_strip,cell_area_um2,1.33059e+06
 zsc_eco_130_strip,core_area_um2,3.64026e+06
 zsc_eco_130_strip,die_area_um2,3.73118e+06
 zsc_eco_130_strip,excepted_endpoints,2584
 zsc_eco_130_strip,exceptions,6
-zsc_eco_130_strip,hold_slack_ns,0.065352
+zsc_eco_130_strip,hold_slack_ns,0.077848
 zsc_eco_130_strip,max_delays_ns,7.69
 zsc_eco_130_strip,period_ns,7.69
-zsc_eco_130_strip,power_mw,119.626
-zsc_eco_130_strip,setup_slack_ns,0.134121
-zsc_eco_130_strip,synth_cells,48680
-zsc_eco_130_strip,timed_endpoints,52942
-zsc_eco_130_strip,wire_length_um,5.12845e+06
+zsc_eco_130_strip,power_mw,121.289
+zsc_eco_130_strip,setup_slack_ns,0.083057
+zsc_eco_130_strip,synth_cells,50955
+zsc_eco_130_strip,timed_endpoints,53964
+zsc_eco_130_strip,wire_length_um,5.08863e+06
 zsc_eco_strip,bench_cycles,37967
 zsc_eco_strip,bench_frame_rate_khz,26.05
 zsc_eco_strip,cell_area_um2,1.29723e+06
