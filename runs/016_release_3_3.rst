@@ -148,7 +148,7 @@ commit 434d759. Each configuration gave SIGNOFF PASS:
    SIGNOFF PASS zsc_eco_130-base: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS zsc_eco-base: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS zsc_eco_130_strip: 31 passed; not applicable: rebuilt, levels, record
-   @STRIP120LINE@
+   SIGNOFF PASS zsc_eco_strip: 31 passed; not applicable: rebuilt, levels, record
 
 .. table:: Release 3.3 against release 3.2
 
@@ -156,7 +156,7 @@ commit 434d759. Each configuration gave SIGNOFF PASS:
    Figure                            Base 3.2      Base 3.3      Strip 3.2     Strip 3.3
    ================================  ============  ============  ============  ============
    Setup, 7.69 ns                    +0.014 ns     +0.118 ns     +0.134 ns     +0.083 ns
-   Setup, 8.33 ns                    +0.654 ns     +0.758 ns     +0.774 ns     @S120@ ns
+   Setup, 8.33 ns                    +0.654 ns     +0.758 ns     +0.774 ns     +0.723 ns
    Hold, fast corner                 +0.082 ns     +0.070 ns     +0.065 ns     +0.078 ns
    Clock-pin slew, typical           135.4 ps      70.0 ps       64.9 ps       70.8 ps
    Port register skew, slow          0.207 ns      0.198 ns      0.168 ns      0.143 ns

@@ -64,7 +64,7 @@ after the clock tree, in gcell edges. At 8.33 ns the same layouts give
 
 Run 016's rows are at 7.69 ns, and its overflow is that of global route
 after the clock tree, in tracks of the router's final congestion report.
-At 8.33 ns the same layouts give +0.758 ns (base) and @S120@ ns (strip).
+At 8.33 ns the same layouts give +0.758 ns (base) and +0.723 ns (strip).
 
 The pictures ``zsc_routed.png`` and ``zsc_strip_routed.png`` show release
 3.3 (run 016). ``zsc_spares.png``, ``zsc_strip_spares.png``,

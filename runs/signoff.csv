@@ -106,19 +106,19 @@ zsc_eco_130_strip,timed_endpoints,53964
 zsc_eco_130_strip,wire_length_um,5.08863e+06
 zsc_eco_strip,bench_cycles,37967
 zsc_eco_strip,bench_frame_rate_khz,26.05
-zsc_eco_strip,cell_area_um2,1.29723e+06
+zsc_eco_strip,cell_area_um2,1.33059e+06
 zsc_eco_strip,core_area_um2,3.64026e+06
 zsc_eco_strip,die_area_um2,3.73118e+06
 zsc_eco_strip,excepted_endpoints,2584
 zsc_eco_strip,exceptions,6
-zsc_eco_strip,hold_slack_ns,0.065352
+zsc_eco_strip,hold_slack_ns,0.077848
 zsc_eco_strip,max_delays_ns,8.33
 zsc_eco_strip,period_ns,8.33
-zsc_eco_strip,power_mw,110.473
-zsc_eco_strip,setup_slack_ns,0.774121
-zsc_eco_strip,synth_cells,48680
-zsc_eco_strip,timed_endpoints,52942
-zsc_eco_strip,wire_length_um,5.12845e+06
+zsc_eco_strip,power_mw,112.01
+zsc_eco_strip,setup_slack_ns,0.723057
+zsc_eco_strip,synth_cells,50955
+zsc_eco_strip,timed_endpoints,53964
+zsc_eco_strip,wire_length_um,5.08863e+06
 zsc_strip,bench_cycles,37967
 zsc_strip,bench_frame_rate_khz,26.05
 zsc_strip,cell_area_um2,1.24968e+06
